@@ -31,10 +31,10 @@ package wdu_pkg;
 
   // Slice timing seen by the sequencer, counted from the cycle in which a
   // pass command sits in the slice's input register
-  localparam int DECODE_LATENCY = 10;
-  localparam int ACT_COPY_CYCLE = 12;
-  localparam int ROW_DELAY = 24;
-  localparam int BANK_FREE_CYCLE = PASS_CYCLES + 16;
+  localparam int DECODE_LATENCY = 5 + 12 / LANES;
+  localparam int ACT_COPY_CYCLE = DECODE_LATENCY - 2;
+  localparam int ROW_DELAY = DECODE_LATENCY + ROW_CYCLES + 5;
+  localparam int BANK_FREE_CYCLE = PASS_CYCLES + DECODE_LATENCY - 4;
 
   // Ring message fields
   localparam int RING_BITS = 48;

@@ -1,0 +1,167 @@
+Kericho-WDU design review
+=========================
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it: ordinary operation, limits
+and errors, mode changes, and the budgets. Each finding below held for the plan
+and changed it. Rows R1 to R14 come from that review, rows S1 to S5 from a
+second reading of the plan. The last column names the test or run that covers
+the row, or says that it is still open.
+
+Bench runs are runs of the top-level testbench (`tb/kericho_wdu_tb.sv`), named
+by their plusargs. Own scripts are under `scripts/` and `tests/`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With refill allowed one cycle after the last pass command, header beats
+       write bank B from about cycle 3 while slice 0 still reads a header word
+       every two cycles, so the last pass decodes the next tile's headers.
+     - high
+     - A bank is refilled only `BANK_FREE_CYCLE` cycles after its last pass
+       command reached slice 0, after the slice's last read of it.
+     - bench runs `test=workload` and `test=earliest` (next tile offered as
+       early as the port takes it, checked against the model)
+   * - R2
+     - A producer that sends payload slice by slice halves the payload rate,
+       so at width 8 the refill takes about 2,300 cycles against 2,048 of
+       decode and throughput falls to about 114 MACs a cycle.
+     - medium
+     - The interface asks for consecutive payload beats to different slices
+       and states the rate otherwise.
+     - bench run `test=slice_order` (correct results, rate printed)
+   * - R3
+     - The next vector can overwrite the shadow activations about seven cycles
+       before the copy, and copying at the command gives the previous pass's
+       last row the wrong vector.
+     - medium
+     - The copy happens when a pass's first weights reach the multipliers, and
+       the top sends the next vector only after that cycle in slice 0.
+     - bench run `test=earliest` (back-to-back passes, next vector at the
+       earliest cycle, row by row against the model)
+   * - R4
+     - Scales of a bank are rewritten while its last rows are still in flight,
+       so rows 61 to 63 use the next tile's scales.
+     - medium
+     - The result unit releases a bank's scales after row 63 of its last pass;
+       scale beats wait for that.
+     - bench run `test=earliest` (tile swaps with distinct scales at once)
+   * - R5
+     - With `res_out_ready` low, a new pass starts while beats of the previous
+       pass are still in the chain, and 17 beats meet a 16-beat FIFO.
+     - high
+     - Result credits: 8 taken at pass start, one returned per beat sent.
+     - bench run `test=backpressure`; an assertion in the result unit that the
+       FIFO never overflows
+   * - R6
+     - Slice 7 leaves reset 15 cycles after the top, so stale row sums reach a
+       result unit already out of reset and `wgt_in_ready` rises while slices
+       are still in reset.
+     - high
+     - Core reset stretched to at least 32 cycles; ports and result unit stay
+       in reset until the reset bit returns from slice 7.
+     - bench run `test=core_reset` (reset in mid-traffic, ports closed, access
+       in the first cycle after)
+   * - R7
+     - The ring domain has no scan chain that stays in one clock domain.
+     - medium
+     - A fifth chain on `ring_clk`; reset synchronizers are the only non-scan
+       flip-flops and `test_mode` bypasses them.
+     - open: scan insertion and the scan shift simulation come with the first
+       full layout pass
+   * - R8
+     - An illegal width corrupts every later row of the pass, but only one row
+       would be flagged, and a raw 96-bit length would overrun the window.
+     - medium
+     - Illegal widths decode as 8; the flag stays set to the end of the pass,
+       flagged rows read 0x7FC1, are counted and set a status bit.
+     - bench run `test=bad_width`
+   * - R9
+     - The slice does not fit 126 um at 52%: the macro channels and the hop pins
+       need more room than the first estimate gave.
+     - high
+     - Utilization counted as sign-off counts it; slice about 146 x 146 um with
+       a 130 x 86 um macro row and a 60 um logic band.
+     - floorplan check in CI (`scripts/check_floorplan.py`); slice placement
+   * - R10
+     - Hop register clock offsets of plus and minus 40 ps break hold inside the
+       slice on about 530 bits.
+     - high
+     - No offsets; hop registers on the balanced tree; 30 ps minimum from each
+       input pin to its register at FF.
+     - open: flat timing at FF, hold-buffer and skew scripts come with the first
+       full layout pass; the slice SDC carries the 30 ps minimum now
+   * - R11
+     - The 3-to-4 turn does not fit a 10 um margin, since its 562 nets nest.
+     - medium
+     - 20 um east margin and routes over slices 3 and 4 on M6 and M7.
+     - open: top global route and flat timing of the turn; the top floorplan
+       has the margin now
+   * - R12
+     - An SRAM clock lead of 50 ps built at SS shrinks to about 28 ps at FF,
+       short of the macros' 50 ps hold.
+     - low
+     - Lead set at FF (at least 35 ps); one hold buffer per SRAM input
+       budgeted.
+     - open: slice clock tree and hold at FF
+   * - R13
+     - Cell limits twice the estimates were read against 1.5 times the planned
+       size.
+     - none
+     - Not a fault; `LANES` is set to come nearest the estimates.
+     - first synthesis of both levels, recorded in the runs table
+   * - R14
+     - The top's 2% share of IR drop looks tight for the SRAM power density.
+     - open
+     - Grid sized from the first power estimate; bumps modelled as sources.
+     - open: top and slice IR runs
+   * - S1
+     - Nothing marks a tile complete. A tile at width 4 sends 64 payload beats
+       per slice, so counting 128 never starts a pass, and counting headers
+       starts it before the payload has arrived.
+     - high
+     - A commit beat on the weight port, after all beats of the tile, marks the
+       bank full and carries the batch count. Later beats for the bank wait
+       until it is free.
+     - bench runs `test=workload` (mixed widths) and `test=earliest`
+       (batch 1 and 16)
+   * - S2
+     - The top's IR check could pass loaded only by its own cells, since the
+       slices are abstracts there.
+     - medium
+     - The top's IR run draws each slice's full power at its M5 pins, and a
+       slice without a power figure fails the run.
+     - open: top IR run
+   * - S3
+     - A core reset during a ring access to a core register can stall the ring
+       or repeat a control write after the reset.
+     - medium
+     - The ring stop sees the synchronized core reset and answers with an
+       error; both handshake halves return to idle after either reset, and the
+       core ignores a request until it has seen it low once.
+     - bench runs `test=core_reset` and `test=ring_reset`
+   * - S4
+     - An asynchronous reset assertion reaches flip-flops with synchronous
+       reset only, so some may take it a cycle later than others and a
+       message can be offered half reset.
+     - medium
+     - The synchronizer output passes two plain flip-flops before any logic
+       uses it, so assertion is synchronous too.
+     - bench runs `test=core_reset` and `test=ring_reset`; the crossings check
+       of the sign-off
+   * - S5
+     - Port delays had no stated clock reference; with 500 ps of insertion a
+       budget from the pin cannot be met, and neighbours timed from the pin
+       would corrupt inputs.
+     - medium
+     - Port delays count from the mean arrival at the port registers; the
+       neighbours' required latency goes into the integration notes and the
+       hand-off SDC.
+     - open: flat timing of every external port after the clock tree

@@ -1,0 +1,335 @@
+Kericho-WDU plan
+================
+
+Kericho-WDU is the compressed-weight GEMV front end of an LLM inference
+accelerator. It takes INT8 weight tiles that are stored compressed, decodes them
+as it multiplies them with INT8 activation vectors, and returns one BF16 result
+for every matrix row. A die carries sixteen front ends. Each front end is built
+from eight copies of one hardened decode slice (`wdu_slice`) and the top logic
+around them (`kericho_wdu`), on ASAP7 at 1.0 GHz. We plan for about 222,000
+placed cells (8 x 26,000 in slices and 14,000 in the top) and 48 SRAM macros.
+
+What is seen at the ports and registers is specified in the interface
+specification. This document explains how the block is built, derives its sizes
+and budgets, and is the reference for floorplan and clocking.
+
+Operation
+---------
+
+A front-end tile is 64 rows by 1024 columns. Slice `s` holds columns `128*s` to
+`128*s + 127` and the matching 128 activations. For each row every slice
+computes a 128-term dot product, and the partial sums are added along a chain
+through all eight slices. The top scales each finished INT32 row sum by its BF16
+row scale and packs eight results into a 128-bit result beat.
+
+Weights are cut into groups of eight. A group is a 12-bit header (base and
+width) and eight residuals of `width` bits, packed back to back. For example a
+group with base 0x10 and width 2 whose residuals are 0, 1, 2, 3, 0, 1, 2, 3
+takes 16 payload bits and decodes to 16, 17, 18, 19, 16, 17, 18, 19. At width 8
+everywhere a slice tile is 65,536 payload bits, which exactly fills a bank's two
+256x128 payload SRAMs. Headers sit four to a 64-bit word, so 1024 headers fill
+the 256x64 header SRAM of a bank.
+
+`LANES` is the number of groups a slice decodes per cycle. With two lanes a
+slice delivers 16 weights a cycle, a row takes 8 cycles and a pass over the tile
+512 cycles, and the eight slices perform 128 MACs a cycle. A tile stays resident
+for a batch of B passes (1 to 16), each with a new activation vector. Each slice
+has two banks, so the next tile is written into one bank while the other is
+decoded.
+
+The worst refill, at width 8, is 128 payload beats per slice and 256 header
+beats shared by all slices, 1,280 distribution beats in all, plus 16 activation
+beats per pass. At batch four with two lanes the decode lasts 2,048 cycles, so
+a refill at the full ingress rate takes about 63% of it when payload beats
+alternate between slices. A producer that sends slice by slice gets one payload
+beat every two cycles, and the refill (about 2,300 cycles) no longer hides: the
+front end then averages about 114 MACs a cycle at width 8.
+
+Slice pipeline
+--------------
+
+The slice has these units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - chain interface
+     - hop input and output registers, beat selection, bank writes
+   * - payload and header SRAMs
+     - two banks, each two 256x128 payload macros and one 256x64 header macro
+   * - header unit
+     - reads header words ahead of decode, splits them into groups, checks widths
+   * - bit pointer and alignment buffer
+     - 512-bit window over two payload lines, next-line prefetch
+   * - funnel and extractors
+     - one 64-bit window per lane at the pointer, eight extractors per lane, base add
+   * - activation store
+     - 128 active activations and a shadow set that loads during a pass
+   * - dot-product unit
+     - 8 x `LANES` multipliers, adder tree, row accumulator, chain adder
+
+The bit pointer is the recurrence that has to close in one cycle. The headers
+are read well ahead of the payload, so the lengths of both groups of a cycle and
+their sum are registered a stage before the pointer. The loop then holds only
+`pointer + length0 + length1`, an 8-bit add whose carry advances the alignment
+buffer by one line. The funnel is cut into a coarse and a fine shift, and every
+lane's extractors take a registered 64-bit window. The header unit also knows
+the cumulative bit count of the pass ahead of decode, so the payload reader
+fetches exactly the lines the pass needs and never reads past the end of the
+stream. This is what lets two passes on the same single-port bank run back to
+back.
+
+A header width of 9 to 15 decodes as width 8, so the group still takes 64 bits
+and the windows and prefetch stay within their sizes. The payload is one
+stream, so every later group of the pass is suspect. The slice's error flag
+stays set from the bad group to the end of the pass and travels with every later
+row sum, and the top returns such rows as the BF16 value 0x7FC1 and counts them.
+
+The dot product spans three stages: multipliers, adder tree and the row
+accumulator. The chain adder then adds the incoming partial sum and registers
+the result into the hop output.
+
+Chain and control
+-----------------
+
+All traffic between the top and the slices travels along one U-shaped chain:
+top, slice 0, 1, 2, 3 along the bottom row to the east, then 4, 5, 6, 7 along the
+top row back to the west, and into the top again. A hop from an output register
+in one slice to an input register in the next takes exactly one cycle, and each
+slice adds one cycle between its input and output registers. Slice `k`
+therefore sees every beat two cycles after slice `k - 1`.
+
+A hop carries a distribution beat (512 data bits, valid, kind, slice count,
+bank and line address), a partial sum (32 bits, valid and error flag) and the
+core reset, 562 signals in all. A slice takes a payload or activation beat whose
+count is zero and passes the rest on with the count reduced by one, so no slice
+needs a strap for its position. Header beats carry one word for every slice:
+each slice takes the low 64 bits and passes the beat on rotated by 64 bits.
+
+Because decode never stalls, every ordering the sequencer keeps is a fixed count
+of cycles after a pass command reaches slice 0, and the two-cycle step of the
+chain carries it to every slice:
+
+- A bank is refilled only after slice 0 has made its last read of it, which is
+  `BANK_FREE_CYCLE` cycles after the last pass command on that bank reached
+  slice 0. No SRAM is written while it can still be read.
+- A slice copies its shadow activations into the active set when the first
+  weights of a pass reach its multipliers (`ACT_COPY_CYCLE`). The top sends the
+  next vector only after that cycle has passed in slice 0.
+- The result unit releases a bank's scales after it has scaled row 63 of that
+  bank's last pass. Scale beats for that bank wait until then.
+- A pass takes 8 result credits when it starts, and one returns for each beat
+  that leaves the result port. A pass starts only when its bank is committed,
+  the next vector is in every slice and 8 credits are free.
+
+A tile is complete when the host sends its commit beat, which carries the bank
+and the batch count. Only the commit marks a bank full, so neither a short
+payload (a tile at low width sends fewer payload beats) nor the order of
+header, payload and scale beats can start a pass early.
+
+The chain never stalls. Back-pressure stops at the ingress ports.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Reaches
+   * - `core_clk`
+     - `core_clk`
+     - 1.0 ns in `func`, 10 ns in `shift`
+     - top logic and all slices
+   * - `ring_clk`
+     - `ring_clk`
+     - 10 ns in both modes
+     - register ring only
+
+The clocks are asynchronous. The only crossings are the ring's register
+accesses into the core domain, a four-phase request and acknowledge handshake
+with held data in each direction, and the core reset state that the ring reads.
+Each is bounded by `set_max_delay` of one core period.
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a synchronizer in the top. The synchronizer output then passes two
+plain flip-flops, so that assertion is also synchronous and every flip-flop of
+the domain sees the reset on the same edge. Inside the core domain the reset is
+synchronous and travels down the chain with the other hop signals, because
+ASAP7 scan flip-flops have no asynchronous reset. Slice 7 therefore enters and
+leaves reset 15 cycles after slice 0. The top stretches a core reset to at least
+32 cycles and keeps its ingress ports, sequencer and result unit in reset until
+the reset bit comes back from slice 7, so no stale row sum is taken and no port
+opens while a slice is still in reset.
+
+Two modes are signed off. `func` is mission mode. `shift` is scan shift at
+100 MHz on both clocks, with `scan_en` and `test_mode` held at 1. Every
+flip-flop is a scan flip-flop except the reset synchronizers, whose
+asynchronous reset has no scan twin in ASAP7 and which `test_mode` bypasses.
+Clock gates carry their test enable. Each slice has four chains on `core_clk`
+with lockup latches at its scan outputs. The top links core chain `c` (0 to 3)
+through its own core flip-flops and all slices in chain order, so scan hops
+follow the data hops, and chain 4 holds the top's `ring_clk` flip-flops.
+
+Floorplan
+---------
+
+The die is a rectangle of about 2.2 to 1. Slices 0 to 3 form the bottom row
+from west to east in orientation N, and slices 4 to 7 form the top row from east
+to west in orientation S (rotated 180 degrees). The top logic is a column along
+the west edge.
+
+Slice outline
+~~~~~~~~~~~~~
+
+Utilization is counted as the sign-off counts it, standard cells and macros
+over the core area, and the slice starts at 52%. The six macros take
+4 x 16.72 x 84 + 2 x 16.72 x 42 = 7,022 um2. With about 4,000 um2 of cells
+(scan flip-flops in), the core is (4,000 + 7,022) / 0.52 = 21,200 um2, a slice
+of about 146 x 146 um. The trial synthesis gives the real cell area, recorded
+in the runs table.
+
+In slice coordinates the SRAMs stand along the south edge. Every macro has all
+of its pins on one long edge, on M4 at a 0.288 um pitch (267 pins on a 256x128).
+The payload pair of each bank faces each other across a pin channel (one macro
+mirrored), so a payload channel carries 534 nets north. The vertical routing
+layers inside the slice are M3 (36 nm pitch) and M5 (48 nm), about 48 tracks per
+micron together. With about two thirds of them usable next to the macros'
+obstructions, 534 nets need about 17 um. The two header macros are stacked with
+their own channel of about 8 um. The macro row is then about 130 um wide and
+86 um tall with halos, and the logic band above it about 60 um tall.
+
+`chain_in_*` pins are on the west edge and `chain_out_*` pins on the east edge,
+in the same order at the same heights, in the logic band. The 562 hop pins on
+every second M4 track take about 54 um of edge on each side. The clock pin is at
+the middle of the north edge.
+
+Die outline
+~~~~~~~~~~~
+
+With the top row rotated, every slice clock pin sits on the central horizontal
+channel, the SRAMs of the top row lie along the north edge of the die, and both
+chain ends of slices 0 and 7 face the top column. A hop within a row is a
+straight M4 run across a 10 um channel, under the 12 um limit. The turn from
+slice 3 to slice 4 nests, because the rotation puts the pin nearest slice 3's
+north edge nearest slice 4's south edge. Its 562 nets each need their own
+vertical track, so the die keeps a 20 um margin east of slices 3 and 4, and the
+turn climbs there and over the two slices on M6 and M7, up to about 150 um.
+
+The die width is the top column (about 30 um), four slices, three channels and
+the east margin: 30 + 4 x 146 + 3 x 10 + 20 = 664 um. Its height is two slices
+and the central channel: 2 x 146 + 10 = 302 um. That is 2.2 to 1.
+
+Weight, activation and result pins spread over the west edge on M4 and M6, with
+the result pins near the middle, where the chain ends of slices 0 and 7 meet
+the column. The ring, test and reset pins sit on the south edge under the top
+column, and `core_clk` at the southwest corner. Top cells stay inside the column,
+and the channels hold only clock and repair buffers. Slices route on M1 to M5.
+The top routes signals up to M7 and uses M6 and M7 for the upper clock tree.
+
+Clock tree
+----------
+
+The top clock is a scripted H-tree. The trunk runs from the corner pin up the
+top column to the central channel, then east to the middle of the slice array.
+From there it splits twice along the channel and once across it, to one tap
+buffer beside each slice's clock pin. The path lengths from the middle are
+equal by construction, and the tap buffers are trimmed until the eight arrivals
+lie within 20 ps at SS. A ninth tap at the column-0 split drives the top
+logic's own tree, so that the top's chain-end registers share almost all of
+their clock path with slices 0 and 7.
+
+Each slice builds its own tree below its tap. The SRAM clock pins take the
+clock ahead of the registers, because the macros need 50 ps of hold at every
+corner. The lead is set at FF, at least 35 ps there (about 60 ps at SS), and one
+hold buffer for each SRAM input is budgeted as well. The hop registers stay on
+the balanced tree, because the port registers must lie within 30 ps of their
+mean arrival and the hierarchy within 100 ps of skew. Hop hold is paid by a
+minimum delay of 30 ps from each slice input pin to its register at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Insertion delay at SS
+     - Budget
+   * - corner pin to the slice taps (H-tree)
+     - 300 ps
+   * - slice tap to a register
+     - 200 ps
+   * - total, against the 600 ps limit
+     - 500 ps
+
+Port timing
+~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the block's own port
+registers, and those registers stay within 30 ps of that mean. With 500 ps of
+insertion a budget measured from the clock pin would not be met: results would
+have to be valid at 1000 - 400 - 30 = 570 ps after the pin edge, which leaves
+70 ps after a 500 ps clock path. The integration notes therefore state that the
+neighbouring blocks' registers must see the same clock latency as our port
+registers, at every corner, and the hand-off SDC gives that latency, measured
+after the clock tree, as the clock latency of the neighbours. Flat timing checks
+every external port with it.
+
+Power
+-----
+
+Each slice has M1 and M2 followpin rails and M5 straps, and its supply pins are
+those M5 straps. The top adds M6 and M7 straps over the slices and the main mesh
+on M8 and M9, which the package feeds through bumps on a 50 um grid for each
+rail. The 3% static IR budget is shared: 1% (7 mV at 0.7 V) inside a slice from
+its pins, and 2% (14 mV) in the top from the bumps to the slice pins.
+
+For the IR analysis all six SRAMs of a slice count as active, because one bank
+is read while the other is written: 4 x 3.0 + 2 x 1.8 = 15.6 mW per slice,
+125 mW for eight. The top's IR run draws each slice's full power (its logic under
+the sustained workload plus its SRAMs) at that slice's M5 supply pins, and a
+slice without a power figure fails the run. The bumps are modelled as sources:
+one feed point per bump on the M9 straps, on each rail's 50 um grid.
+
+Budgets
+-------
+
+At SS a register-to-register stage has about 1000 - 30 (uncertainty) - 50 (OCV)
+- 80 (clock-to-output and setup) = 840 ps. We plan every stage at 700 ps or
+less after synthesis, so wires and scan flip-flops fit. The SRAM read (218 ps,
+plus 10% because the macro has a typical view only) goes straight into a
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hop path
+     - Setup at SS
+     - Hold at FF
+   * - output register to slice pin
+     - 150 ps
+     -
+   * - wire across a channel, or the 3-to-4 turn of up to 150 um
+     - 120 ps
+     -
+   * - slice pin to input register
+     - 150 ps
+     - at least 30 ps
+   * - clock skew between neighbours, with OCV on the unshared path
+     - 60 ps
+     - 45 ps
+
+The slice constraints take the worst of all eight placements, so one SDC and
+one abstract serve every copy. In the slice SDC an input arrives 150 + 120 + 60
+= 330 ps after the mean edge, and an output must be valid 120 + 150 + 60 = 330 ps
+before the next one, which leaves each side 670 ps minus uncertainty for its own
+150 ps of logic and wire.
+
+Hold buffers must stay under 8% of the cell area, with about 2% planned for the
+SRAM inputs, and SLVT cells at or under 28% of the cells. The locked cell counts
+are twice the estimates (52,000 per slice and 28,000 for the top) and synthesis
+may reach 1.5 times them. `LANES` is chosen to come nearest the estimates, not
+the ceiling. The project's own scripts measure utilization, channels, tap
+arrivals, insertion delay, skew across the hierarchy, hold-buffer area and the
+SLVT share on the flat assembly, since `signoff` sees one level at a time.
