@@ -54,8 +54,8 @@ module wdu_bit_pointer
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      lane_block[l] <= 8'(1) << lane_next[l][5:3];
-      lane_byte[l] <= lane_next[l][2:0];
+      lane_block[l] <= 8'(1) << (lane_next[l] >> 3);
+      lane_byte[l] <= 3'(lane_next[l]);
     end
   end
 

@@ -73,8 +73,8 @@ module wdu_decoder
   logic [EXTRACT_STAGE:0] info_valid;
   cycle_info_t            info [EXTRACT_STAGE+1];
 
-  assign info_valid[0] = header_valid;
-  assign info[0] = header_info;
+  always_comb info_valid[0] = header_valid;
+  always_comb info[0] = header_info;
 
   for (genvar s = 1; s <= EXTRACT_STAGE; s++) begin : g_stage
     always_ff @(posedge clk) begin
@@ -90,14 +90,23 @@ module wdu_decoder
     end
   end
 
+  cycle_info_t extract_info;
+  always_comb extract_info = info[EXTRACT_STAGE];
+  cycle_info_t lead_info;
+  always_comb lead_info = info[LEAD_STAGE];
+  cycle_info_t pointer_info;
+  always_comb pointer_info = info[POINTER_STAGE];
+  cycle_info_t width_info;
+  always_comb width_info = info[POINTER_STAGE-1];
+
   // Payload line reads
   wdu_payload_reader u_payload_reader (
     .clk          (clk),
     .rst          (rst),
     .cycle_valid  (info_valid[LEAD_STAGE]),
-    .cycle_first  (info[LEAD_STAGE].first),
-    .cycle_bank   (info[LEAD_STAGE].bank),
-    .cycle_step   (info[LEAD_STAGE].step),
+    .cycle_first  (lead_info.first),
+    .cycle_bank   (lead_info.bank),
+    .cycle_step   (lead_info.step),
     .payload_read (payload_read),
     .payload_bank (payload_bank),
     .payload_addr (payload_addr)
@@ -122,9 +131,9 @@ module wdu_decoder
     .clk         (clk),
     .rst         (rst),
     .cycle_valid (info_valid[POINTER_STAGE]),
-    .cycle_last  (info[POINTER_STAGE].last),
-    .cycle_step  (info[POINTER_STAGE].step),
-    .next_width  (info[POINTER_STAGE-1].width),
+    .cycle_last  (pointer_info.last),
+    .cycle_step  (pointer_info.step),
+    .next_width  (width_info.width),
     .lane_block  (lane_block),
     .lane_byte   (lane_byte)
   );
@@ -142,15 +151,24 @@ module wdu_decoder
       .window (window)
     );
 
+    cycle_info_t lane_width_info;
+    cycle_info_t lane_base_info;
+    logic [LANES-1:0][3:0] lane_widths;
+    logic [LANES-1:0][7:0] lane_bases;
+    assign lane_width_info = info[EXTRACT_STAGE-1];
+    assign lane_base_info = info[EXTRACT_STAGE];
+    assign lane_widths = lane_width_info.width;
+    assign lane_bases = lane_base_info.base;
+
     always_ff @(posedge clk) begin
-      width_select <= 9'(1) << info[EXTRACT_STAGE-1].width[l];
+      width_select <= 9'(1) << lane_widths[l];
     end
 
     wdu_extractor u_extractor (
       .clk          (clk),
       .window       (window),
       .width_select (width_select),
-      .base         (info[EXTRACT_STAGE].base[l]),
+      .base         (lane_bases[l]),
       .weights      (weights[64*l +: 64])
     );
   end
@@ -163,7 +181,7 @@ module wdu_decoder
       row_error <= 1'b0;
     end else begin
       weights_valid <= info_valid[EXTRACT_STAGE];
-      row_last <= info_valid[EXTRACT_STAGE] && info[EXTRACT_STAGE].row_last;
+      row_last <= info_valid[EXTRACT_STAGE] && extract_info.row_last;
       row_error <= info_valid[EXTRACT_STAGE] && row_flag;
     end
   end

@@ -115,6 +115,7 @@ module wdu_header_unit
 
   // Slot select and width clamp
   logic [LANES-1:0][11:0] lane_field;
+  logic [11:0] field;
   logic [LANES-1:0][3:0]  lane_width;
   logic [4:0]             lane_step;
 
@@ -133,7 +134,8 @@ module wdu_header_unit
   always_comb begin
     lane_step = '0;
     for (int l = 0; l < LANES; l++) begin
-      lane_width[l] = lane_field[l][11] ? 4'd8 : lane_field[l][11:8];
+      field = lane_field[l];
+      lane_width[l] = field[11] ? 4'd8 : field[11:8];
       lane_step = lane_step + 5'(lane_width[l]);
     end
   end
@@ -186,7 +188,7 @@ module wdu_header_unit
     cycle_step <= lane_step;
     for (int l = 0; l < LANES; l++) begin
       cycle_width[l] <= lane_width[l];
-      cycle_base[l] <= lane_field[l][7:0];
+      cycle_base[l] <= 8'(lane_field[l]);
     end
   end
 
