@@ -596,7 +596,10 @@ A slice handles a distribution beat by kind:
   its word in bits 63:0.
 - A command beat starts a pass on the bank and is passed on unchanged.
 
-The top drives zero row sums with `chain_in_psum_valid` 0 into slice 0. When a
+To keep the hop wires quiet, a slice's beat fields keep their last values
+while `chain_out_valid` is 0, and `chain_out_psum` and `chain_out_psum_error`
+keep theirs while `chain_out_psum_valid` is 0. The top drives zero row sums with
+`chain_in_psum_valid` 0 into slice 0. When a
 slice finishes row `r` of a pass it adds the row sum in its input register (0
 if that register is not valid) to its own and puts the result in its output
 register, with the error flag set if its own flag or a valid incoming flag is

@@ -751,22 +751,18 @@ module kericho_wdu_tb;
     check_counters(planned_passes(), "bad_width");
   endtask
 
-  task automatic test_backpressure();
-    longint window_end;
-    longint last_open = 0;
-    plan(0, 0);
-    plan(3, 1);
-    plan(1, 0);
-    weight_idle_percent = 20;
-    act_idle_percent = 20;
-    weight_run = 1'b1;
-    act_run = 1'b1;
-    wait (results_seen >= 12);
+  // Passes that could start now: tiles committed and vectors fully sent
+  function automatic int passes_available();
+    int committed = 0;
+    for (int entry = 0; entry < weight_entry && entry < schedule_length; entry++)
+      committed += batch_of(schedule_tile[entry]);
+    return committed < act_vectors_sent ? committed : act_vectors_sent;
+  endfunction
 
-    // Longer than two passes with no result taken
-    @(negedge core_clk);
-    ready_hold_low = 1'b1;
-    repeat (2500) begin
+  // Results held back from the start of traffic: the ports fill and stop taking beats
+  task automatic stall_from_start(int count);
+    longint last_open = cycle;
+    repeat (count) begin
       @(negedge core_clk);
       if (wgt_in_ready || act_in_ready)
         last_open = cycle;
@@ -775,9 +771,60 @@ module kericho_wdu_tb;
       fail($sformatf("backpressure: input ports still open %0d cycles before the end of the stall", cycle - last_open));
     if (!res_out_valid)
       fail("backpressure: no result offered while res_out_ready was low");
+  endtask
+
+  // With results held back, passes start until fewer than 8 of the 16 credits are free
+  task automatic check_credits_held(string what);
+    logic [31:0] passes;
+    logic [31:0] beats;
+    int available;
+    int held;
+    available = passes_available();
+    core_cycles(200);
+    read_register(8'h13, beats);
+    read_register(8'h12, passes);
+    held = 8 * int'(passes) - int'(beats);
+    if (beats !== 32'(results_seen))
+      fail($sformatf("%s: RESULT_COUNT %0d, %0d beats taken", what, beats, results_seen));
+    if (held > 16)
+      fail($sformatf("%s: %0d passes started for %0d beats taken, more than 16 beats held", what, passes, beats));
+    else if (int'(passes) < available && held < 9)
+      fail($sformatf("%s: %0d passes started for %0d beats taken with %0d passes ready, so 8 credits lay idle",
+                     what, passes, beats, available));
+  endtask
+
+  task automatic test_backpressure();
+    logic [31:0] value;
+    int episode = 0;
+    plan(0, 0);
+    plan(3, 1);
+    plan(1, 0);
+    weight_idle_percent = 20;
+    act_idle_percent = 20;
+
+    // No result taken from the start: exactly two passes fit the credits
+    ready_hold_low = 1'b1;
+    weight_run = 1'b1;
+    act_run = 1'b1;
+    stall_from_start(4000);
+    read_register(8'h12, value);
+    if (value !== 32'd2)
+      fail($sformatf("backpressure: PASS_COUNT %0d with no result taken, expected 2", value));
+    check_credits_held("backpressure from the start");
     ready_hold_low = 1'b0;
     ready_percent = 30;
-    core_cycles(1500);
+    core_cycles(700);
+
+    // Stalls longer than two passes between stretches of slow draining
+    while (results_checked < 8 * planned_passes() - 16 && episode < 12) begin
+      ready_hold_low = 1'b1;
+      core_cycles(2000);
+      check_credits_held($sformatf("backpressure stall %0d", episode));
+      ready_hold_low = 1'b0;
+      ready_percent = $urandom_range(20, 90);
+      core_cycles($urandom_range(300, 1200));
+      episode++;
+    end
     ready_percent = 85;
     wait_results(8 * planned_passes(), 40000, "backpressure");
     expect_quiet(200, "backpressure");

@@ -292,11 +292,43 @@ module wdu_slice_tb;
     return out;
   endfunction
 
+  // Output fields of the previous cycle
+  logic [1:0]   last_kind;
+  logic [2:0]   last_count;
+  logic         last_bank;
+  logic [7:0]   last_addr;
+  logic [511:0] last_data;
+  logic         last_psum_error;
+  logic [31:0]  last_psum;
+  int           quiet = 0;
+
+  always @(posedge core_clk) begin
+    last_kind <= chain_out_kind;
+    last_count <= chain_out_count;
+    last_bank <= chain_out_bank;
+    last_addr <= chain_out_addr;
+    last_data <= chain_out_data;
+    last_psum_error <= chain_out_psum_error;
+    last_psum <= chain_out_psum;
+  end
+
   always @(posedge core_clk) begin
     automatic beat_t sent;
     automatic beat_t expected;
     if (running && cycle >= 3 && cycle < OBSERVED) begin
       sent = cycle - 3 < SLOTS ? slot_beat[cycle - 3] : '0;
+
+      // Quiet hop wires, judged once the reset has acted
+      if (cycle >= 4 && chain_out_valid === 1'b0) begin
+        if (chain_out_kind !== last_kind || chain_out_count !== last_count || chain_out_bank !== last_bank
+            || chain_out_addr !== last_addr || chain_out_data !== last_data)
+          fail("beat fields changed while chain_out_valid was 0");
+        else
+          quiet++;
+      end
+      if (cycle >= 4 && chain_out_psum_valid === 1'b0 && (chain_out_psum !== last_psum || chain_out_psum_error !== last_psum_error))
+        fail($sformatf("chain_out_psum %h error %b changed from %h error %b while chain_out_psum_valid was 0",
+                       chain_out_psum, chain_out_psum_error, last_psum, last_psum_error));
 
       // Reset and beat forwarding
       if (chain_out_rst !== sent.rst)
@@ -470,7 +502,7 @@ module wdu_slice_tb;
     if (rows_seen != rows_planned)
       fail($sformatf("%0d of %0d row sums seen", rows_seen, rows_planned));
     $display("FIGURE cycles %0d", cycle);
-    $display("%s: %0d row sums and %0d forwarded beats checked", test_name, rows_seen, forwarded);
+    $display("%s: %0d row sums, %0d forwarded beats and %0d idle cycles checked", test_name, rows_seen, forwarded, quiet);
     if (errors == 0)
       $display("BENCH PASS");
     else begin

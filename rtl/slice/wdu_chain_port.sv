@@ -121,7 +121,7 @@ module wdu_chain_port
   // the pass timing of the top never produces one.
   always_ff @(posedge clk) begin
     chain_out_psum_valid <= row_valid && !rst;
-    if (row_valid) begin
+    if (row_valid && !rst) begin
       chain_out_psum <= row_sum + incoming_sum;
       chain_out_psum_error <= row_error || (in_psum_valid && in_psum_error);
     end
