@@ -1,0 +1,49 @@
+# Kericho-WDU build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line.
+# DFFHQx4 has no scan twin.
+ASAP7_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Decode slice
+SLICE_WORK = $(CURDIR)/build/wdu_slice
+SLICE_VARIANT ?= base
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/wdu_slice/$(SLICE_VARIANT)
+SLICE_LOGS = $(SLICE_WORK)/logs/asap7/wdu_slice/$(SLICE_VARIANT)
+SLICE_ORFS = mkdir -p $(SLICE_WORK) && cd $(SLICE_WORK) && \
+  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/wdu_slice/config.mk WORK_HOME=$(SLICE_WORK) \
+  NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(SLICE_VARIANT) DONT_USE_CELLS="$(ASAP7_DONT_USE)" $(SLICE_ARGS)
+
+.PHONY: slice-synth slice-floorplan slice-gp slice-place slice-check early slice-ci slice-clean
+
+# OpenSTA only warns about a constraint that matches nothing, so the first
+# step that reads the SDC is searched for those warnings.
+slice-synth:
+	$(SLICE_ORFS) synth
+	@! grep -E 'STA-(0349|0351|0353|0361|0363|0366|0471)' $(SLICE_LOGS)/1_synth.log || \
+	  { echo "wdu_slice: a constraint matches nothing"; exit 1; }
+
+slice-floorplan: slice-synth
+	$(SLICE_ORFS) floorplan
+
+slice-gp: slice-floorplan
+	$(SLICE_ORFS) $(SLICE_RESULTS)/3_3_place_gp.odb
+
+slice-place: slice-floorplan
+	$(SLICE_ORFS) place
+
+slice-check: slice-place
+	SLICE_DB=$(SLICE_RESULTS)/3_place.odb SLICE_CONFIG=flow/wdu_slice/config.mk \
+	  openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
+
+early: slice-place
+	signoff run signoff/wdu_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/signoff_early_slice
+
+# Constraints, floorplan and scan of the placed slice, as CI runs them
+slice-ci: slice-check early
+
+slice-clean:
+	rm -rf $(SLICE_WORK)/logs $(SLICE_WORK)/objects $(SLICE_WORK)/reports $(SLICE_WORK)/results
