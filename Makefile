@@ -47,3 +47,11 @@ slice-ci: slice-check early
 
 slice-clean:
 	rm -rf $(SLICE_WORK)/logs $(SLICE_WORK)/objects $(SLICE_WORK)/reports $(SLICE_WORK)/results
+
+# Top level
+include flow/kericho_wdu/top.mk
+
+# Checks of every landing (.ci/run)
+.PHONY: ci
+ci:
+	scripts/ci.sh

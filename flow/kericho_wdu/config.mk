@@ -1,0 +1,56 @@
+# ORFS configuration of the top level kericho_wdu
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW_DIR := $(PROJECT_ROOT)/flow/kericho_wdu
+SLICE_ABSTRACT ?= $(PROJECT_ROOT)/build/slice_abstract
+
+export PLATFORM = asap7
+export DESIGN_NAME = kericho_wdu
+export DESIGN_NICKNAME = kericho_wdu
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/wdu_pkg.sv \
+  $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+  $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/kericho_wdu.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# The slice is a hardened block: synthesis sees its Liberty cell only, never its RTL.
+export SYNTH_BLACKBOXES = wdu_slice
+export ADDITIONAL_LEFS = $(SLICE_ABSTRACT)/wdu_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_ABSTRACT)/wdu_slice_slow.lib
+
+# Timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_ABSTRACT)/wdu_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_ABSTRACT)/wdu_slice_fast.lib
+
+# Floorplan
+# floorplan.tcl replaces this estimate with the outline derived from the slice abstract.
+export DIE_AREA = 0 0 664 302
+export CORE_AREA = 0 0 664 302
+export TOP_COLUMN_WIDTH = 30
+export SLICE_CHANNEL = 10
+export EAST_MARGIN = 20
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_report.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Repair margins
+export HOLD_SLACK_MARGIN = 10
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl

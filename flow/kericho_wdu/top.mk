@@ -1,0 +1,60 @@
+# Top level kericho_wdu: slice abstract, synthesis, floorplan, placement and early sign-off
+
+KERICHO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_WORK := $(KERICHO_ROOT)/build/kericho_wdu
+TOP_RESULTS := $(TOP_WORK)/results/asap7/kericho_wdu/base
+TOP_LOGS := $(TOP_WORK)/logs/asap7/kericho_wdu/base
+SLICE_ABSTRACT := $(KERICHO_ROOT)/build/slice_abstract
+SLICE_RESULTS ?= $(KERICHO_ROOT)/build/wdu_slice/results/asap7/wdu_slice/base
+SLICE_DB ?= $(firstword $(wildcard $(addprefix $(SLICE_RESULTS)/,6_final.odb 4_cts.odb 3_place.odb 2_floorplan.odb)))
+SLICE_VIEWS := $(addprefix $(SLICE_ABSTRACT)/,wdu_slice.lef wdu_slice_slow.lib wdu_slice_typical.lib wdu_slice_fast.lib)
+
+# The platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
+# DFFHQx4 has no scan twin, and scan flops are swapped in after synthesis.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+NUM_CORES ?= 4
+TOP_ORFS := mkdir -p $(TOP_WORK) && cd $(TOP_WORK) && \
+  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(KERICHO_ROOT)/flow/kericho_wdu/config.mk WORK_HOME=$(TOP_WORK) \
+  SLICE_ABSTRACT=$(SLICE_ABSTRACT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)"
+
+TOP_IMAGE_LEFS := $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(SLICE_ABSTRACT)/wdu_slice.lef
+
+.PHONY: top-abstract top-synth top-floorplan top-place top-early
+
+# Slice views
+# Each Liberty view is written in a session of its own with one corner loaded.
+top-abstract: $(SLICE_VIEWS)
+
+$(SLICE_VIEWS) &: $(SLICE_DB) $(KERICHO_ROOT)/constraints/wdu_slice.sdc
+	@test -n "$(SLICE_DB)" || { echo "top-abstract: no slice floorplan or placement under $(SLICE_RESULTS)"; exit 1; }
+	cd $(KERICHO_ROOT) && for corner in slow typical fast; do \
+	  SLICE_DB=$(SLICE_DB) SLICE_SDC=$(KERICHO_ROOT)/constraints/wdu_slice.sdc ABSTRACT_CORNER=$$corner \
+	  ABSTRACT_DIR=$(SLICE_ABSTRACT) openroad -exit -no_init -threads 4 \
+	  $(KERICHO_ROOT)/flow/kericho_wdu/slice_abstract.tcl || exit 1; \
+	done
+
+# Top flow
+# OpenSTA only warns about a constraint that matches nothing, so the first step
+# that reads the SDC is searched for those warnings.
+top-synth: $(SLICE_VIEWS)
+	$(TOP_ORFS) synth
+	@! grep -E 'STA-(0349|0351|0353|0361|0363|0366|0471|0473)' $(TOP_LOGS)/1_synth.log || \
+	  { echo "kericho_wdu: a constraint matches nothing"; exit 1; }
+
+# ORFS does not track the hook scripts, so these stages always start afresh.
+top-floorplan: top-synth
+	$(TOP_ORFS) clean_floorplan
+	$(TOP_ORFS) floorplan
+
+top-place: top-floorplan
+	$(TOP_ORFS) clean_place
+	$(TOP_ORFS) place
+	$(PYTHON_EXE) $(KERICHO_ROOT)/flow/kericho_wdu/place_image.py $(TOP_RESULTS)/3_place.def \
+	  $(TOP_WORK)/kericho_wdu_placed.png $(addprefix --lef ,$(TOP_IMAGE_LEFS))
+
+# Constraints of every mode on the synthesized netlist
+top-early: top-synth
+	cd $(KERICHO_ROOT) && signoff run signoff/kericho_wdu.toml -j 4 --early $(TOP_RESULTS)/1_2_yosys.v \
+	  --out build/signoff_early_top

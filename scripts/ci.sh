@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Checks of every landing: function at both levels, the four-state run, the
+# slice flow through placement with its floorplan check, and early sign-off of
+# both levels. The function checks run beside the slice flow.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+logs=build/ci
+rm -rf "$logs"
+mkdir -p "$logs"
+
+run() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "CI $name: passed in $((SECONDS - start)) s"
+    touch "$logs/$name.passed"
+  else
+    echo "CI $name: FAILED in $((SECONDS - start)) s, last lines of $logs/$name.log:"
+    tail -n 30 "$logs/$name.log"
+    touch "$logs/$name.failed"
+    return 1
+  fi
+}
+
+# Function checks, four cores each
+run slice_function signoff run signoff/wdu_slice.toml -j 4 --only lock,design,bench,mutants --out "$logs/slice_function" &
+slice_function=$!
+run top_function signoff run signoff/kericho_wdu.toml -j 4 --only lock,design,bench,mutants --out "$logs/top_function" &
+top_function=$!
+
+# Slice flow through detailed placement, its checks and early sign-off, then the top
+failed=0
+run xcheck tests/xcheck/run.sh rtl "$logs/xcheck" || failed=1
+run slice_flow make slice-ci NUM_CORES=8 || failed=1
+run top_early make top-early || failed=1
+
+wait $slice_function || failed=1
+wait $top_function || failed=1
+
+grep -h "^SIGNOFF\|^figures" "$logs"/*_function.log || true
+passed=$(find "$logs" -maxdepth 1 -name '*.passed' | wc -l)
+failures=$(find "$logs" -maxdepth 1 -name '*.failed' | wc -l)
+echo "$passed passed, $failures failed"
+if ((failed || failures)); then
+  echo "CI: FAILED"
+  exit 1
+fi
+echo "CI: passed"
