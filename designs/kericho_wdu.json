@@ -75,14 +75,16 @@
       "+test=bad_width",
       "+test=backpressure",
       "+test=earliest",
-      "+test=registers"
+      "+test=registers",
+      "+test=reset_ring_access"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/wdu_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "wdu_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -87,9 +87,12 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
      - The slice does not fit 126 um at 52%: the macro channels and the hop pins
        need more room than the first estimate gave.
      - high
-     - Utilization counted as sign-off counts it; slice about 146 x 146 um with
-       a 130 x 86 um macro row and a 60 um logic band.
-     - floorplan check in CI (`scripts/check_floorplan.py`); slice placement
+     - Utilization counted as sign-off counts it; the slice came out at
+       153.36 um square with an 86 um macro row, channels of 17.28 and
+       9.07 um sized by track count, and a 63 um logic band.
+     - floorplan check in CI (`scripts/check_floorplan.tcl`); slice placed at
+       52.7% with WNS 0 at SS (`runs/slice_place.rst`); global route still
+       open
    * - R10
      - Hop register clock offsets of plus and minus 40 ps break hold inside the
        slice on about 530 bits.

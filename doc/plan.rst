@@ -186,27 +186,41 @@ the west edge.
 Slice outline
 ~~~~~~~~~~~~~
 
-Utilization is counted as the sign-off counts it, standard cells and macros
-over the core area, and the slice starts at 52%. The six macros take
-4 x 16.72 x 84 + 2 x 16.72 x 42 = 7,022 um2. With about 4,000 um2 of cells
-(scan flip-flops in), the core is (4,000 + 7,022) / 0.52 = 21,200 um2, a slice
-of about 146 x 146 um. The trial synthesis gives the real cell area, recorded
-in the runs table.
+Utilization is counted as the sign-off counts it, standard cells, taps and
+macros over the core area, and the slice starts at 52%. The six macros take
+4 x 16.72 x 84 + 2 x 16.72 x 42 = 7,022 um2. The first synthesis gave
+3,657 um2 of cells with two lanes. Scan flip-flops add about 420 um2, the tie
+cells of the unstitched scan inputs about 250 um2 and the taps about 105 um2,
+about 4,440 um2 in all. The core is then (4,440 + 7,022) / 0.52 = 22,040 um2,
+or 148.5 um square, which we round up to 149.04 um (69 rows of 2.16 um). With
+a 2.16 um margin on each side the slice outline is 153.36 um square.
 
-In slice coordinates the SRAMs stand along the south edge. Every macro has all
-of its pins on one long edge, on M4 at a 0.288 um pitch (267 pins on a 256x128).
-The payload pair of each bank faces each other across a pin channel (one macro
-mirrored), so a payload channel carries 534 nets north. The vertical routing
-layers inside the slice are M3 (36 nm pitch) and M5 (48 nm), about 48 tracks per
-micron together. With about two thirds of them usable next to the macros'
-obstructions, 534 nets need about 17 um. The two header macros are stacked with
-their own channel of about 8 um. The macro row is then about 130 um wide and
-86 um tall with halos, and the logic band above it about 60 um tall.
+In slice coordinates the SRAMs stand along the south edge, each with a 2 um
+halo. Every macro has all of its pins on one long edge, on M4 at a 0.288 um
+pitch (267 pins on a 256x128, 139 on a 256x64). The payload pair of each bank
+faces each other across a pin channel (one macro mirrored), so a payload
+channel carries 534 nets north. The vertical routing layers inside the slice
+are M3 (36 nm pitch) and M5 (48 nm), 1/0.036 + 1/0.048 = 48.6 tracks per
+micron. With 65% of them usable next to the macros' obstructions, 534 nets
+need 16.9 um, which we round to 17.28 um on the 0.432 um placement grid. The
+two header macros are stacked (bank 0 below bank 1) with their own channel of
+278 nets, 9.07 um. M4 and M2 do not limit the channels, because the macro pins
+are six M4 tracks apart. From west to east the macro row holds the bank 0
+payload pair, the header channel and stack, a 21.7 um column of standard
+cells, and the bank 1 payload pair against the east edge. The row is 86 um
+tall with halos, and the logic band above it 63 um. The channels carry soft
+placement blockages, so only buffers are placed in them.
 
 `chain_in_*` pins are on the west edge and `chain_out_*` pins on the east edge,
-in the same order at the same heights, in the logic band. The 562 hop pins on
-every second M4 track take about 54 um of edge on each side. The clock pin is at
-the middle of the north edge.
+in the same order at the same heights, in the logic band. The 566 pins of a
+side (562 hop signals and four scan pins) are on M4 at 0.096 um, every second
+track, and take 54.3 um of edge, centred in the band (y = 92.5 to 146.8 um).
+From the south they run data, address, bank, count, kind, valid, reset and the
+row sum, so input and output of the same bit sit at the same height. The hop
+registers are placed in columns within 8 um of their pins, so each side of a
+hop spends its budget on the wire inside the slice and not on a register
+pulled towards the logic. `core_clk` is at the middle of the north edge on M5,
+with `scan_en` and `test_mode` beside it.
 
 Die outline
 ~~~~~~~~~~~
@@ -220,16 +234,21 @@ north edge nearest slice 4's south edge. Its 562 nets each need their own
 vertical track, so the die keeps a 20 um margin east of slices 3 and 4, and the
 turn climbs there and over the two slices on M6 and M7, up to about 150 um.
 
-The die width is the top column (about 30 um), four slices, three channels and
-the east margin: 30 + 4 x 146 + 3 x 10 + 20 = 664 um. Its height is two slices
-and the central channel: 2 x 146 + 10 = 302 um. That is 2.2 to 1.
+The die width is the top column (30 um), four slices, three channels and the
+east margin: 30 + 4 x 153.36 + 3 x 10.03 + 20.04 = 693.58 um. Its height is two
+slices, the central channel and one empty row at the bottom and top, which
+keeps the edge rails' vias: 2 x 153.36 + 10.01 + 2 x 0.27 = 317.52 um. That is
+2.18 to 1. The channels are a few nanometres over 10 um because each slice
+origin is moved onto the tracks of its hop and clock pins. The top logic's
+30,505 cells take 48.6% of the column after placement.
 
-Weight, activation and result pins spread over the west edge on M4 and M6, with
-the result pins near the middle, where the chain ends of slices 0 and 7 meet
-the column. The ring, test and reset pins sit on the south edge under the top
-column, and `core_clk` at the southwest corner. Top cells stay inside the column,
-and the channels hold only clock and repair buffers. Slices route on M1 to M5.
-The top routes signals up to M7 and uses M6 and M7 for the upper clock tree.
+Weight, activation and result pins spread over the west edge on M4 and M6,
+with the weight pins beside slice 0's chain entry, the result pins beside
+slice 7's chain exit near the middle, and the activation pins above them. The
+ring, test and reset pins sit on the south edge under the top column, and
+`core_clk` at the southwest corner. Top cells stay inside the column, and the
+channels hold only clock and repair buffers. Slices route on M1 to M5. The
+top routes signals up to M7 and uses M6 and M7 for the upper clock tree.
 
 Clock tree
 ----------

@@ -952,6 +952,278 @@ module kericho_wdu_tb;
     expect_write(8'h10, 32'h1, 0, "CONTROL on");
   endtask
 
+  // Resets meeting register ring accesses
+
+  function automatic logic [47:0] answer(logic [47:0] request, bit error, logic [31:0] data);
+    return {request[47:44], 1'b1, request[42], error, request[40:32], data};
+  endfunction
+
+  function automatic logic [47:0] passed_on(logic [47:0] request);
+    if (request[43])
+      return request;
+    return {request[47:44] - 4'd1, request[43:0]};
+  endfunction
+
+  task automatic wait_ring_messages(int count, int limit);
+    for (int waited = 0; waited < limit && ring_received.size() < count; waited++)
+      @(negedge ring_clk);
+  endtask
+
+  task automatic expect_ring_message(logic [47:0] expected, string what);
+    logic [47:0] reply;
+    if (ring_received.size() == 0) begin
+      fail($sformatf("%s: no message, expected %h", what, expected));
+    end else begin
+      reply = ring_received.pop_front();
+      if (reply !== expected)
+        fail($sformatf("%s: message %h, expected %h", what, reply, expected));
+    end
+  endtask
+
+  task automatic wait_ports_reopen(string what);
+    for (int waited = 0; waited < 64; waited++) begin
+      @(negedge core_clk);
+      if (wgt_in_ready && act_in_ready)
+        return;
+    end
+    fail($sformatf("%s: ports still closed 64 cycles after rst_n rose", what));
+  endtask
+
+  // A CONTROL read with rst_n falling at an offset and held low
+  task automatic core_reset_under_read(realtime offset, inout int normal, inout int refused);
+    logic [47:0] core_read;
+    logic [47:0] passing_write;
+    logic [47:0] passing_reply;
+    logic [47:0] reply;
+    logic [47:0] late [5];
+    logic [31:0] late_data [5];
+    bit late_error [5];
+    string what;
+    what = $sformatf("core reset %0.1f ns after a CONTROL read", offset);
+    core_read = message(0, 0, 0, 0, 0, 8'h10, 32'h5EED00A5);
+    passing_write = message(3, 0, 1, 0, 0, 8'h10, 32'd0);
+    passing_reply = message(0, 1, 0, 1, 1, 8'h12, 32'd0);
+
+    @(negedge ring_clk);
+    ring_sent.push_back(core_read);
+    ring_sent.push_back(passing_write);
+    ring_sent.push_back(passing_reply);
+    #(offset);
+    rst_n = 1'b0;
+
+    // Read answered once, then the ring carries on with the core still in reset
+    wait_ring_messages(3, 20);
+    if (ring_received.size() != 3) begin
+      fail($sformatf("%s: %0d messages out after 20 ring cycles, expected 3", what, ring_received.size()));
+    end else begin
+      reply = ring_received.pop_front();
+      if (reply === answer(core_read, 1'b1, 32'd0))
+        refused++;
+      else if (reply === answer(core_read, 1'b0, 32'd1))
+        normal++;
+      else
+        fail($sformatf("%s: answered %h", what, reply));
+      expect_ring_message(passed_on(passing_write), {what, ", request for another front end"});
+      expect_ring_message(passing_reply, {what, ", response from another front end"});
+    end
+
+    // Accesses that start in the core reset. Read requests carry data that the answer must replace.
+    late[0] = message(0, 0, 0, 0, 0, 8'h02, 32'h0000FFFF);
+    late[1] = message(0, 0, 0, 0, 0, 8'h12, 32'hFFFF0000);
+    late[2] = message(0, 0, 1, 0, 0, 8'h10, 32'd0);
+    late[3] = message(0, 0, 0, 0, 0, 8'h01, 32'd0);
+    late[4] = message(0, 0, 0, 0, 0, 8'h00, 32'd0);
+    late_data = '{32'd1, 32'd0, 32'd0, 32'hA5A5F00D, 32'h4B570001};
+    late_error = '{1'b0, 1'b1, 1'b1, 1'b0, 1'b0};
+    foreach (late[index])
+      ring_sent.push_back(late[index]);
+    wait_ring_messages(5, 40);
+    foreach (late[index])
+      expect_ring_message(answer(late[index], late_error[index], late_data[index]), {what, ", in reset"});
+    if (ring_received.size() != 0)
+      fail($sformatf("%s: %0d messages beyond the requests", what, ring_received.size()));
+    ring_received.delete();
+
+    rst_n = 1'b1;
+    wait_ports_reopen(what);
+    ring_cycles(3);
+    expect_read(8'h02, 32'd0, {what, ", RING_STATUS after"});
+    expect_read(8'h10, 32'd1, {what, ", CONTROL after"});
+  endtask
+
+  // A write of CONTROL = 0 around a 4-cycle core reset
+  task automatic core_reset_under_write(realtime offset, inout int early, inout int refused);
+    logic [47:0] write;
+    logic [47:0] reply;
+    logic [31:0] expected = 32'd1;
+    bit answered_in_reset;
+    string what;
+    what = $sformatf("core reset %0.1f ns after a CONTROL write", offset);
+    write = message(0, 0, 1, 0, 0, 8'h10, 32'd0);
+
+    @(negedge ring_clk);
+    ring_sent.push_back(write);
+    #(offset);
+    rst_n = 1'b0;
+    core_cycles(4);
+    rst_n = 1'b1;
+    wait_ports_reopen(what);
+    answered_in_reset = ring_received.size() != 0;
+    wait_ring_messages(1, 20);
+    if (ring_received.size() != 1) begin
+      fail($sformatf("%s: %0d messages out, expected 1", what, ring_received.size()));
+    end else begin
+      reply = ring_received.pop_front();
+      if (reply === answer(write, 1'b1, 32'd0)) begin
+        refused++;
+      end else if (reply !== answer(write, 1'b0, 32'd0)) begin
+        fail($sformatf("%s: answered %h", what, reply));
+      end else if (answered_in_reset) begin
+        early++;
+      end else begin
+        // Answered only after the core left reset, so a plain write
+        expected = 32'd0;
+      end
+    end
+    ring_received.delete();
+
+    // A stale request repeated after the reset would clear CONTROL later
+    expect_read(8'h10, expected, {what, ", CONTROL"});
+    ring_cycles(20);
+    expect_read(8'h10, expected, {what, ", CONTROL later"});
+    ring_cycles(40);
+    expect_read(8'h10, expected, {what, ", CONTROL much later"});
+    if (expected == 32'd0)
+      expect_write(8'h10, 32'd1, 0, {what, ", CONTROL on again"});
+  endtask
+
+  // A write that flips CONTROL, cut by a 5-cycle ring reset
+  task automatic ring_reset_under_write(realtime offset, inout logic [31:0] control, inout int done, inout int dropped);
+    logic [31:0] written;
+    logic [47:0] write;
+    logic [47:0] check;
+    logic [47:0] reply;
+    logic [31:0] value;
+    bit answered = 1'b0;
+    bit held;
+    int taken_after = -1;
+    string what;
+    what = $sformatf("ring reset %0.1f ns after a CONTROL write", offset);
+    written = {31'd0, ~control[0]};
+    write = message(0, 0, 1, 0, 0, 8'h10, written);
+    check = message(0, 0, 0, 0, 0, 8'h10, 32'd0);
+
+    @(negedge ring_clk);
+    ring_sent.push_back(write);
+    #(offset);
+    ring_rst_n = 1'b0;
+    ring_check_hold = 1'b0;
+    ring_cycles(5);
+    if (ring_in_ready || ring_out_valid)
+      fail($sformatf("%s: ring port open in reset", what));
+    held = ring_sent.size() != 0;
+    while (ring_received.size() != 0) begin
+      reply = ring_received.pop_front();
+      if (reply === answer(write, 1'b0, 32'd0))
+        answered = 1'b1;
+      else
+        fail($sformatf("%s: message %h before the reset", what, reply));
+    end
+
+    // A CONTROL read offered across the release, behind the write if that was never taken
+    ring_sent.push_back(check);
+    ring_rst_n = 1'b1;
+    ring_check_hold = 1'b1;
+    // Two synchronizer and two plain flip-flops, then the ready register, so it is taken on the sixth edge
+    for (int waited = 0; waited < 6; waited++) begin
+      @(negedge ring_clk);
+      if (ring_sent.size() < (held ? 2 : 1)) begin
+        taken_after = waited + 1;
+        break;
+      end
+    end
+    if (taken_after < 0)
+      fail($sformatf("%s: request offered across the release not taken within 6 ring cycles", what));
+    if (held) begin
+      wait_ring_messages(1, 20);
+      expect_ring_message(answer(write, 1'b0, 32'd0), {what, ", write taken after the reset"});
+      answered = 1'b1;
+    end
+    wait_ring_messages(1, 20);
+    if (ring_received.size() != 1) begin
+      fail($sformatf("%s: %0d messages after the reset, expected 1", what, ring_received.size()));
+      ring_received.delete();
+      value = control;
+    end else begin
+      reply = ring_received.pop_front();
+      value = reply[31:0];
+      if (reply !== answer(check, 1'b0, control) && reply !== answer(check, 1'b0, written))
+        fail($sformatf("%s: first read after the reset answered %h", what, reply));
+      else if (answered && value !== written)
+        fail($sformatf("%s: write answered without error but CONTROL reads %h", what, value));
+    end
+    if (value === written)
+      done++;
+    else
+      dropped++;
+
+    // Done once or not at all, never later
+    ring_cycles(10);
+    expect_read(8'h10, value, {what, ", CONTROL later"});
+    ring_cycles(30);
+    expect_read(8'h10, value, {what, ", CONTROL much later"});
+    control = value;
+  endtask
+
+  task automatic test_reset_ring_access();
+    int normal = 0;
+    int refused = 0;
+    int early = 0;
+    int done = 0;
+    int dropped = 0;
+    logic [31:0] control = 32'd1;
+    expect_write(8'h01, 32'hA5A5F00D, 0, "reset_ring_access, SCRATCH");
+
+    // Steps of 1.7 ns from a ring falling edge never put a reset edge on a clock edge
+    for (int step = 0; step < 40; step++)
+      core_reset_under_read(1.7 * step, normal, refused);
+    $display("note: CONTROL read under a core reset: %0d answered, %0d refused", normal, refused);
+    if (normal == 0 || refused == 0)
+      fail("reset_ring_access: the read sweep did not reach both outcomes");
+
+    refused = 0;
+    for (int step = 0; step < 40; step++)
+      core_reset_under_write(1.7 * step, early, refused);
+    $display("note: CONTROL write under a core reset: %0d answered before, %0d refused", early, refused);
+    if (refused == 0)
+      fail("reset_ring_access: no write in the sweep was refused");
+
+    // Counters count again after the resets
+    plan(6, 0);
+    run_schedule(10000, "reset_ring_access, after the core resets");
+    check_counters(planned_passes(), "reset_ring_access, after the core resets");
+
+    // Ring resets with tiles running
+    weight_run = 1'b0;
+    act_run = 1'b0;
+    schedule_length = 0;
+    plan(0, 0);
+    plan(3, 1);
+    plan(2, 0);
+    restart_traffic();
+    weight_run = 1'b1;
+    act_run = 1'b1;
+    for (int step = 0; step < 36; step++)
+      ring_reset_under_write(1.3 * step, control, done, dropped);
+    $display("note: CONTROL write under a ring reset: %0d done, %0d dropped", done, dropped);
+    if (done == 0 || dropped == 0)
+      fail("reset_ring_access: the ring reset sweep did not reach both outcomes");
+    wait_results(8 * planned_passes(), 20000, "reset_ring_access, under ring resets");
+    expect_quiet(200, "reset_ring_access");
+    expect_read(8'h11, 32'd0, "reset_ring_access, STATUS");
+    expect_read(8'h01, 32'd0, "reset_ring_access, SCRATCH cleared by the ring reset");
+  endtask
+
   // Main sequence
   string test_name;
 
@@ -970,6 +1242,7 @@ module kericho_wdu_tb;
       "backpressure": test_backpressure();
       "earliest":    test_earliest();
       "registers":   test_registers();
+      "reset_ring_access": test_reset_ring_access();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", cycle);

@@ -452,6 +452,7 @@ module kericho_wdu
   wdu_result_unit u_result_unit (
     .clk(core_clk),
     .rst(core_hold),
+    .scan_en(scan_en),
     .row_valid(row_valid),
     .row_error(row_error),
     .row_sum(row_sum),

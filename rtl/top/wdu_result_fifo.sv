@@ -1,12 +1,13 @@
 // Result beat packing, 16-beat FIFO and output register
 //
-// Results are written straight into their slots of the tail entry, so no
-// separate packing register is needed. The output register holds the head
-// beat, and 15 stored entries plus that register make the 16 beats that the
-// result credits allow.
+// Rows 0 to 6 of a beat wait in a staging register, and row 7 is written
+// together with them into the tail entry, so every entry loads a whole beat on
+// its own gated clock. The output register holds the head beat, and 15 stored
+// entries plus that register make the 16 beats that the result credits allow.
 module wdu_result_fifo (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         write,
   input  logic [15:0]  write_data,
   output logic         res_out_valid,
@@ -17,13 +18,15 @@ module wdu_result_fifo (
 );
 
   localparam int DEPTH = 15;
+  localparam int ROWS = 8;
   localparam logic [15:0] FLAGGED_RESULT = 16'h7FC1;
 
-  // Packing into the tail entry
   logic [127:0] entries [DEPTH];
+  logic [111:0] staged;
   logic [2:0]   slot;
   logic [3:0]   tail;
   logic [3:0]   head;
+  logic [3:0]   head_next;
   logic [3:0]   stored;
   logic         beat_full;
   logic         load;
@@ -31,15 +34,46 @@ module wdu_result_fifo (
   assign beat_full = write && (slot == 3'd7);
   assign load = (stored != 4'd0) && (!res_out_valid || res_out_ready);
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      for (int j = 0; j < 8; j++) begin
-        if (write && (tail == 4'(i)) && (slot == 3'(j))) begin
-          entries[i][16*j +: 16] <= write_data;
-        end
-      end
+  // Staging rows
+  for (genvar j = 0; j < ROWS - 1; j++) begin : g_row
+    logic        row_clk;
+    logic [15:0] row_q;
+
+    wdu_clock_gate u_gate (
+      .clk(clk),
+      .enable(write && (slot == 3'(j))),
+      .test_enable(scan_en),
+      .gated_clk(row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row_q <= write_data;
     end
+
+    assign staged[16*j +: 16] = row_q;
   end
+
+  // Stored beats
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic         entry_clk;
+    logic [127:0] entry_q;
+
+    wdu_clock_gate u_gate (
+      .clk(clk),
+      .enable(beat_full && (tail == 4'(i))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= {write_data, staged};
+    end
+
+    assign entries[i] = entry_q;
+  end
+
+  // Pointers and fill level
+  assign head_next = (head == 4'(DEPTH - 1)) ? 4'd0 : head + 4'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -55,7 +89,7 @@ module wdu_result_fifo (
         tail <= (tail == 4'(DEPTH - 1)) ? 4'd0 : tail + 4'd1;
       end
       if (load) begin
-        head <= (head == 4'(DEPTH - 1)) ? 4'd0 : head + 4'd1;
+        head <= head_next;
       end
       if (beat_full && !load) begin
         stored <= stored + 4'd1;
@@ -76,10 +110,29 @@ module wdu_result_fifo (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      res_out_data <= entries[head];
+  // The head pointer is kept once per row so that no single flop drives the
+  // read multiplexers of all 128 bits. The keep attribute stops synthesis from
+  // merging the equal copies.
+  for (genvar j = 0; j < ROWS; j++) begin : g_read
+    logic [3:0]  read_head;
+    logic [15:0] data_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_head <= 4'd0;
+      end else if (load) begin
+        read_head <= head_next;
+      end
     end
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        data_q <= entries[read_head][16*j +: 16];
+      end
+    end
+
+    assign res_out_data[16*j +: 16] = data_q;
   end
 
   assign beat_sent = res_out_valid && res_out_ready;
@@ -88,7 +141,7 @@ module wdu_result_fifo (
   // counted from its data instead of being stored beside it.
   always_comb begin
     beat_error_rows = 4'd0;
-    for (int j = 0; j < 8; j++) begin
+    for (int j = 0; j < ROWS; j++) begin
       beat_error_rows = beat_error_rows + 4'(res_out_data[16*j +: 16] == FLAGGED_RESULT);
     end
   end

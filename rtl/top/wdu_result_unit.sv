@@ -7,6 +7,7 @@
 module wdu_result_unit (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         row_valid,
   input  logic         row_error,
   input  logic [31:0]  row_sum,
@@ -39,6 +40,7 @@ module wdu_result_unit (
   logic       pass_tail;
   logic [1:0] pass_count;
   logic [5:0] row;
+  logic [5:0] row_next;
   logic       row_bank;
   logic       row_last;
   logic       pass_done;
@@ -46,6 +48,7 @@ module wdu_result_unit (
   assign row_bank = pass_banks[pass_head];
   assign row_last = pass_lasts[pass_head];
   assign pass_done = row_valid && (row == 6'd63);
+  assign row_next = row + 6'(row_valid);
 
   always_ff @(posedge clk) begin
     if (pass_start) begin
@@ -72,10 +75,28 @@ module wdu_result_unit (
       end else if (!pass_start && pass_done) begin
         pass_count <= pass_count - 2'd1;
       end
-      if (row_valid) begin
-        row <= row + 6'd1;
+      row <= row_next;
+    end
+  end
+
+  // The scale read is 16 multiplexers of 128 inputs, so each quarter of it
+  // takes the row from its own copy of the row count. The keep attribute
+  // stops synthesis from merging the equal copies.
+  logic [3:0][5:0] scale_row;
+
+  for (genvar k = 0; k < 4; k++) begin : g_scale_row
+    logic [5:0] row_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        row_q <= 6'd0;
+      end else begin
+        row_q <= row_next;
       end
     end
+
+    assign scale_row[k] = row_q;
   end
 
   // Scale sets in use
@@ -101,12 +122,13 @@ module wdu_result_unit (
 
   wdu_scale_store scale_store (
     .clk        (clk),
+    .scan_en    (scan_en),
     .write      (scale_write),
     .write_bank (scale_bank),
     .write_half (scale_half),
     .write_data (scale_data),
     .read_bank  (row_bank),
-    .read_row   (row),
+    .read_row   (scale_row),
     .read_scale (scale)
   );
 
@@ -128,6 +150,7 @@ module wdu_result_unit (
   wdu_result_fifo result_fifo (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .write           (scaled_valid),
     .write_data      (scaled_result),
     .res_out_valid   (res_out_valid),

@@ -1,27 +1,44 @@
 // Row scales of both banks, written a half bank per beat
 module wdu_scale_store (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         write,
   input  logic         write_bank,
   input  logic         write_half,
   input  logic [511:0] write_data,
   input  logic         read_bank,
-  input  logic [5:0]   read_row,
+  input  logic [3:0][5:0] read_row,
   output logic [15:0]  read_scale
 );
 
-  logic [15:0] scales [2][64];
+  // Half banks, indexed by bank and half
+  logic [511:0] halves [4];
 
-  // Write a half bank
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 32; j++) begin
-      if (write) begin
-        scales[write_bank][{write_half, 5'(j)}] <= write_data[16*j +: 16];
-      end
+  for (genvar h = 0; h < 4; h++) begin : g_half
+    logic         half_clk;
+    logic [511:0] scales_q;
+
+    wdu_clock_gate u_gate (
+      .clk(clk),
+      .enable(write && {write_bank, write_half} == 2'(h)),
+      .test_enable(scan_en),
+      .gated_clk(half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
+      scales_q <= write_data;
     end
+
+    assign halves[h] = scales_q;
   end
 
   // Unregistered read, captured by the first stage of the scaling pipeline
-  assign read_scale = scales[read_bank][read_row];
+  // Every copy of the row count selects four bits of the scale.
+  for (genvar k = 0; k < 4; k++) begin : g_read
+    logic [511:0] half_scales;
+
+    assign half_scales = halves[{read_bank, read_row[k][5]}];
+    assign read_scale[4*k +: 4] = half_scales[16*read_row[k][4:0] + 4*k +: 4];
+  end
 
 endmodule

@@ -60,14 +60,13 @@ module wdu_weight_ingress
   logic [1:0] held_next;
   logic       write_slot;
   logic       read_slot;
+  logic       read_next;
   logic       ready_q;
   logic       accept;
   logic       head_valid;
   logic [1:0] head_bank_state;
   logic       bank_free;
   logic       same_slice;
-  logic       take_first;
-  logic       take_second;
   logic       scale_request;
   logic       leave;
 
@@ -114,10 +113,29 @@ module wdu_weight_ingress
   assign head_addr = slot_addr[read_slot];
   assign head_bank = slot_bank[read_slot];
 
-  // Head data is zero unless granted, so the chain register needs no mux for it
-  assign take_first = chain_grant & ~read_slot;
-  assign take_second = chain_grant & read_slot;
-  assign head_data = ({512{take_first}} & slot_data[0]) | ({512{take_second}} & slot_data[1]);
+  // Head data is zero unless granted, so the chain register needs no mux for it.
+  // Every 64 data bits take the head from their own copy of read_slot, because
+  // one flop cannot drive 512 selects along the whole column. The keep
+  // attribute stops synthesis from merging the equal copies.
+  for (genvar g = 0; g < 8; g++) begin : g_data
+    logic read_copy;
+    logic take_first;
+    logic take_second;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_copy <= 1'b0;
+      end else begin
+        read_copy <= read_next;
+      end
+    end
+
+    assign take_first = chain_grant & ~read_copy;
+    assign take_second = chain_grant & read_copy;
+    assign head_data[64*g +: 64] = ({64{take_first}} & slot_data[0][64*g +: 64])
+                                 | ({64{take_second}} & slot_data[1][64*g +: 64]);
+  end
 
   // Release rules
   assign head_bank_state = head_bank ? bank_state[3:2] : bank_state[1:0];
@@ -159,6 +177,7 @@ module wdu_weight_ingress
   // Occupancy and ready
   assign leave = chain_grant | commit_valid;
   assign held_next = held + {1'b0, accept} - {1'b0, leave};
+  assign read_next = read_slot ^ leave;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -169,7 +188,7 @@ module wdu_weight_ingress
     end else begin
       held <= held_next;
       write_slot <= write_slot ^ accept;
-      read_slot <= read_slot ^ leave;
+      read_slot <= read_next;
       ready_q <= held_next != 2'd2;
     end
   end
