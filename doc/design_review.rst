@@ -149,7 +149,9 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
      - The ring stop sees the synchronized core reset and answers with an
        error; both handshake halves return to idle after either reset, and the
        core ignores a request until it has seen it low once.
-     - bench runs `test=core_reset` and `test=ring_reset`
+     - bench runs `test=core_reset`, `test=ring_reset` and
+       `test=reset_ring_access` (resets swept across pending reads and
+       writes)
    * - S4
      - An asynchronous reset assertion reaches flip-flops with synchronous
        reset only, so some may take it a cycle later than others and a

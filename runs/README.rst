@@ -1,0 +1,88 @@
+Runs
+====
+
+One line for each run that decided something. Setup is at SS and hold at FF,
+both with 5% OCV and the specification's uncertainty; before the clock tree
+the clocks are ideal, so those figures are estimates. Area is the standard-cell
+area without the SRAMs or slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synthesis, two lanes
+     - slice
+     - e3880d6
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 3,630
+     - `lanes_decision.rst`
+   * - synthesis, one lane
+     - slice
+     - e3880d6
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 2,808
+     - `lanes_decision.rst`
+   * - first placement
+     - slice
+     - e3880d6
+     - detailed placement
+     - -43.1
+     - -79.2
+     - not judged
+     - not run
+     - not run
+     - not recorded
+     - `slice_place.rst`
+   * - hop registers beside their pins
+     - slice
+     - be4bad7
+     - detailed placement
+     - 0 (+21.0 worst)
+     - 0
+     - -21 (before hold repair)
+     - not run
+     - not run
+     - 4,569
+     - `slice_place.rst`
+   * - first top placement
+     - top
+     - 344d9bd
+     - detailed placement
+     - -101.5
+     - -846.3
+     - -6.9 (before hold repair)
+     - not run
+     - not run
+     - 4,161 (synthesis)
+     - `top_place.rst`
+   * - duplicated selects, clock-gated stores
+     - top
+     - 69158a8
+     - detailed placement
+     - -16.3
+     - -16.3
+     - not judged
+     - not run
+     - not run
+     - 3,506
+     - `top_place.rst`
