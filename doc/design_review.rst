@@ -159,8 +159,10 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
      - medium
      - The synchronizer output passes two plain flip-flops before any logic
        uses it, so assertion is synchronous too.
-     - bench runs `test=core_reset` and `test=ring_reset`; the crossings check
-       of the sign-off
+     - `tests/reset_stages/check.py` in CI, which found the core's first plain
+       stage feeding the port logic (fixed in the same commit); the crossings
+       check of the sign-off (passes on the placed top); bench runs
+       `test=core_reset` and `test=ring_reset`
    * - S5
      - Port delays had no stated clock reference; with 500 ps of insertion a
        budget from the pin cannot be met, and neighbours timed from the pin

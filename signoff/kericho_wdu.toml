@@ -12,9 +12,13 @@ model = ["rtl/models/fakeram_256x64.v"]
 [power]
 workload = "test=workload"
 
+# The layout stage judged: 6_final for sign-off, an earlier one while working
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/kericho_wdu/results/asap7/kericho_wdu/base/1_2_yosys.v"
-odb = "build/kericho_wdu/results/asap7/kericho_wdu/base/6_final.odb"
+odb = "build/kericho_wdu/results/asap7/kericho_wdu/base/$stage.odb"
 gds = "build/kericho_wdu/results/asap7/kericho_wdu/base/6_final.gds"
 
 [[mode]]
@@ -64,3 +68,38 @@ load_ff = 4.0
 name = ["scan_out*"]
 modes = ["func"]
 load_ff = 4.0
+
+# Clock-domain crossings of the register ring
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each asynchronous reset enters its own domain only through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_ring.core_regs.acknowledge", "u_register_ring.ring_stop.request", "u_reset_control.core_hold"]
+reason = "the two levels of the four-phase handshake and the core reset state, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_ring.ring_stop.request_write", "u_register_ring.ring_stop.request_index", "u_register_ring.ring_stop.request_data"]
+reason = "request fields held stable while the request level is high, read only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_ring.core_regs.response_data"]
+reason = "read data held stable while the acknowledge level is high, read only once the synchronized acknowledge is seen"
+
+# Scan shift
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so in shift the reset pins drive the plain reset stages directly"
+
+[[crossing]]
+scheme = "other"
+from = ["u_slice7.scan_out"]
+modes = ["shift"]
+reason = "core scan chains leave slice 7 for the scan output pins, timed as shift paths"

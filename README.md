@@ -68,6 +68,8 @@ It calls `make ci` (`scripts/ci.sh`), which runs in about 20 minutes:
 - `signoff run signoff/NAME.toml --only lock,design,bench,mutants` for
   `wdu_slice` and `kericho_wdu`,
 - the four-state Icarus run of the top after reset (`tests/xcheck/run.sh`),
+- the check that each reset synchronizer feeds two plain flip-flops before any
+  logic (`tests/reset_stages/check.py`),
 - the slice flow through detailed placement (`make slice-place`), which stops
   on an unconstrained endpoint, a constraint that matches nothing, an illegal
   macro or an unconnected supply, then the floorplan and scan check
