@@ -76,3 +76,25 @@ Listed weaknesses
   then. Sign-off's runs start from a defined state and are not affected.
 - Not tested: a `STATUS` bit set in the same cycle as its read (the ring stop's
   own unit test covered it, but no bench run does), and writes to `STATUS`.
+
+Coverage
+--------
+
+`signoff run signoff/NAME.toml --only coverage` at commit aabf7b0, over all
+runs of each bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+   * - `kericho_wdu`
+     - 100% (780 of 780)
+     - 99.7% (315 of 316)
+   * - `wdu_slice`
+     - 100% (306 of 306)
+     - 100% (97 of 97)
+
+The branch not taken is the test-mode arm of the reset synchronizer's bypass,
+which no mission-mode run reaches. Coverage runs in CI from this commit on.

@@ -100,3 +100,17 @@ the 30 ps minimum from each input pin to its register is made by hold
 buffers after the clock tree, which is not built yet. Each scan input pin has
 its own tie-low cell (5,755 cells, 1.1% of utilization) until the chains are
 stitched.
+
+Floorplan check
+---------------
+
+`make slice-check` runs `scripts/check_floorplan.tcl` on the placed database
+and the flow's settings: utilization, channel widths, halos free of cells,
+macro orientations, pin sides, the top routing layer, every flip-flop a scan
+flip-flop and every scan enable connected. It passed all eight checks on this
+run. On a copy of the database with one payload macro moved 3 um it exited 1
+with three failures: the macro placement, the channel (14.30 um against
+17.28) and the halos. The flow itself stops with an error on an output without
+a delay (FLW-0941), a constraint that matches nothing (STA-0366 in the
+synthesis log), overlapping macros (FLW-0952) and a supply that does not reach
+the SRAMs (PSM-0069); each was seen once on a deliberately broken copy.

@@ -24,9 +24,9 @@ run() {
 }
 
 # Function checks, four cores each
-run slice_function signoff run signoff/wdu_slice.toml -j 4 --only lock,design,bench,mutants --out "$logs/slice_function" &
+run slice_function signoff run signoff/wdu_slice.toml -j 4 --only lock,design,bench,coverage,mutants --out "$logs/slice_function" &
 slice_function=$!
-run top_function signoff run signoff/kericho_wdu.toml -j 4 --only lock,design,bench,mutants --out "$logs/top_function" &
+run top_function signoff run signoff/kericho_wdu.toml -j 4 --only lock,design,bench,coverage,mutants --out "$logs/top_function" &
 top_function=$!
 
 # Slice flow through detailed placement, its checks and early sign-off, then the top

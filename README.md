@@ -65,7 +65,7 @@ The test command, which CI runs on every landing, is
 
 It calls `make ci` (`scripts/ci.sh`), which runs in about 20 minutes:
 
-- `signoff run signoff/NAME.toml --only lock,design,bench,mutants` for
+- `signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants` for
   `wdu_slice` and `kericho_wdu`,
 - the four-state Icarus run of the top after reset (`tests/xcheck/run.sh`),
 - the check that each reset synchronizer feeds two plain flip-flops before any
