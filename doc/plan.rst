@@ -240,7 +240,7 @@ slices, the central channel and one empty row at the bottom and top, which
 keeps the edge rails' vias: 2 x 153.36 + 10.01 + 2 x 0.27 = 317.52 um. That is
 2.18 to 1. The channels are a few nanometres over 10 um because each slice
 origin is moved onto the tracks of its hop and clock pins. The top logic's
-30,505 cells take 48.6% of the column after placement.
+21,992 cells take 39.5% of the column after placement.
 
 Weight, activation and result pins spread over the west edge on M4 and M6,
 with the weight pins beside slice 0's chain entry, the result pins beside

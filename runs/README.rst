@@ -22,7 +22,7 @@ area without the SRAMs or slices.
      - Record
    * - synthesis, two lanes
      - slice
-     - e3880d6
+     - 69c4a6a
      - synthesis
      -
      -
@@ -33,7 +33,7 @@ area without the SRAMs or slices.
      - `lanes_decision.rst`
    * - synthesis, one lane
      - slice
-     - e3880d6
+     - 69c4a6a
      - synthesis
      -
      -

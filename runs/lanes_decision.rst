@@ -3,7 +3,7 @@ LANES from the first synthesis
 
 The slice was synthesized with the project flow (`make slice-synth`, ASAP7
 LVT/RVT/SLVT, no adder map, `-noabc`, 1.0 ns) once with `LANES` = 2 and once
-with `LANES` = 1, from the same RTL at commit e3880d6 (the second run from a
+with `LANES` = 1, from the RTL of commit 69c4a6a (the second run from a
 copy of the RTL with only the package value changed). The counts are all
 cells of the synthesized netlist, from the flow's `synth_stat.txt`.
 

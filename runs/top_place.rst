@@ -75,7 +75,7 @@ every flip-flop with an enable pays a multiplexer, and those two stores hold
      - 69158a8
    * - top cells after synthesis (slices aside)
      - 30,505
-     - 22,000
+     - 21,992
    * - setup WNS / TNS at SS
      - -101.5 ps / -846 ps
      - -16.3 ps / -16.3 ps

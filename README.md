@@ -25,8 +25,8 @@ stage before routing it is marked as an estimate.
 |---|---|---|---|
 | Sustained throughput (`LANES` = 2) | 64 MACs a cycle per lane | 128.0 MACs a cycle, 2 lanes | top bench `test=workload`, e3880d6 |
 | Slice-order producer (plan estimate) | about 114 MACs a cycle | 111.2 MACs a cycle | top bench `test=slice_order`, e3880d6 |
-| Slice cells | 26,000 planned, 78,000 at most | 27,307 | `make slice-synth`, be4bad7 |
-| Top cells (slices aside) | 14,000 planned, 42,000 at most | 22,000 | `make top-synth`, 69158a8 |
+| Slice cells | 26,000 planned, 78,000 at most | 27,301 (and 6 SRAMs) | `make slice-synth`, be4bad7 |
+| Top cells (slices aside) | 14,000 planned, 42,000 at most | 21,992 | `make top-synth`, 69158a8 |
 | Slice setup at SS, placed, ideal clock | WNS no worse than -50 ps | 0 ps (+21 ps worst slack), estimate | `make slice-place`, be4bad7 |
 | Top setup at SS, placed, ideal clock | 0 ps | -16.3 ps (one endpoint), estimate | `make top-place`, 69158a8 |
 | Slice utilization | 52% at start | 52.7% (cells, taps and SRAMs) | `make slice-place`, be4bad7 |
