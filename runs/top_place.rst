@@ -86,7 +86,48 @@ every flip-flop with an enable pays a multiplexer, and those two stores hold
      - 48.6%
      - 39.5%
 
-The one remaining endpoint is the scale read: a 128-to-1 selection of the
+The one remaining endpoint was the scale read: a 128-to-1 selection of the
 row's scale from the row counter, into the first stage of the multiplier
-(`u_result_unit.multiply.s1_scale`), about 16 ps over. Hold before the clock
-tree was not judged on this run.
+(`u_result_unit.multiply.s1_scale`), about 16 ps over.
+
+Second fix
+----------
+
+Rows arrive at least `ROW_CYCLES` apart, so the row count of the next row is
+settled several cycles before its row. The scale store now registers the
+row's scale in both banks, and the bank is chosen in the next stage. A first
+placement with only that change moved the worst path to the result credits:
+`res_out_ready` arrives 400 ps into the cycle and ran through the credit
+adder and compare into `credit_ok`, 165 ps over. The credit logic now
+prepares both outcomes from registers and the port only selects between them.
+Both changes keep every port cycle the same; the bench, coverage and mutants
+pass unchanged.
+
+.. code-block:: text
+
+   detailed place report_wns
+   wns max 0.00
+   detailed place report_worst_slack
+   worst slack max 125.96
+
+This run used `FLOW_VARIANT=scalefix` of the same configuration, so that
+the database of the previous run stayed in place for the clock-tree work.
+Hold at FF before the clock tree has 989 endpoints at -6.9 ps at worst, all
+port inputs straight into their registers with ideal clocks; they are left
+to hold repair after the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 69158a8
+     - this commit
+   * - top cells after synthesis (slices aside)
+     - 21,992
+     - 22,031
+   * - setup WNS at SS
+     - -16.3 ps
+     - 0 ps (+126 ps worst slack)
+   * - column utilization
+     - 39.5%
+     - 39.6%

@@ -79,9 +79,11 @@ module wdu_result_unit (
     end
   end
 
-  // The scale read is 16 multiplexers of 128 inputs, so each quarter of it
+  // The scale read is 32 multiplexers of 64 inputs, so each quarter of it
   // takes the row from its own copy of the row count. The keep attribute
-  // stops synthesis from merging the equal copies.
+  // stops synthesis from merging the equal copies. Rows arrive at least
+  // ROW_CYCLES apart, so the count of the next row is settled well before
+  // the registered lookup is used.
   logic [3:0][5:0] scale_row;
 
   for (genvar k = 0; k < 4; k++) begin : g_scale_row
@@ -115,6 +117,7 @@ module wdu_result_unit (
   end
 
   // Scale lookup and arithmetic
+  logic [1:0][15:0] bank_scales;
   logic [15:0] scale;
   logic        scaled_valid;
   logic        scaled_flagged;
@@ -127,10 +130,11 @@ module wdu_result_unit (
     .write_bank (scale_bank),
     .write_half (scale_half),
     .write_data (scale_data),
-    .read_bank  (row_bank),
     .read_row   (scale_row),
-    .read_scale (scale)
+    .read_scales(bank_scales)
   );
+
+  assign scale = bank_scales[row_bank];
 
   wdu_bf16_scale multiply (
     .clk         (clk),
@@ -161,18 +165,29 @@ module wdu_result_unit (
   );
 
   // Result credits
+  // beat_sent follows res_out_ready, which arrives 400 ps into the cycle, so
+  // both outcomes are prepared from registers and the port only selects.
   logic [4:0] credits;
-  logic [4:0] credits_next;
+  logic [4:0] credits_kept;
+  logic [4:0] credits_returned;
+  logic       ok_kept;
+  logic       ok_returned;
 
-  assign credits_next = credits - (pass_start ? 5'(PASS_BEATS) : 5'd0) + 5'(beat_sent);
+  assign credits_kept = credits - (pass_start ? 5'(PASS_BEATS) : 5'd0);
+  assign credits_returned = credits_kept + 5'd1;
+  assign ok_kept = credits_kept >= 5'(PASS_BEATS);
+  assign ok_returned = credits_kept >= 5'(PASS_BEATS - 1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       credits <= 5'(CREDITS);
       credit_ok <= 1'b1;
+    end else if (beat_sent) begin
+      credits <= credits_returned;
+      credit_ok <= ok_returned;
     end else begin
-      credits <= credits_next;
-      credit_ok <= (credits_next >= 5'(PASS_BEATS));
+      credits <= credits_kept;
+      credit_ok <= ok_kept;
     end
   end
 

@@ -6,9 +6,8 @@ module wdu_scale_store (
   input  logic         write_bank,
   input  logic         write_half,
   input  logic [511:0] write_data,
-  input  logic         read_bank,
   input  logic [3:0][5:0] read_row,
-  output logic [15:0]  read_scale
+  output logic [1:0][15:0] read_scales
 );
 
   // Half banks, indexed by bank and half
@@ -32,13 +31,23 @@ module wdu_scale_store (
     assign halves[h] = scales_q;
   end
 
-  // Unregistered read, captured by the first stage of the scaling pipeline
+  // Registered read of the row's scale in both banks
+  // The row count is known several cycles before its row arrives, so the
+  // lookup is registered here and the bank is chosen in the next stage.
   // Every copy of the row count selects four bits of the scale.
-  for (genvar k = 0; k < 4; k++) begin : g_read
-    logic [511:0] half_scales;
+  logic [1:0][15:0] bank_scales;
 
-    assign half_scales = halves[{read_bank, read_row[k][5]}];
-    assign read_scale[4*k +: 4] = half_scales[16*read_row[k][4:0] + 4*k +: 4];
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    for (genvar k = 0; k < 4; k++) begin : g_read
+      logic [511:0] half_scales;
+
+      assign half_scales = halves[{1'(b), read_row[k][5]}];
+      assign bank_scales[b][4*k +: 4] = half_scales[16*read_row[k][4:0] + 4*k +: 4];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_scales <= bank_scales;
   end
 
 endmodule
