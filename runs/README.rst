@@ -86,3 +86,14 @@ area without the SRAMs or slices.
      - not run
      - 3,506
      - `top_place.rst`
+   * - registered scale lookup, credits selected late
+     - top
+     - e72aa4d
+     - detailed placement
+     - 0 (+126.0 worst)
+     - 0
+     - -6.9 (before hold repair)
+     - not run
+     - not run
+     - 3,512
+     - `top_place.rst`

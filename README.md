@@ -26,9 +26,9 @@ stage before routing it is marked as an estimate.
 | Sustained throughput (`LANES` = 2) | 64 MACs a cycle per lane | 128.0 MACs a cycle, 2 lanes | top bench `test=workload`, e3880d6 |
 | Slice-order producer (plan estimate) | about 114 MACs a cycle | 111.2 MACs a cycle | top bench `test=slice_order`, e3880d6 |
 | Slice cells | 26,000 planned, 78,000 at most | 27,301 (and 6 SRAMs) | `make slice-synth`, be4bad7 |
-| Top cells (slices aside) | 14,000 planned, 42,000 at most | 21,992 | `make top-synth`, 69158a8 |
+| Top cells (slices aside) | 14,000 planned, 42,000 at most | 22,031 | `make top-synth`, e72aa4d |
 | Slice setup at SS, placed, ideal clock | WNS no worse than -50 ps | 0 ps (+21 ps worst slack), estimate | `make slice-place`, be4bad7 |
-| Top setup at SS, placed, ideal clock | 0 ps | -16.3 ps (one endpoint), estimate | `make top-place`, 69158a8 |
+| Top setup at SS, placed, ideal clock | 0 ps | 0 ps (+126 ps worst slack), estimate | `make top-place` (variant scalefix), e72aa4d |
 | Slice utilization | 52% at start | 52.7% (cells, taps and SRAMs) | `make slice-place`, be4bad7 |
 | Die outline | about 2.2 to 1 | 693.58 x 317.52 um (2.18 to 1) | `make top-floorplan`, 344d9bd |
 | Channels between slices | at most 12 um | 10.03 um | `make top-floorplan`, 344d9bd |
@@ -41,10 +41,10 @@ Closed: the full RTL of both levels passes its testbenches against the
 reference model (`signoff --only lock,design,bench,mutants` passes at both
 levels), `LANES` is set from the first synthesis (`runs/lanes_decision.rst`),
 the slice is placed at SS within the period on its designed floorplan, and the
-top floorplan is placed around eight slice abstracts.
+top is placed around eight slice abstracts, also within the period at SS
+(`runs/top_place.rst`).
 
-Open: the top misses setup at placement by 16 ps on the scale read of the
-result unit (`runs/top_place.rst`); clock trees, scan stitching, routing, GDS and the full
+Open: clock trees, scan stitching, routing, GDS and the full
 sign-off of both levels have not been run; flat timing, IR drop and the own
 scripts for insertion delay, skew, tap arrivals, hold-buffer area and the SLVT
 share on the assembly do not exist yet. Nothing is signed off.
