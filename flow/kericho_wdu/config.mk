@@ -54,3 +54,12 @@ export HOLD_SLACK_MARGIN = 10
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
+
+# Clock tree
+# cts.tcl builds the H-tree to the slice taps and hands the tree builder only the nets below
+# the top logic's tap and the ring clock. post_cts.tcl trims the taps and repairs setup once
+# the port budgets follow the built tree.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export KERICHO_SDC = $(PROJECT_ROOT)/constraints/kericho_wdu.sdc

@@ -58,3 +58,22 @@ top-place: top-floorplan
 top-early: top-synth
 	cd $(KERICHO_ROOT) && signoff run signoff/kericho_wdu.toml -j 4 --early $(TOP_RESULTS)/1_2_yosys.v \
 	  --out build/signoff_early_top
+
+# Clock tree
+# ORFS would rebuild every stage whose inputs are newer than the placement, so the tree step
+# runs through its do- target on the placement that top-place left.
+.PHONY: top-cts top-taps
+
+top-cts:
+	@test -f $(TOP_RESULTS)/3_place.odb || { echo "top-cts: no placement, run make top-place first"; exit 1; }
+	$(TOP_ORFS) clean_cts
+	$(TOP_ORFS) do-cts
+	$(MAKE) --no-print-directory -f $(KERICHO_ROOT)/Makefile -C $(KERICHO_ROOT) top-taps
+
+# Slice clock arrivals from the tree, reported at FF and held to the limit at SS
+TAP_CHECK = $(TOP_ORFS) run RUN_SCRIPT=$(KERICHO_ROOT)/scripts/tap_arrivals.tcl \
+  TAP_DB=$(TOP_RESULTS)/4_cts.odb TAP_SDC=$(TOP_RESULTS)/4_cts.sdc
+
+top-taps:
+	$(TAP_CHECK) TAP_CORNER=fast RUN_LOG_NAME_STEM=tap_arrivals_fast
+	$(TAP_CHECK) TAP_CORNER=slow RUN_LOG_NAME_STEM=tap_arrivals_slow

@@ -1,0 +1,124 @@
+# After the clock tree: tap trim, port budgets from the built tree, timing repair
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The trim aims at half the specification's 20 ps, so routing has room to move the taps apart.
+set trim_goal 10.0
+set tap_sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set shift_step 1.0
+set shift_limit 12.0
+
+# Arrival at the slice pin that a tap drives. With both corners loaded the latest is the SS one.
+proc tap_arrival {tap} {
+  foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+proc tap_arrivals {taps} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach tap $taps {
+    lappend arrivals [tap_arrival $tap]
+  }
+  return $arrivals
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Slice taps
+set taps {}
+foreach inst $::htree_buffers {
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend taps $inst
+    }
+  }
+}
+
+set_propagated_clock [all_clocks]
+set arrivals [tap_arrivals $taps]
+set before [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+
+# Trim by size
+# A tap off the mean by more than half the goal takes the size that lands nearest the mean.
+# Sizes that break the capacitance limit on the slice pin are skipped.
+set target [mean $arrivals]
+if {$before > $trim_goal} {
+  foreach tap $taps {
+    set original [[$tap getMaster] getName]
+    set best $original
+    set best_error [expr {abs([tap_arrival $tap] - $target)}]
+    if {$best_error <= $trim_goal / 2} {
+      continue
+    }
+    $tap setDoNotTouch 0
+    set violations [sta::max_capacitance_violation_count]
+    foreach cell $tap_sizes {
+      $tap swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set error [expr {abs([tap_arrival $tap] - $target)}]
+      if {$error < $best_error && [sta::max_capacitance_violation_count] <= $violations} {
+        set best $cell
+        set best_error $error
+      }
+    }
+    $tap swapMaster [[ord::get_db] findMaster $best]
+    $tap setDoNotTouch 1
+    if {$best ne $original} {
+      puts [format "Tap trim: %s takes %s, %.1f ps from the mean" [$tap getName] $best $best_error]
+    }
+  }
+  legalize_held $taps
+  set arrivals [tap_arrivals $taps]
+}
+
+# Trim by shift
+# A tap still early steps away from its column buffer along the channel, which lengthens the wire
+# on both sides of it.
+set latest [tcl::mathfunc::max {*}$arrivals]
+set limit_steps [expr {int($shift_limit / $shift_step)}]
+foreach tap $taps {
+  set arrival [tap_arrival $tap]
+  set column_x [lindex [[[[[$tap findITerm A] getNet] getFirstOutput] getInst] getLocation] 0]
+  lassign [$tap getLocation] x y
+  set direction [expr {$x >= $column_x ? 1 : -1}]
+  set steps 0
+  while {$latest - $arrival > $trim_goal && $steps < $limit_steps} {
+    incr steps
+    $tap setPlacementStatus PLACED
+    $tap setLocation [expr {$x + round($direction * $steps * $shift_step * $dbu)}] $y
+    estimate_parasitics -placement
+    set arrival [tap_arrival $tap]
+  }
+  if {$steps > 0} {
+    puts [format "Tap trim: %s moved %.1f um, arrival %.1f ps" [$tap getName] [expr {$steps * $shift_step}] $arrival]
+    legalize_held [list $tap]
+  }
+}
+
+set arrivals [tap_arrivals $taps]
+set after [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+foreach tap $taps arrival $arrivals {
+  puts [format "Tap %-20s %-20s %7.1f ps" [$tap getName] [[$tap getMaster] getName] $arrival]
+}
+puts [format "Tap spread at SS: %.1f ps before trim, %.1f ps after" $before $after]
+
+# Timing repair
+# Port budgets count from the mean arrival at the top registers, which the tree has now set.
+# Hold waits for global routing: the placed-slice abstract puts the slice clock pins about 250 ps
+# behind the top registers, and hold repair against that filled the column with buffers (RSZ-0060).
+set ::clock_tree_built 1
+source $::env(KERICHO_SDC)
+repair_timing_helper -setup
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency -clocks core_clk -digits 1
