@@ -1,0 +1,59 @@
+Kericho-WDU integration notes
+=============================
+
+These notes are for the team that places sixteen Kericho-WDU front ends on
+the die. The ports, beat formats and registers are in the interface
+specification, and the sizes and budgets in the plan.
+
+Outline and pins
+----------------
+
+The front end is a hard block of 693.58 x 317.52 um. Weight, activation and
+result pins are on the west edge (M4 and M6), and the ring, test, reset and
+clock pins on the south edge under the top column, with `core_clk` at the
+southwest corner. Signals route up to M7 inside the block. M8 and M9 carry the
+power mesh, which the package feeds through bumps on a 50 um grid for each
+rail. The outline is fixed at RTL freeze, which has not been declared yet.
+
+Clocks and port timing
+----------------------
+
+`core_clk` runs at 1.0 GHz in mission mode and 100 MHz in scan shift, and
+`ring_clk` at 100 MHz in both. The two clocks are asynchronous and may come
+from unrelated sources.
+
+Port delays count from the mean clock arrival at the block's own port
+registers, not from the clock pin, because the insertion delay inside the
+block (about 500 ps at SS by plan) is half the period. Inputs may arrive up
+to 450 ps (weights) or 400 ps (activations) after that mean edge, and results
+are valid until 400 ps before the next one. A neighbouring block therefore
+has to clock its registers on these ports with the same latency as ours, at
+every corner, or the budgets do not hold. The hand-off SDC will state that
+latency for each corner as the neighbours' clock latency, measured after the
+block's clock tree; it has not been measured yet. The first tree, on
+placement estimates, put the top's registers at a mean of 700 ps at SS and
+467 ps at FF (`runs/top_htree.rst`), above the plan.
+
+Resets
+------
+
+`rst_n` and `ring_rst_n` are asynchronous, active low, and must be held for
+at least four cycles of their own clock with that clock running. The core's
+ports open within 64 core cycles after `rst_n` rises. A ring reset leaves the
+core running and a core reset leaves the ring running.
+
+Register ring
+-------------
+
+The sixteen front ends sit on one daisy chain on `ring_clk`: `ring_out_*` of
+one front end goes to `ring_in_*` of the next, and the host addresses front end
+`n` of the chain with hop count `n`. Responses travel on to the end of the
+chain.
+
+Scan
+----
+
+Five chains: chains 0 to 3 on `core_clk` run through the top logic and all
+eight slices in chain order, and chain 4 holds the `ring_clk` flip-flops.
+`scan_en` and `test_mode` are held at 1 during shift and at 0 in mission mode.
+Chain stitching has not been done yet, so `scan_out` reads 0.
