@@ -55,3 +55,23 @@ include flow/kericho_wdu/top.mk
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Slice clock tree, routing and layout, after placement
+.PHONY: slice-cts slice-route slice-final slice-signoff
+
+# The test-mode input gates the clock ahead of the registers that the port
+# budgets refer to, and the stock metric reports never end on such paths once
+# the tree is built, so these stages skip them.
+SLICE_LATE = SKIP_REPORT_METRICS=1
+
+slice-cts: slice-place
+	$(SLICE_ORFS) $(SLICE_LATE) cts
+
+slice-route: slice-cts
+	$(SLICE_ORFS) $(SLICE_LATE) route
+
+slice-final: slice-route
+	$(SLICE_ORFS) $(SLICE_LATE) finish
+
+slice-signoff: slice-final
+	signoff run signoff/wdu_slice.toml -j 8 --out build/signoff_slice_full

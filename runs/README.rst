@@ -97,3 +97,14 @@ area without the SRAMs or slices.
      - not run
      - 3,512
      - `top_place.rst`
+   * - clock tree and first routing
+     - slice
+     - this commit's hooks
+     - detailed route, stopped
+     - 0 (+0.95, after tree repair)
+     - 0
+     - -62.3 at FF (hop inputs)
+     - 4,119
+     - 8,464 (pass 2)
+     - 4,650
+     - `slice_route_first.rst`

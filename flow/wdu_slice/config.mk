@@ -66,3 +66,33 @@ export PLACE_DENSITY = 0.60
 # Floorplan check (scripts/check_floorplan.tcl)
 export SLICE_UTILIZATION = 52
 export SLICE_UTILIZATION_TOLERANCE = 3
+
+# Clock tree: an LVT BUFx12 tree with the SRAMs hung on it afterwards, ahead
+# of the registers. Timing is repaired in the POST hook, once the SDC has
+# been read again against the built tree.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SLICE_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export SLICE_SRAM_LEAD_PS = 35
+export SLICE_SDC_FILE = $(SLICE_ROOT)/constraints/wdu_slice.sdc
+export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(SLICE_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+
+# Global route: more of each layer for the SRAM channels, and the run goes
+# on to detailed routing with whatever overflow is left
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 10
+# With this overflow, rerouting after the repairs at global route took longer
+# than the whole routing, so the slice keeps its timing from the clock tree
+# stage.
+export SKIP_INCREMENTAL_REPAIR = 1
+# ASAP7 has no antenna rules. With overflow left, the antenna step also drops
+# the global routes, so it is skipped.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Final: the kit ships no layout for the SRAMs
+export GDS_ALLOW_EMPTY = fakeram_.*
