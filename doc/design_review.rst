@@ -99,8 +99,10 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
      - high
      - No offsets; hop registers on the balanced tree; 30 ps minimum from each
        input pin to its register at FF.
-     - open: flat timing at FF, hold-buffer and skew scripts come with the first
-       full layout pass; the slice SDC carries the 30 ps minimum now
+     - open: the first slice clock tree (`runs/slice_route_first.rst`) left
+       the 562 hop inputs 62 ps short of hold at FF within their setup
+       budget, so the budget and the slice tree are being revisited; flat
+       timing, hold-buffer and skew scripts are still to come
    * - R11
      - The 3-to-4 turn does not fit a 10 um margin, since its 562 nets nest.
      - medium
@@ -113,7 +115,8 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
      - low
      - Lead set at FF (at least 35 ps); one hold buffer per SRAM input
        budgeted.
-     - open: slice clock tree and hold at FF
+     - first slice clock tree: SRAM lead 39 to 59 ps at FF, estimate
+       (`runs/slice_route_first.rst`); sign-off hold at FF still open
    * - R13
      - Cell limits twice the estimates were read against 1.5 times the planned
        size.

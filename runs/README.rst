@@ -99,7 +99,7 @@ area without the SRAMs or slices.
      - `top_place.rst`
    * - clock tree and first routing
      - slice
-     - this commit's hooks
+     - eddcc59
      - detailed route, stopped
      - 0 (+0.95, after tree repair)
      - 0

@@ -1,7 +1,7 @@
 Slice clock tree and first routing attempt
 ==========================================
 
-`make slice-cts` and `make slice-route` on the placement of commit be4bad7's
+X
 flow (RTL of e3880d6), with the hooks `flow/wdu_slice/cts.tcl`,
 `post_cts.tcl` and `global_route.tcl` of this commit, NUM_CORES=8. Figures
 use placement or global-route parasitics, so they are estimates. The run was

@@ -33,21 +33,30 @@ stage before routing it is marked as an estimate.
 | Die outline | about 2.2 to 1 | 693.58 x 317.52 um (2.18 to 1) | `make top-floorplan`, 344d9bd |
 | Channels between slices | at most 12 um | 10.03 um | `make top-floorplan`, 344d9bd |
 | SLVT share | at most 28% of cells | 8.3% (slice), 9.4% (top), estimate | `make slice-place`, be4bad7; `make top-synth`, 344d9bd |
-| Hold at FF, hold buffers, insertion, skew, tap arrivals, IR drop, DRC, LVS | see `doc/plan.rst` | not run yet | |
+| Eight tap arrivals at SS | within 20 ps | 3.9 ps, estimate | `make top-cts`, 04c9dc3 |
+| Insertion delay, corner pin to any flop | at most 600 ps | about 700 ps mean at the top's registers, estimate | `make top-cts`, 04c9dc3 |
+| SRAM clock lead at FF (slice) | at least 35 ps | 39 to 59 ps, estimate | `make slice-cts`, eddcc59 |
+| Hold buffers (slice) | under 8% of cell area | 3.4%, with hop hold still missed by 62 ps | `make slice-cts`, eddcc59 |
+| Hold at FF, flat skew, IR drop, DRC, LVS | see `doc/plan.rst` | not run yet | |
 
 ## What is closed and what is open
 
 Closed: the full RTL of both levels passes its testbenches against the
-reference model (`signoff --only lock,design,bench,mutants` passes at both
-levels), `LANES` is set from the first synthesis (`runs/lanes_decision.rst`),
+reference model (`signoff --only lock,design,bench,coverage,mutants` passes at
+both levels), `LANES` is set from the first synthesis (`runs/lanes_decision.rst`),
 the slice is placed at SS within the period on its designed floorplan, and the
 top is placed around eight slice abstracts, also within the period at SS
 (`runs/top_place.rst`).
 
-Open: clock trees, scan stitching, routing, GDS and the full
-sign-off of both levels have not been run; flat timing, IR drop and the own
-scripts for insertion delay, skew, tap arrivals, hold-buffer area and the SLVT
-share on the assembly do not exist yet. Nothing is signed off.
+Open: the first clock trees and routing attempt showed what comes next
+(`runs/top_htree.rst`, `runs/slice_route_first.rst`): the hop inputs miss
+hold by 62 ps at FF within their setup budget, cells in the slice's macro
+row overflow M2 over the SRAMs, and the top's insertion is over the 600 ps
+limit on estimates. Scan stitching, routing, GDS and the full
+sign-off of both levels have not been run. Flat timing, IR drop and the own
+scripts for insertion delay, skew, hold-buffer area and the SLVT share on the
+assembly do not exist yet; the tap-arrival check does (`make top-taps`).
+Nothing is signed off.
 
 ## Tools
 
