@@ -4,8 +4,13 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
-# DFFHQx4 has no scan twin.
-ASAP7_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# It bars the weak xp cells but keeps the HB delay cells, which hold repair
+# needs: with plain buffers the slice took 6,189 of them (9.2% of its cell
+# area) against 2,759 (6.0%). DFFHQx4 has no scan twin.
+ASAP7_WEAK_CELLS := $(shell grep -ho '^MACRO [A-Za-z0-9]*xp[0-9]*_ASAP7' \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef | grep -v '^MACRO HB' | \
+  sed 's/^MACRO \(.*\)/\1*/' | sort -u)
+ASAP7_DONT_USE = *x1p*_ASAP7* $(ASAP7_WEAK_CELLS) SDF* ICG* DFFHQx4_ASAP7*
 
 # Decode slice
 SLICE_WORK = $(CURDIR)/build/wdu_slice
@@ -57,7 +62,7 @@ ci:
 	scripts/ci.sh
 
 # Slice clock tree, routing and layout, after placement
-.PHONY: slice-cts slice-route slice-final slice-signoff
+.PHONY: slice-cts slice-grt slice-route slice-final slice-signoff
 
 # The test-mode input gates the clock ahead of the registers that the port
 # budgets refer to, and the stock metric reports never end on such paths once
@@ -67,7 +72,10 @@ SLICE_LATE = SKIP_REPORT_METRICS=1
 slice-cts: slice-place
 	$(SLICE_ORFS) $(SLICE_LATE) cts
 
-slice-route: slice-cts
+slice-grt: slice-cts
+	$(SLICE_ORFS) $(SLICE_LATE) $(SLICE_RESULTS)/5_1_grt.odb
+
+slice-route: slice-grt
 	$(SLICE_ORFS) $(SLICE_LATE) route
 
 slice-final: slice-route

@@ -31,7 +31,7 @@ if {$mode eq "shift"} {
   # Scan shift holds the scan enable and the test mode high for the whole load and unload.
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
-} else {
+} elseif {![info exists ::env(KERICHO_FLOW)]} {
   # Mission mode holds the scan enable, the test mode and the scan inputs low.
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
@@ -45,6 +45,17 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
+
+# The layout flow leaves the test controls free, so that repair also fixes
+# hold on the scan paths. They switch only between shift and capture, so
+# each gets the whole cycle from the mean edge.
+if {$mode eq "func" && [info exists ::env(KERICHO_FLOW)]} {
+  set core_test [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+  set_input_delay {*}$core -max 0 $core_test
+  set_input_delay {*}$core -min 0 $core_test
+  set_input_delay {*}$ring -max 0 [get_ports {scan_in[4]}]
+  set_input_delay {*}$ring -min 0 [get_ports {scan_in[4]}]
+}
 
 # Weight ingress, activations and results
 set weight_in [get_ports {wgt_in_valid wgt_in_data* wgt_in_kind* wgt_in_slice* wgt_in_addr* wgt_in_bank}]

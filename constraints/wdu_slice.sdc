@@ -59,9 +59,9 @@ set_load 4.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Chain hop, 150 ps on each side of the pin at SS and 30 ps pin to register
+# Chain hop, 250 ps on each side of the pin at SS and 30 ps pin to register
 # at FF, against the mean clock arrival
-set hop_budget 150
+set hop_budget 250
 set hop_input_min 30
 set hop_output_min 25
 set hop_max [expr {$period - $setup_uncertainty - $hop_budget}]

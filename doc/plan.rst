@@ -327,23 +327,33 @@ register.
      - Setup at SS
      - Hold at FF
    * - output register to slice pin
-     - 150 ps
+     - 250 ps
      -
    * - wire across a channel, or the 3-to-4 turn of up to 150 um
      - 120 ps
      -
    * - slice pin to input register
-     - 150 ps
+     - 250 ps
      - at least 30 ps
    * - clock skew between neighbours, with OCV on the unshared path
      - 60 ps
      - 45 ps
 
 The slice constraints take the worst of all eight placements, so one SDC and
-one abstract serve every copy. In the slice SDC an input arrives 150 + 120 + 60
-= 330 ps after the mean edge, and an output must be valid 120 + 150 + 60 = 330 ps
-before the next one, which leaves each side 670 ps minus uncertainty for its own
-150 ps of logic and wire.
+one abstract serve every copy. In the slice SDC an input arrives 1000 - 30 - 250
+= 720 ps after the mean edge, and an output must be valid 720 ps before the next
+one. The wire and the skew between neighbours then take 180 of the 290 ps that
+the two sides leave, and the rest is margin for the flat assembly.
+
+Each side gets 250 ps because 150 ps did not hold both ends. On the first slice
+clock tree an output path took 128 ps at SS from the clock pin of its register
+(63 ps of it clock-to-output), and OCV on 225 ps of insertion added 23 ps. An
+input needs about 50 ps at FF to meet hold against the mean edge, which is
+about 95 ps at SS, on top of a 25 ps setup time and the same OCV. For hold, an
+output changes no earlier than 25 ps after the mean edge and an input register
+sees its data no earlier than 20 ps before its own mean edge (the 45 ps of
+neighbour skew between them), so each input pays at least 30 ps at FF from pin
+to register.
 
 Hold buffers must stay under 8% of the cell area, with about 2% planned for the
 SRAM inputs, and SLVT cells at or under 28% of the cells. The locked cell counts

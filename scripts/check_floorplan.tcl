@@ -287,6 +287,70 @@ foreach cell $cells {
 result scan_enables [expr {[llength $loose] == 0}] \
   [expr {[llength $loose] ? "[llength $loose] enables not on scan_en or test_mode: [lrange $loose 0 4]" : "$enables scan and test enables reach their ports"}]
 
+# Scan chains: scan_in[c] reaches scan_out[c] through scan flops, SI to QN,
+# and one lockup latch, through buffers only; every scan flop on one chain
+proc chain_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {([string match BUF* $master] || [string match HB* $master]) && $pin eq "A"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {([string match SDF* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
+        lappend found $iterm
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend found $bterm
+    }
+  }
+  return $found
+}
+set chain_count [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] scan_in*]]
+set chained {}
+set broken {}
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set net [[$block findBTerm scan_in\[$chain\]] getNet]
+  set length 0
+  set end ""
+  while {$net ne "NULL"} {
+    set loads [chain_loads $net]
+    if {[llength $loads] != 1 || [string match *BTerm* $loads]} {
+      set end "[llength $loads] chain loads on [$net getName]"
+      break
+    }
+    set inst [$loads getInst]
+    if {[string match DLL* [[$inst getMaster] getName]]} {
+      set outputs [chain_loads [[$inst findITerm Q] getNet]]
+      set port [expr {[llength $outputs] == 1 && [string match *BTerm* $outputs] ? [$outputs getName] : ""}]
+      set end [expr {$port eq "scan_out\[$chain\]" ? "ok" : "lockup [$inst getName] does not drive scan_out\[$chain\]"}]
+      break
+    }
+    if {[dict exists $chained [$inst getName]]} {
+      set end "[$inst getName] on two chains"
+      break
+    }
+    dict set chained [$inst getName] $chain
+    incr length
+    set net [[$inst findITerm QN] getNet]
+  }
+  lappend lengths $length
+  if {$end ne "ok"} {
+    lappend broken "chain $chain after $length flops: $end"
+  }
+}
+set unchained [expr {$scan - [dict size $chained]}]
+result scan_chains [expr {$chain_count == 4 && [llength $broken] == 0 && $unchained == 0}] \
+  [expr {[llength $broken] || $unchained || $chain_count != 4 ? "$chain_count chains, [join $broken {, }], $unchained scan flops on no chain" : "4 chains of [join $lengths {, }] flops, each ending in a lockup latch at its scan output"}]
+
 if {$failures > 0} {
   puts "check_floorplan: $failures checks failed"
   exit 1

@@ -25,32 +25,32 @@ synth = "build/wdu_slice/results/asap7/wdu_slice/base/1_2_yosys.v"
 odb = "build/wdu_slice/results/asap7/wdu_slice/base/6_final.odb"
 gds = "build/wdu_slice/results/asap7/wdu_slice/base/6_final.gds"
 
-# Chain hop: 150 ps on each side of the pin at SS, 30 ps pin to register at FF
+# Chain hop: 250 ps on each side of the pin at SS, 30 ps pin to register at FF
 [[timing.port]]
 name = "chain_in_*"
 modes = ["func"]
-input_ns = [-0.02, 0.82]
+input_ns = [-0.02, 0.72]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "chain_in_*"
 modes = ["shift"]
-input_ns = [-0.02, 9.82]
+input_ns = [-0.02, 9.72]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "chain_out_*"
 modes = ["func"]
-output_ns = [-0.015, 0.82]
+output_ns = [-0.015, 0.72]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "chain_out_*"
 modes = ["shift"]
-output_ns = [-0.015, 9.82]
+output_ns = [-0.015, 9.72]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

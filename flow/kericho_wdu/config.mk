@@ -4,6 +4,7 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_FLOW_DIR := $(PROJECT_ROOT)/flow/kericho_wdu
 SLICE_ABSTRACT ?= $(PROJECT_ROOT)/build/slice_abstract
 
+export KERICHO_ROOT = $(PROJECT_ROOT)
 export PLATFORM = asap7
 export DESIGN_NAME = kericho_wdu
 export DESIGN_NICKNAME = kericho_wdu
@@ -38,12 +39,15 @@ export TOP_COLUMN_WIDTH = 30
 export SLICE_CHANNEL = 10
 export EAST_MARGIN = 20
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+# Reset synchronizers keep their asynchronous reset, which no scan flop has; test_mode bypasses them.
+export SCAN_KEEP_INSTANCES = u_reset_control.u_core_sync.* u_reset_control.u_ring_sync.*
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_report.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
@@ -51,6 +55,10 @@ export MAX_ROUTING_LAYER = M7
 
 # Repair margins
 export HOLD_SLACK_MARGIN = 10
+
+# Final layout: the slice GDS is merged in; the kit ships none for the SRAMs inside it
+export ADDITIONAL_GDS = $(SLICE_ABSTRACT)/wdu_slice.gds
+export GDS_ALLOW_EMPTY = fakeram_.*
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
@@ -60,6 +68,11 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
 # the top logic's tap and the ring clock. post_cts.tcl trims the taps and repairs setup once
 # the port budgets follow the built tree.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 30
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export KERICHO_SDC = $(PROJECT_ROOT)/constraints/kericho_wdu.sdc
+# The SDC leaves the test controls free for the flow's repairs
+export KERICHO_FLOW = 1

@@ -209,3 +209,6 @@ if {[llength $unplaced]} {
 # A soft blockage over the slice array keeps the top logic in the column during global placement,
 # while clock and repair buffers can still be legalized into the channels.
 create_blockage -region [list $column 0 $die_width $die_height] -soft
+
+# Scan flops
+source $::env(KERICHO_ROOT)/flow/common/scan_swap.tcl

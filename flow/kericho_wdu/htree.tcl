@@ -1,12 +1,12 @@
 # Top clock H-tree from the corner pin to one tap at each slice clock pin
 
 set block [ord::get_db_block]
-set tree_cell BUFx16f_ASAP7_75t_L
+set tree_cell BUFx16f_ASAP7_75t_SL
 set trunk_segment 180.0
 
 # The placed-slice abstract lumps every slice register onto its clock pin (about 1.3 pF), which
 # only the largest buffer may drive. A slice with its own tree presents one buffer input there.
-set tap_cell BUFx24_ASAP7_75t_L
+set tap_cell BUFx24_ASAP7_75t_SL
 
 proc um {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]

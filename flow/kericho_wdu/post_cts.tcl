@@ -5,8 +5,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # The trim aims at half the specification's 20 ps, so routing has room to move the taps apart.
 set trim_goal 10.0
-set tap_sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set tap_sizes {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+  BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set shift_step 1.0
 set shift_limit 12.0
 
@@ -111,6 +111,66 @@ foreach tap $taps arrival $arrivals {
   puts [format "Tap %-20s %-20s %7.1f ps" [$tap getName] [[$tap getMaster] getName] $arrival]
 }
 puts [format "Tap spread at SS: %.1f ps before trim, %.1f ps after" $before $after]
+
+# Top logic against the slices
+# The top registers meet slices 0 and 7 at the chain ends and count in the
+# skew across the hierarchy, so they should be clocked with the slice
+# registers: at the tap arrival plus the slice's own insertion, which its
+# timing view gives as the clock tree path. A top tree that comes out early
+# gets delay buffers ahead of its tap.
+proc view_insertion {view} {
+  set file [open $view]
+  set text [read $file]
+  close $file
+  set values {}
+  foreach side {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $side]
+    if {![regexp $pattern $text -> value]} {
+      utl::error FLW 961 "$view has no $side clock tree path"
+    }
+    lappend values $value
+  }
+  return [mean $values]
+}
+
+proc top_register_mean {} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  return [expr {[dict get $means slow] * 1e12}]
+}
+
+set slice_insertion [view_insertion $::env(SLICE_ABSTRACT)/wdu_slice_slow.lib]
+set balance_target [expr {[mean $arrivals] + $slice_insertion}]
+set balance_cell BUFx4f_ASAP7_75t_SL
+set top_tap [$block findInst clock_tap_top]
+set delay_buffers {}
+set top_mean [top_register_mean]
+utl::info FLW 962 [format "top registers at %.1f ps, slice registers at %.1f ps (taps %.1f + slice %.1f) at SS" \
+  $top_mean $balance_target [mean $arrivals] $slice_insertion]
+while {$top_mean < $balance_target - 15.0 && [llength $delay_buffers] < 12} {
+  set input [$top_tap findITerm A]
+  set upstream [$input getNet]
+  set index [llength $delay_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $balance_cell] clock_top_delay_$index]
+  set net [odb::dbNet_create $block clock_top_delay_$index]
+  $net setSigType CLOCK
+  $input disconnect
+  [$buffer findITerm A] connect $upstream
+  [$buffer findITerm Y] connect $net
+  $input connect $net
+  lassign [$top_tap getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend delay_buffers $buffer
+  global_connect
+  legalize_held [list $buffer]
+  estimate_parasitics -placement
+  set top_mean [top_register_mean]
+}
+utl::info FLW 963 [format "%d delay buffers ahead of the top tap, top registers at %.1f ps at SS" \
+  [llength $delay_buffers] $top_mean]
+if {$top_mean > $balance_target + 15.0} {
+  utl::warn FLW 964 [format "the top registers arrive %.1f ps after the slice registers" [expr {$top_mean - $balance_target}]]
+}
 
 # Timing repair
 # Port budgets count from the mean arrival at the top registers, which the tree has now set.

@@ -8,10 +8,11 @@ SLICE_ABSTRACT := $(KERICHO_ROOT)/build/slice_abstract
 SLICE_RESULTS ?= $(KERICHO_ROOT)/build/wdu_slice/results/asap7/wdu_slice/base
 SLICE_DB ?= $(firstword $(wildcard $(addprefix $(SLICE_RESULTS)/,6_final.odb 4_cts.odb 3_place.odb 2_floorplan.odb)))
 SLICE_VIEWS := $(addprefix $(SLICE_ABSTRACT)/,wdu_slice.lef wdu_slice_slow.lib wdu_slice_typical.lib wdu_slice_fast.lib)
+SLICE_GDS := $(SLICE_ABSTRACT)/wdu_slice.gds
 
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
 # DFFHQx4 has no scan twin, and scan flops are swapped in after synthesis.
-TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+TOP_DONT_USE := $(ASAP7_DONT_USE)
 NUM_CORES ?= 4
 TOP_ORFS := mkdir -p $(TOP_WORK) && cd $(TOP_WORK) && \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -34,6 +35,11 @@ $(SLICE_VIEWS) &: $(SLICE_DB) $(KERICHO_ROOT)/constraints/wdu_slice.sdc
 	  ABSTRACT_DIR=$(SLICE_ABSTRACT) openroad -exit -no_init -threads 4 \
 	  $(KERICHO_ROOT)/flow/kericho_wdu/slice_abstract.tcl || exit 1; \
 	done
+
+# The slice layout that the top's GDS merges
+$(SLICE_GDS): $(SLICE_RESULTS)/6_final.gds
+	mkdir -p $(SLICE_ABSTRACT)
+	cp $< $@
 
 # Top flow
 # OpenSTA only warns about a constraint that matches nothing, so the first step
@@ -77,3 +83,18 @@ TAP_CHECK = $(TOP_ORFS) run RUN_SCRIPT=$(KERICHO_ROOT)/scripts/tap_arrivals.tcl 
 top-taps:
 	$(TAP_CHECK) TAP_CORNER=fast RUN_LOG_NAME_STEM=tap_arrivals_fast
 	$(TAP_CHECK) TAP_CORNER=slow RUN_LOG_NAME_STEM=tap_arrivals_slow
+
+# Routing and layout
+# Like the tree step, these run through their do- targets on the stage before.
+.PHONY: top-route top-final
+
+top-route:
+	@test -f $(TOP_RESULTS)/4_cts.odb || { echo "top-route: no clock tree, run make top-cts first"; exit 1; }
+	$(TOP_ORFS) clean_route
+	$(TOP_ORFS) SKIP_REPORT_METRICS=1 do-route
+
+top-final: $(SLICE_GDS)
+	@test -f $(TOP_RESULTS)/5_route.odb || { echo "top-final: no routing, run make top-route first"; exit 1; }
+	$(TOP_ORFS) clean_finish
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds

@@ -22,4 +22,11 @@ foreach channel [dict get $plan channels] {
   utl::info FLW 923 [format "sram channel %s: %d nets, %.2f um wide (%.1f tracks/um)" \
     $name $nets [expr {($x1 - $x0) / double($dbu)}] [dict get $plan tracks]]
 }
+
+# The space between the header stack and bank 1 faces no SRAM pins. Logic
+# placed there wires sideways over the SRAMs, where M1 to M4 are taken, and
+# overflowed M2, so it is kept out as well.
+lassign [dict get $plan gap_box] x0 y0 x1 y1
+set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+$blockage setSoft
 utl::info FLW 924 [format "sram row: %.2f um left between the header stack and bank 1" [expr {[dict get $plan gap] / double($dbu)}]]

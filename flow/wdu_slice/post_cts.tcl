@@ -115,9 +115,9 @@ for {set round 0} {$round < 8} {incr round} {
     utl::info FLW 957 [format "round %d: %s %.1f ps ahead at FF, %s" $round $sram $lead [[$driver getMaster] getName]]
     if {$lead < $lead_least + 3} {
       set input [$driver findITerm A]
-      set upper [upper_buffer [[[$input getNet] getFirstOutput] getInst]]
-      if {$upper ne "NULL"} {
-        set parent [[$upper findITerm A] getNet]
+      set node [[[$input getNet] getFirstOutput] getInst]
+      if {$node ne $::pin_buffer} {
+        set parent [[$node findITerm A] getNet]
         $input disconnect
         $input connect $parent
         utl::info FLW 952 "[$driver getName] moved up to [$parent getName]"

@@ -92,5 +92,6 @@ proc sram_plan {block} {
   if {$gap < 0} {
     utl::error FLW 922 "sram plan: the SRAM row is [expr {-$gap / double($dbu)}] um wider than the core"
   }
-  return [dict create places $places channels $channels gap $gap tracks $tracks]
+  set gap_box [list [expr {$stack + [$header_master getWidth]}] $y0 $west $top]
+  return [dict create places $places channels $channels gap $gap gap_box $gap_box tracks $tracks]
 }

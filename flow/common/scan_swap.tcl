@@ -2,8 +2,9 @@
 #
 # scan_replace crashes on this kit, so every DFFHQN (DFFLQN) is replaced in
 # odb by the SDFH (SDFL) of the same drive and Vt, under the old instance
-# name so that equivalence still pairs the registers. SE goes to scan_en and
-# SI to logic 0 until the chains are stitched.
+# name so that equivalence still pairs the registers. SE goes to scan_en. SI
+# takes the flop's own QN until the chains are stitched by location after
+# global placement, because an open input fails the constraint check.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -20,17 +21,11 @@ if {[info exists ::env(SCAN_KEEP_INSTANCES)]} {
   set keep_patterns $::env(SCAN_KEEP_INSTANCES)
 }
 
-set tie_master [$db findMaster [lindex $::env(TIELO_CELL_AND_PORT) 0]]
-set tie_pin [lindex $::env(TIELO_CELL_AND_PORT) 1]
-set tie_inst [odb::dbInst_create $block $tie_master scan_si_tie]
-set tie_net [odb::dbNet_create $block scan_si_zero]
-[$tie_inst findITerm $tie_pin] connect $tie_net
-
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {![regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_(\w+)$} $master_name -> edge drive vt]} {
+  if {![string match DFF* $master_name]} {
     continue
   }
   set name [$inst getName]
@@ -43,6 +38,9 @@ foreach inst [$block getInsts] {
   if {$keep} {
     incr kept
     continue
+  }
+  if {![regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_(\w+)$} $master_name -> edge drive vt]} {
+    utl::error FLW 905 "scan swap: $name ($master_name) has no scan twin and is not listed"
   }
 
   set scan_master [$db findMaster SDF${edge}x${drive}_ASAP7_75t_${vt}]
@@ -61,14 +59,13 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan_inst findITerm SE] connect $enable_net
-  [$scan_inst findITerm SI] connect $tie_net
+  set output [$scan_inst findITerm QN]
+  if {[$output getNet] eq "NULL"} {
+    $output connect [odb::dbNet_create $block ${name}_scan]
+  }
+  [$scan_inst findITerm SI] connect [$output getNet]
   incr swapped
 }
-
-# One tie cell for each SI, as the floorplan step does for other constants
-set tie_cell [lindex [get_lib_cells [$tie_master getName]] 0]
-set tie_library [get_name [get_property $tie_cell library]]
-repair_tie_fanout -separation $::env(TIE_SEPARATION) $tie_library/[$tie_master getName]/$tie_pin
 
 set plain [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^DFF}]]
 utl::info FLW 903 "scan swap: $swapped flops swapped, $kept kept, $plain plain flops left"
