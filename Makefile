@@ -83,3 +83,12 @@ slice-final: slice-route
 
 slice-signoff: slice-final
 	signoff run signoff/wdu_slice.toml -j 8 --out build/signoff_slice_full
+
+# Scan shift simulation of the placed slice, as CI runs it
+.PHONY: slice-scan
+slice-scan: slice-place
+	mkdir -p build/scan_ci
+	ODB=$(SLICE_RESULTS)/3_place.odb VERILOG=build/scan_ci/wdu_slice_placed.v \
+	  openroad -exit -no_init -no_splash scripts/export_netlist.tcl
+	python3 scripts/scan_shift.py --netlist build/scan_ci/wdu_slice_placed.v --top wdu_slice \
+	  --clock core_clk --hold chain_in_rst=0 --build build/scan_ci/wdu_slice

@@ -5,7 +5,9 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it: ordinary operation, limits
 and errors, mode changes, and the budgets. Each finding below held for the plan
 and changed it. Rows R1 to R14 come from that review, rows S1 to S5 from a
-second reading of the plan. The last column names the test or run that covers
+second reading of the plan, and rows B1 to B10 from a review of the hop
+budget change (150 to 250 ps a side, plan section Budgets), which took only
+the requirements and the changed section. The last column names the test or run that covers
 the row, or says that it is still open.
 
 Bench runs are runs of the top-level testbench (`tb/kericho_wdu_tb.sv`), named
@@ -175,3 +177,77 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
        neighbours' required latency goes into the integration notes and the
        hand-off SDC.
      - open: flat timing of every external port after the clock tree
+   * - B1
+     - The chain ends at the top logic have no budget, and nothing ties the
+       top registers' clock to the slice mean. A top tree 60 ps shorter than
+       the slice's at FF makes every slice 0 input miss hold by about 31 ps,
+       and at SS the offset breaks the 100 ps skew limit.
+     - high
+     - The top's tree is balanced after the tree is built: the top registers
+       are brought to the tap arrival plus the slice insertion from the
+       slice's timing view, with delay buffers ahead of the top tap.
+     - flat timing at SS and FF on the top-to-slice-0 and slice-7-to-top
+       hops; the skew check across the hierarchy
+   * - B2
+     - Scan hops between slices have no budget and no logic; with 45 ps of
+       neighbour skew a hop misses hold by 26 ps at FF.
+     - high
+     - Every slice scan output leaves through a lockup latch, which gives
+       half a shift period of hold; the top's core chains enter slice 0
+       through one as well.
+     - flat timing in shift mode at FF; scan shift simulation
+   * - B3
+     - The hold side has no margin, and one worst placement (the 3-to-4 turn,
+       about 30 fF) makes it optimistic for a 10 um channel (about 2 fF),
+       where an output changes about 17 ps earlier at FF.
+     - medium
+     - Not changed in the slice constraints. The flat timing of every hop at
+       FF judges it.
+     - flat hold at FF on every hop (open until that run)
+   * - B4
+     - The 45 ps of neighbour skew at FF has nothing behind it: taps trimmed
+       within 20 ps at SS can lie 38 ps apart at FF when one branch is trimmed
+       with wire and another with cells.
+     - medium
+     - Every branch of the H-tree has the same cells and wire by
+       construction; the tap arrivals are reported at FF as well as at SS.
+     - tap arrival report at FF; flat hold at FF on the 1-2 and 5-6 hops
+   * - B5
+     - The figures given for the change were wrong (OCV is 5% of the
+       insertion a side, and the port register may sit up to 50 ps off the
+       mean), although 250 ps still leaves about 60 ps on the worst side.
+     - low
+     - The derivation in the plan was corrected.
+     - slice setup at SS on chain_in and chain_out
+   * - B6
+     - Arithmetic slips: the two sides leave 470 ps, of which the wire and the
+       skew take 180.
+     - low
+     - Corrected in the plan.
+     - none needed
+   * - B7
+     - The input row's "at least 30 ps" leaves out the register's hold time
+       and clock offset, and there is no output hold row.
+     - low
+     - The plan now states both as the checked minimum delays (-20 ps in,
+       -15 ps out, against the mean edge at FF).
+     - slice hold at FF on chain_in and chain_out
+   * - B8
+     - The mean edge had no corner; a single latency figure would put FF hold
+       75 ps off.
+     - low
+     - Not a fault of the constraints, which take the reference register's
+       own arrival at each corner; the plan says so.
+     - slice timing at both corners
+   * - B9
+     - The review copy ended mid-sentence in the hold-buffer split.
+     - none
+     - Not a fault of the plan: the section was cut when it was copied for
+       the review.
+     - none
+   * - B10
+     - The SRAM read is scaled by 10% from its typical view, while the kit's
+       cells are about 1.4 times slower at SS than at TT.
+     - low
+     - No path fails; the figure is marked as an estimate.
+     - SS setup on the SRAM read paths in the slice sign-off

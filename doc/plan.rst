@@ -342,18 +342,24 @@ register.
 The slice constraints take the worst of all eight placements, so one SDC and
 one abstract serve every copy. In the slice SDC an input arrives 1000 - 30 - 250
 = 720 ps after the mean edge, and an output must be valid 720 ps before the next
-one. The wire and the skew between neighbours then take 180 of the 290 ps that
-the two sides leave, and the rest is margin for the flat assembly.
+one. The two sides leave 470 ps, of which the wire and the skew between
+neighbours take 180, and the other 290 ps are margin for the flat assembly. The
+mean edge is the arrival at the reference register nearest the mean, taken at
+each corner.
 
-Each side gets 250 ps because 150 ps did not hold both ends. On the first slice
-clock tree an output path took 128 ps at SS from the clock pin of its register
-(63 ps of it clock-to-output), and OCV on 225 ps of insertion added 23 ps. An
-input needs about 50 ps at FF to meet hold against the mean edge, which is
-about 95 ps at SS, on top of a 25 ps setup time and the same OCV. For hold, an
-output changes no earlier than 25 ps after the mean edge and an input register
-sees its data no earlier than 20 ps before its own mean edge (the 45 ps of
-neighbour skew between them), so each input pays at least 30 ps at FF from pin
-to register.
+Each side gets 250 ps because 150 ps did not hold both ends. A side is the
+offset of its port register from the mean (up to 50 ps), its path and 5% of
+the insertion. On the first slice clock tree an output path took 128 ps at SS
+from the clock pin of its register (63 ps of it clock-to-output), which with
+the offset and 11 ps of OCV came to 189 ps. An input needs about 50 ps at FF to
+meet hold, about 95 ps at SS with the kit's hold cells, on top of a 25 ps setup
+time.
+
+For hold, an output must change no earlier than 25 ps after the mean edge
+(output minimum delay -15 ps with the 10 ps uncertainty), and an input register
+must see its data no earlier than 30 ps plus its hold time after the input
+changes, counted from its own mean edge (input minimum delay -20 ps). Between
+them lie the 45 ps of neighbour skew at FF.
 
 Hold buffers must stay under 8% of the cell area, with about 2% planned for the
 SRAM inputs, and SLVT cells at or under 28% of the cells. The locked cell counts

@@ -308,7 +308,9 @@ proc chain_loads {net} {
       }
     }
     foreach bterm [$net getBTerms] {
-      lappend found $bterm
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend found $bterm
+      }
     }
   }
   return $found

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Checks of every landing: function at both levels, the four-state run, the
-# slice flow through placement with its floorplan check, and early sign-off of
-# both levels. The function checks run beside the slice flow.
+# slice flow through placement with its floorplan and scan checks, and early
+# sign-off of both levels. The function checks run beside the slice flow.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 logs=build/ci
@@ -34,6 +34,7 @@ failed=0
 run xcheck tests/xcheck/run.sh rtl "$logs/xcheck" || failed=1
 run reset_stages python3 tests/reset_stages/check.py rtl || failed=1
 run slice_flow make slice-ci NUM_CORES=8 || failed=1
+run slice_scan make slice-scan || failed=1
 run top_early make top-early || failed=1
 
 wait $slice_function || failed=1

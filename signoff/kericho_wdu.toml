@@ -11,6 +11,11 @@ model = ["rtl/models/fakeram_256x64.v"]
 
 [power]
 workload = "test=workload"
+# The package feeds the M9 mesh through bumps on a 50 um grid for each rail.
+# bumps begin: written by make bump-sources (scripts/bump_sources.tcl) from the top's power grid
+sources.VDD = [["M9", 17.500, 25.000], ["M9", 17.500, 75.000], ["M9", 17.500, 125.000], ["M9", 17.500, 175.000], ["M9", 17.500, 225.000], ["M9", 17.500, 275.000], ["M9", 67.500, 25.000], ["M9", 67.500, 75.000], ["M9", 67.500, 125.000], ["M9", 67.500, 175.000], ["M9", 67.500, 225.000], ["M9", 67.500, 275.000], ["M9", 117.500, 25.000], ["M9", 117.500, 75.000], ["M9", 117.500, 125.000], ["M9", 117.500, 175.000], ["M9", 117.500, 225.000], ["M9", 117.500, 275.000], ["M9", 167.500, 25.000], ["M9", 167.500, 75.000], ["M9", 167.500, 125.000], ["M9", 167.500, 175.000], ["M9", 167.500, 225.000], ["M9", 167.500, 275.000], ["M9", 217.500, 25.000], ["M9", 217.500, 75.000], ["M9", 217.500, 125.000], ["M9", 217.500, 175.000], ["M9", 217.500, 225.000], ["M9", 217.500, 275.000], ["M9", 267.500, 25.000], ["M9", 267.500, 75.000], ["M9", 267.500, 125.000], ["M9", 267.500, 175.000], ["M9", 267.500, 225.000], ["M9", 267.500, 275.000], ["M9", 317.500, 25.000], ["M9", 317.500, 75.000], ["M9", 317.500, 125.000], ["M9", 317.500, 175.000], ["M9", 317.500, 225.000], ["M9", 317.500, 275.000], ["M9", 367.500, 25.000], ["M9", 367.500, 75.000], ["M9", 367.500, 125.000], ["M9", 367.500, 175.000], ["M9", 367.500, 225.000], ["M9", 367.500, 275.000], ["M9", 417.500, 25.000], ["M9", 417.500, 75.000], ["M9", 417.500, 125.000], ["M9", 417.500, 175.000], ["M9", 417.500, 225.000], ["M9", 417.500, 275.000], ["M9", 467.500, 25.000], ["M9", 467.500, 75.000], ["M9", 467.500, 125.000], ["M9", 467.500, 175.000], ["M9", 467.500, 225.000], ["M9", 467.500, 275.000], ["M9", 517.500, 25.000], ["M9", 517.500, 75.000], ["M9", 517.500, 125.000], ["M9", 517.500, 175.000], ["M9", 517.500, 225.000], ["M9", 517.500, 275.000], ["M9", 567.500, 25.000], ["M9", 567.500, 75.000], ["M9", 567.500, 125.000], ["M9", 567.500, 175.000], ["M9", 567.500, 225.000], ["M9", 567.500, 275.000], ["M9", 617.500, 25.000], ["M9", 617.500, 75.000], ["M9", 617.500, 125.000], ["M9", 617.500, 175.000], ["M9", 617.500, 225.000], ["M9", 617.500, 275.000], ["M9", 667.500, 25.000], ["M9", 667.500, 75.000], ["M9", 667.500, 125.000], ["M9", 667.500, 175.000], ["M9", 667.500, 225.000], ["M9", 667.500, 275.000]]
+sources.VSS = [["M9", 55.000, 25.000], ["M9", 55.000, 75.000], ["M9", 55.000, 125.000], ["M9", 55.000, 175.000], ["M9", 55.000, 225.000], ["M9", 55.000, 275.000], ["M9", 105.000, 25.000], ["M9", 105.000, 75.000], ["M9", 105.000, 125.000], ["M9", 105.000, 175.000], ["M9", 105.000, 225.000], ["M9", 105.000, 275.000], ["M9", 155.000, 25.000], ["M9", 155.000, 75.000], ["M9", 155.000, 125.000], ["M9", 155.000, 175.000], ["M9", 155.000, 225.000], ["M9", 155.000, 275.000], ["M9", 205.000, 25.000], ["M9", 205.000, 75.000], ["M9", 205.000, 125.000], ["M9", 205.000, 175.000], ["M9", 205.000, 225.000], ["M9", 205.000, 275.000], ["M9", 255.000, 25.000], ["M9", 255.000, 75.000], ["M9", 255.000, 125.000], ["M9", 255.000, 175.000], ["M9", 255.000, 225.000], ["M9", 255.000, 275.000], ["M9", 305.000, 25.000], ["M9", 305.000, 75.000], ["M9", 305.000, 125.000], ["M9", 305.000, 175.000], ["M9", 305.000, 225.000], ["M9", 305.000, 275.000], ["M9", 355.000, 25.000], ["M9", 355.000, 75.000], ["M9", 355.000, 125.000], ["M9", 355.000, 175.000], ["M9", 355.000, 225.000], ["M9", 355.000, 275.000], ["M9", 405.000, 25.000], ["M9", 405.000, 75.000], ["M9", 405.000, 125.000], ["M9", 405.000, 175.000], ["M9", 405.000, 225.000], ["M9", 405.000, 275.000], ["M9", 455.000, 25.000], ["M9", 455.000, 75.000], ["M9", 455.000, 125.000], ["M9", 455.000, 175.000], ["M9", 455.000, 225.000], ["M9", 455.000, 275.000], ["M9", 505.000, 25.000], ["M9", 505.000, 75.000], ["M9", 505.000, 125.000], ["M9", 505.000, 175.000], ["M9", 505.000, 225.000], ["M9", 505.000, 275.000], ["M9", 555.000, 25.000], ["M9", 555.000, 75.000], ["M9", 555.000, 125.000], ["M9", 555.000, 175.000], ["M9", 555.000, 225.000], ["M9", 555.000, 275.000], ["M9", 605.000, 25.000], ["M9", 605.000, 75.000], ["M9", 605.000, 125.000], ["M9", 605.000, 175.000], ["M9", 605.000, 225.000], ["M9", 605.000, 275.000], ["M9", 655.000, 25.000], ["M9", 655.000, 75.000], ["M9", 655.000, 125.000], ["M9", 655.000, 175.000], ["M9", 655.000, 225.000], ["M9", 655.000, 275.000]]
+# bumps end
 
 # The layout stage judged: 6_final for sign-off, an earlier one while working
 [vars]

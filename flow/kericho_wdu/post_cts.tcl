@@ -138,6 +138,8 @@ proc top_register_mean {} {
   return [expr {[dict get $means slow] * 1e12}]
 }
 
+set ::clock_tree_built 1
+source $::env(KERICHO_SDC)
 set slice_insertion [view_insertion $::env(SLICE_ABSTRACT)/wdu_slice_slow.lib]
 set balance_target [expr {[mean $arrivals] + $slice_insertion}]
 set balance_cell BUFx4f_ASAP7_75t_SL

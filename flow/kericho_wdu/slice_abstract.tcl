@@ -39,6 +39,8 @@ foreach inst [$block getInsts] {
 if {[file exists $spef]} {
   read_spef $spef
 } elseif {$placed} {
+  # The slice's clock tree is estimated on M5, as its own flow does.
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 set clock_loads [llength [[[$block findBTerm core_clk] getNet] getITerms]]

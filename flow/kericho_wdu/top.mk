@@ -98,3 +98,14 @@ top-final: $(SLICE_GDS)
 	$(TOP_ORFS) clean_finish
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
+
+# Bump feed points for the top's IR analysis, on a 50 um grid for each rail.
+# They are written into the [power] table of signoff/kericho_wdu.toml, between its marker lines.
+.PHONY: bump-sources
+bump-sources:
+	BUMP_DB=$(TOP_RESULTS)/2_floorplan.odb BUMP_PITCH=50 BUMP_OUT=$(TOP_WORK)/bumps.toml \
+	  openroad -exit -no_init -no_splash $(KERICHO_ROOT)/scripts/bump_sources.tcl
+	$(PYTHON_EXE) -c "import re,sys; p='$(KERICHO_ROOT)/signoff/kericho_wdu.toml'; t=open(p).read(); \
+	  b=open('$(TOP_WORK)/bumps.toml').read().strip(); \
+	  n=re.subn(r'(# bumps begin[^\n]*\n).*?(# bumps end)', lambda m: m.group(1)+b+'\n'+m.group(2), t, flags=re.S); \
+	  sys.exit('bump-sources: no marker lines in '+p) if n[1]!=1 else open(p,'w').write(n[0])"
