@@ -92,3 +92,46 @@ slice-scan: slice-place
 	  openroad -exit -no_init -no_splash scripts/export_netlist.tcl
 	python3 scripts/scan_shift.py --netlist build/scan_ci/wdu_slice_placed.v --top wdu_slice \
 	  --clock core_clk --hold chain_in_rst=0 --build build/scan_ci/wdu_slice
+
+# Hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
+HANDOFF = $(CURDIR)/build/handoff
+TOP_VIEWS = $(HANDOFF)/kericho_wdu
+
+.PHONY: all handoff top-views signoff
+.DEFAULT_GOAL := handoff
+all: handoff
+
+handoff:
+	$(MAKE) --no-print-directory slice-final
+	$(MAKE) --no-print-directory top-abstract
+	$(MAKE) --no-print-directory top-place
+	$(MAKE) --no-print-directory top-cts
+	$(MAKE) --no-print-directory top-route
+	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory top-views
+	mkdir -p $(HANDOFF)/wdu_slice
+	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/wdu_slice/wdu_slice.gds
+	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/wdu_slice/wdu_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/wdu_slice/wdu_slice.spef
+	cp constraints/wdu_slice.sdc $(HANDOFF)/wdu_slice/wdu_slice.sdc
+	cp build/slice_abstract/wdu_slice.lef build/slice_abstract/wdu_slice_*.lib $(HANDOFF)/wdu_slice/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/kericho_wdu.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/kericho_wdu.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/kericho_wdu.spef
+	cp constraints/kericho_wdu.sdc $(TOP_VIEWS)/kericho_wdu.sdc
+	@echo "hand-off views in $(HANDOFF)"
+
+# The top's own abstract, one corner a session, with the slices by their views
+top-views:
+	for corner in slow typical fast; do \
+	  ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb ABSTRACT_SDC=constraints/kericho_wdu.sdc ABSTRACT_CELL=kericho_wdu \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(TOP_VIEWS) ABSTRACT_LIBS=build/slice_abstract/wdu_slice_$$corner.lib \
+	  openroad -exit -no_init -threads 4 flow/common/abstract.tcl || exit 1; \
+	done
+
+# Sign-off of both levels and the project's own checks
+signoff: handoff
+	signoff run signoff/wdu_slice.toml -j 8; \
+	  slice=$$?; signoff run signoff/kericho_wdu.toml -j 8; top=$$?; \
+	  scripts/own_checks.sh; own=$$?; \
+	  test $$slice -eq 0 -a $$top -eq 0 -a $$own -eq 0

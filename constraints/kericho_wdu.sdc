@@ -55,6 +55,10 @@ if {$mode eq "func" && [info exists ::env(KERICHO_FLOW)]} {
   set_input_delay {*}$core -min 0 $core_test
   set_input_delay {*}$ring -max 0 [get_ports {scan_in[4]}]
   set_input_delay {*}$ring -min 0 [get_ports {scan_in[4]}]
+  # Both signed-off modes hold scan_en and test_mode constant, so their own
+  # paths are timed in neither. They are freed here only for the scan paths
+  # behind them.
+  set_false_path -from [get_ports {scan_en test_mode}]
 }
 
 # Weight ingress, activations and results

@@ -184,8 +184,9 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
        and at SS the offset breaks the 100 ps skew limit.
      - high
      - The top's tree is balanced after the tree is built: the top registers
-       are brought to the tap arrival plus the slice insertion from the
-       slice's timing view, with delay buffers ahead of the top tap.
+       are brought to the tap arrival plus the slice's mean insertion, which
+       is written beside its timing views, with delay buffers ahead of the
+       top tap.
      - flat timing at SS and FF on the top-to-slice-0 and slice-7-to-top
        hops; the skew check across the hierarchy
    * - B2

@@ -21,10 +21,13 @@ proc gated_clock_nets {net} {
 }
 
 # The builder gets only the top logic's tap and the ring clock, so it leaves the H-tree alone.
-# ORFS reads CTS_ARGS after this hook. -repair_clock_nets stays out, because it would buffer
+# ORFS reads CTS_ARGS after this hook, in place of the CTS_* settings, so
+# those are repeated. -repair_clock_nets stays out, because it would buffer
 # the H-tree's long nets as well and stops on their dont_touch (RSZ-3006).
 set block [ord::get_db_block]
-set builder_nets [concat [gated_clock_nets [$block findNet clock_tap_top]] \
+set builder_nets [concat [gated_clock_nets [$block findNet clknet_clock_tap_top]] \
   [gated_clock_nets [[$block findBTerm ring_clk] getNet]]]
 puts "Tree builder nets: [llength $builder_nets]"
-set ::env(CTS_ARGS) [list -sink_clustering_enable -clk_nets [join $builder_nets " "]]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -buf_list $::env(CTS_BUF_LIST) \
+  -clk_nets [join $builder_nets " "]]

@@ -30,8 +30,10 @@ proc add_buffer {name cell x y} {
 }
 
 # A new clock net from a buffer output to buffer inputs or other sink pins
+# Nets take a prefix, because a net named like an instance loses its
+# parasitics when a SPEF is read (node NAME:1 reads as a pin of NAME).
 proc add_clock_net {name driver loads} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] clknet_$name]
   $net setSigType CLOCK
   [$driver findITerm Y] connect $net
   foreach load $loads {

@@ -115,22 +115,18 @@ puts [format "Tap spread at SS: %.1f ps before trim, %.1f ps after" $before $aft
 # Top logic against the slices
 # The top registers meet slices 0 and 7 at the chain ends and count in the
 # skew across the hierarchy, so they should be clocked with the slice
-# registers: at the tap arrival plus the slice's own insertion, which its
-# timing view gives as the clock tree path. A top tree that comes out early
+# registers: at the tap arrival plus the slice's own mean insertion, which
+# is written beside its timing views. A top tree that comes out early
 # gets delay buffers ahead of its tap.
-proc view_insertion {view} {
-  set file [open $view]
-  set text [read $file]
-  close $file
-  set values {}
-  foreach side {min max} {
-    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $side]
-    if {![regexp $pattern $text -> value]} {
-      utl::error FLW 961 "$view has no $side clock tree path"
-    }
-    lappend values $value
+proc read_slice_insertion {} {
+  set path $::env(SLICE_ABSTRACT)/wdu_slice_slow.insertion
+  if {![file exists $path]} {
+    utl::error FLW 961 "no slice insertion in $path: the slice views come from a slice without a clock tree"
   }
-  return [mean $values]
+  set file [open $path]
+  set mean [lindex [read $file] 0]
+  close $file
+  return $mean
 }
 
 proc top_register_mean {} {
@@ -140,7 +136,7 @@ proc top_register_mean {} {
 
 set ::clock_tree_built 1
 source $::env(KERICHO_SDC)
-set slice_insertion [view_insertion $::env(SLICE_ABSTRACT)/wdu_slice_slow.lib]
+set slice_insertion [read_slice_insertion]
 set balance_target [expr {[mean $arrivals] + $slice_insertion}]
 set balance_cell BUFx4f_ASAP7_75t_SL
 set top_tap [$block findInst clock_tap_top]
@@ -153,7 +149,7 @@ while {$top_mean < $balance_target - 15.0 && [llength $delay_buffers] < 12} {
   set upstream [$input getNet]
   set index [llength $delay_buffers]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $balance_cell] clock_top_delay_$index]
-  set net [odb::dbNet_create $block clock_top_delay_$index]
+  set net [odb::dbNet_create $block clknet_top_delay_$index]
   $net setSigType CLOCK
   $input disconnect
   [$buffer findITerm A] connect $upstream

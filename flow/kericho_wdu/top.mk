@@ -31,9 +31,10 @@ top-abstract: $(SLICE_VIEWS)
 $(SLICE_VIEWS) &: $(SLICE_DB) $(KERICHO_ROOT)/constraints/wdu_slice.sdc
 	@test -n "$(SLICE_DB)" || { echo "top-abstract: no slice floorplan or placement under $(SLICE_RESULTS)"; exit 1; }
 	cd $(KERICHO_ROOT) && for corner in slow typical fast; do \
-	  SLICE_DB=$(SLICE_DB) SLICE_SDC=$(KERICHO_ROOT)/constraints/wdu_slice.sdc ABSTRACT_CORNER=$$corner \
-	  ABSTRACT_DIR=$(SLICE_ABSTRACT) openroad -exit -no_init -threads 4 \
-	  $(KERICHO_ROOT)/flow/kericho_wdu/slice_abstract.tcl || exit 1; \
+	  ABSTRACT_DB=$(SLICE_DB) ABSTRACT_SDC=$(KERICHO_ROOT)/constraints/wdu_slice.sdc ABSTRACT_CELL=wdu_slice \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(SLICE_ABSTRACT) \
+	  ABSTRACT_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib" \
+	  openroad -exit -no_init -threads 4 $(KERICHO_ROOT)/flow/common/abstract.tcl || exit 1; \
 	done
 
 # The slice layout that the top's GDS merges

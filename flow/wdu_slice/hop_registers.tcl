@@ -1,7 +1,7 @@
 # Hop registers in columns beside their pins
 #
-# The hop leaves 150 ps on each side of a slice pin, which holds only with
-# the input and output registers right at the edge. Each chain_in capture
+# The hop leaves 250 ps on each side of a slice pin, which holds only with
+# the input and output registers near the edge. Each chain_in capture
 # flop and chain_out launch flop is placed in the row of its pin, as close to
 # the edge as the row allows, and fixed there before global placement.
 
@@ -92,7 +92,7 @@ proc free_x {row intervals width side} {
   return ""
 }
 
-set limit [expr {round(8.0 * [$block getDefUnits])}]
+set limit [expr {round(12.0 * [$block getDefUnits])}]
 set placed 0
 foreach side {west east} pattern {chain_in_* chain_out_*} {
   set flops {}
@@ -137,7 +137,13 @@ foreach side {west east} pattern {chain_in_* chain_out_*} {
     $flop setOrient [$row getOrient]
     $flop setLocation $x $bottom
     $flop setPlacementStatus FIRM
-    dict lappend taken $bottom [list $x [expr {$x + $width}]]
+    # A flop's width stays free on its inner side for its input buffer and
+    # hold cells, which crowded the edge and overflowed M2 and M4 there.
+    if {$side eq "west"} {
+      dict lappend taken $bottom [list $x [expr {$x + 2 * $width}]]
+    } else {
+      dict lappend taken $bottom [list [expr {$x - $width}] [expr {$x + $width}]]
+    }
     incr placed
   }
 }
