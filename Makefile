@@ -135,3 +135,15 @@ signoff: handoff
 	  slice=$$?; signoff run signoff/kericho_wdu.toml -j 8; top=$$?; \
 	  scripts/own_checks.sh; own=$$?; \
 	  test $$slice -eq 0 -a $$top -eq 0 -a $$own -eq 0
+
+# The last routing violations of the slice, repaired on the routed database
+.PHONY: slice-drc-repair
+slice-drc-repair:
+	@test -f $(SLICE_RESULTS)/5_route.odb || { echo "slice-drc-repair: no routed slice"; exit 1; }
+	$(SLICE_ORFS) $(SLICE_LATE) run RUN_SCRIPT=$(CURDIR)/flow/common/drc_repair.tcl RUN_LOG_NAME_STEM=5_4_drc_repair
+
+# Timing and electrical repair of the routed slice, then its routing repair
+.PHONY: slice-eco
+slice-eco:
+	@test -f $(SLICE_RESULTS)/6_final.spef || { echo "slice-eco: no extracted slice"; exit 1; }
+	$(SLICE_ORFS) $(SLICE_LATE) run RUN_SCRIPT=$(CURDIR)/flow/wdu_slice/eco.tcl RUN_LOG_NAME_STEM=5_5_eco

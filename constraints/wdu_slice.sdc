@@ -88,9 +88,10 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -min 0 $scan_outputs
 } else {
   # Scan data leaves a slice through a lockup latch that opens half a cycle
-  # after the edge, so the next slice sees it about 500 ps late.
-  set_input_delay {*}$outside -max 500 $scan_inputs
+  # after the edge, so it reaches the next slice up to 600 ps after the mean
+  # edge; the output side keeps 250 ps for the wire and the neighbour's skew.
+  set_input_delay {*}$outside -max 600 $scan_inputs
   set_input_delay {*}$outside -min 0 $scan_inputs
-  set_output_delay {*}$outside -max 0 $scan_outputs
+  set_output_delay {*}$outside -max 250 $scan_outputs
   set_output_delay {*}$outside -min 0 $scan_outputs
 }

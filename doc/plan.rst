@@ -189,9 +189,10 @@ Slice outline
 Utilization is counted as the sign-off counts it, standard cells, taps and
 macros over the core area, and the slice starts at 52%. The six macros take
 4 x 16.72 x 84 + 2 x 16.72 x 42 = 7,022 um2. The first synthesis gave
-3,657 um2 of cells with two lanes. Scan flip-flops add about 420 um2, the tie
-cells of the unstitched scan inputs about 250 um2 and the taps about 105 um2,
-about 4,440 um2 in all. The core is then (4,440 + 7,022) / 0.52 = 22,040 um2,
+3,657 um2 of cells with two lanes. Scan flip-flops add about 420 um2, the
+tie cells of the unstitched scan inputs about 250 um2 (since gone: the chains
+are stitched before placement ends) and the taps about 105 um2, about
+4,440 um2 in all. The core is then (4,440 + 7,022) / 0.52 = 22,040 um2,
 or 148.5 um square, which we round up to 149.04 um (69 rows of 2.16 um). With
 a 2.16 um margin on each side the slice outline is 153.36 um square.
 
@@ -206,10 +207,11 @@ need 16.9 um, which we round to 17.28 um on the 0.432 um placement grid. The
 two header macros are stacked (bank 0 below bank 1) with their own channel of
 278 nets, 9.07 um. M4 and M2 do not limit the channels, because the macro pins
 are six M4 tracks apart. From west to east the macro row holds the bank 0
-payload pair, the header channel and stack, a 21.7 um column of standard
-cells, and the bank 1 payload pair against the east edge. The row is 86 um
-tall with halos, and the logic band above it 63 um. The channels carry soft
-placement blockages, so only buffers are placed in them.
+payload pair, the header channel and stack, a 21.7 um gap, and the bank 1
+payload pair against the east edge. The row is 86 um tall with halos, and the
+logic band above it 63 um. The channels and the gap carry soft placement
+blockages, so only buffers are placed in them. Logic placed in the gap faces
+no SRAM pins, so its wires ran sideways over the SRAMs and overflowed M2.
 
 `chain_in_*` pins are on the west edge and `chain_out_*` pins on the east edge,
 in the same order at the same heights, in the logic band. The 566 pins of a

@@ -1,4 +1,5 @@
-# Placement picture of a database for runs/ (openroad -no_init, under a display)
+# Layout picture of a database for runs/ (openroad -no_init, under a display)
+# PICTURE_ROUTING=1 shows the signal wiring as well
 
 # The view renders only inside the GUI's event loop, so the script reads the
 # database and then sources itself again there.
@@ -18,6 +19,10 @@ gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible false
+if {[info exists ::env(PICTURE_ROUTING)] && $::env(PICTURE_ROUTING)} {
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+}
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Misc/Instances/Pins" visible true

@@ -108,3 +108,8 @@ scheme = "other"
 from = ["u_slice7.scan_out"]
 modes = ["shift"]
 reason = "core scan chains leave slice 7 for the scan output pins, timed as shift paths"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches end the top's segment of each core scan chain before slice 0, and the ring chain before scan_out[4], so the next segment may be clocked later"

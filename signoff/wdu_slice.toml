@@ -90,7 +90,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.25]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -106,3 +106,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps every flop for a scan flop and stitches the chains; the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the ends of the scan chains hold the last bit for half a shift cycle, so the next slice may be clocked later"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "nothing in the slice needs test_mode (it has no reset synchronizer, and its clock gates open on scan_en); the port is kept so that the slice's test interface matches the plan"

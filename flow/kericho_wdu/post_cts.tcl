@@ -147,6 +147,7 @@ utl::info FLW 962 [format "top registers at %.1f ps, slice registers at %.1f ps 
 while {$top_mean < $balance_target - 15.0 && [llength $delay_buffers] < 12} {
   set input [$top_tap findITerm A]
   set upstream [$input getNet]
+  $upstream setDoNotTouch 0
   set index [llength $delay_buffers]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $balance_cell] clock_top_delay_$index]
   set net [odb::dbNet_create $block clknet_top_delay_$index]
@@ -155,6 +156,9 @@ while {$top_mean < $balance_target - 15.0 && [llength $delay_buffers] < 12} {
   [$buffer findITerm A] connect $upstream
   [$buffer findITerm Y] connect $net
   $input connect $net
+  foreach held [list $upstream $net $buffer] {
+    $held setDoNotTouch 1
+  }
   lassign [$top_tap getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED

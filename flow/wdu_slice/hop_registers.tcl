@@ -92,7 +92,7 @@ proc free_x {row intervals width side} {
   return ""
 }
 
-set limit [expr {round(12.0 * [$block getDefUnits])}]
+set limit [expr {round(8.0 * [$block getDefUnits])}]
 set placed 0
 foreach side {west east} pattern {chain_in_* chain_out_*} {
   set flops {}
@@ -137,13 +137,7 @@ foreach side {west east} pattern {chain_in_* chain_out_*} {
     $flop setOrient [$row getOrient]
     $flop setLocation $x $bottom
     $flop setPlacementStatus FIRM
-    # A flop's width stays free on its inner side for its input buffer and
-    # hold cells, which crowded the edge and overflowed M2 and M4 there.
-    if {$side eq "west"} {
-      dict lappend taken $bottom [list $x [expr {$x + 2 * $width}]]
-    } else {
-      dict lappend taken $bottom [list [expr {$x - $width}] [expr {$x + $width}]]
-    }
+    dict lappend taken $bottom [list $x [expr {$x + $width}]]
     incr placed
   }
 }
