@@ -89,22 +89,22 @@ set_output_delay {*}$ring -max 5000 $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
 # Scan chains 0 to 3 on core_clk, chain 4 on ring_clk
+# In mission mode the scan outputs carry each chain's lockup latch, which
+# opens half a cycle after the edge and which nothing reads, so they keep the
+# slices' 250 ps.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set scan_out_max [expr {$mode eq "shift" ? 2000 : 250}]
 if {$mode eq "shift"} {
-  set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
   set_input_delay {*}$core -max 2000 $core_scan_in
   set_input_delay {*}$core -min 0 $core_scan_in
   set_input_delay {*}$ring -max 2000 [get_ports {scan_in[4]}]
   set_input_delay {*}$ring -min 0 [get_ports {scan_in[4]}]
-  set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-  set_output_delay {*}$core -max 2000 $core_scan_out
-  set_output_delay {*}$core -min 0 $core_scan_out
-  set_output_delay {*}$ring -max 2000 [get_ports {scan_out[4]}]
-  set_output_delay {*}$ring -min 0 [get_ports {scan_out[4]}]
-} else {
-  # Scan outputs carry the last flip-flop of each chain, which nothing reads in mission mode.
-  # Shift mode times them against their budget.
-  set_false_path -to [get_ports scan_out*]
 }
+set_output_delay {*}$core -max $scan_out_max $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_output_delay {*}$ring -max $scan_out_max [get_ports {scan_out[4]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[4]}]
 
 # Clock domain crossings
 # The ring-to-core handshakes hold their data stable until the synchronized request is seen,

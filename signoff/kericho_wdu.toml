@@ -72,6 +72,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
+output_ns = [0.0, 0.25]
 load_ff = 4.0
 
 # Clock-domain crossings of the register ring

@@ -53,6 +53,10 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Detailed routing stops after 12 iterations: on the first top route the markers
+# stayed between 136 and 107 from the 6th to the 15th, at 2.5 minutes an iteration.
+export DETAILED_ROUTE_END_ITERATION = 12
+
 # Repair margins
 export HOLD_SLACK_MARGIN = 10
 

@@ -110,3 +110,9 @@ bump-sources:
 	  b=open('$(TOP_WORK)/bumps.toml').read().strip(); \
 	  n=re.subn(r'(# bumps begin[^\n]*\n).*?(# bumps end)', lambda m: m.group(1)+b+'\n'+m.group(2), t, flags=re.S); \
 	  sys.exit('bump-sources: no marker lines in '+p) if n[1]!=1 else open(p,'w').write(n[0])"
+
+# Detailed routing alone, on the global routing that top-route left
+.PHONY: top-detail-route
+top-detail-route:
+	@test -f $(TOP_RESULTS)/5_1_grt.odb || { echo "top-detail-route: no global routing, run make top-route first"; exit 1; }
+	$(TOP_ORFS) SKIP_REPORT_METRICS=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
