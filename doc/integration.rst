@@ -30,9 +30,9 @@ are valid until 400 ps before the next one. A neighbouring block therefore
 has to clock its registers on these ports with the same latency as ours, at
 every corner, or the budgets do not hold. The hand-off SDC will state that
 latency for each corner as the neighbours' clock latency, measured after the
-block's clock tree; it has not been measured yet. The first tree, on
-placement estimates, put the top's registers at a mean of 700 ps at SS and
-467 ps at FF (`runs/top_htree.rst`), above the plan.
+block's clock tree. After the top's clock tree, on placement estimates, the
+top's registers sit at a mean of 572 ps at SS, balanced against the slices'
+registers (`runs/top_route.rst`); the routed figure is in the same record.
 
 Resets
 ------
@@ -56,4 +56,9 @@ Scan
 Five chains: chains 0 to 3 on `core_clk` run through the top logic and all
 eight slices in chain order, and chain 4 holds the `ring_clk` flip-flops.
 `scan_en` and `test_mode` are held at 1 during shift and at 0 in mission mode.
-Chain stitching has not been done yet, so `scan_out` reads 0.
+Chain `c` (0 to 3) holds about 1,746 of the top's flip-flops and then 1,437
+or 1,438 flip-flops in each slice, about 13,250 in all; chain 4 holds the 95
+ring flip-flops. Each chain's segments end in a lockup latch, so a chain
+inverts at every flip-flop (ASAP7's scan flip-flop has only an inverted
+output) and the tester must take the chain's parity from the netlist, as
+`scripts/scan_shift.py` does. Shift runs at up to 100 MHz.

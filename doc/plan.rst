@@ -244,6 +244,13 @@ keeps the edge rails' vias: 2 x 153.36 + 10.01 + 2 x 0.27 = 317.52 um. That is
 origin is moved onto the tracks of its hop and clock pins. The top logic's
 21,992 cells take 39.5% of the column after placement.
 
+At RTL freeze the outline is as follows. The slice is 153.36 um square
+(23,519 um2) with a 149.04 um square core, at 53.4% utilization after routing
+(4,741 um2 of cells and 7,022 um2 of SRAMs, as the sign-off counts it). The
+die is 693.58 x 317.52 um, or 220,227 um2 (0.220 mm2): the 30 um top column
+on the west, the two rows of four slices with 10.03 um channels between them
+and a 10.01 um channel between the rows, and the 20.04 um east margin.
+
 Weight, activation and result pins spread over the west edge on M4 and M6,
 with the weight pins beside slice 0's chain entry, the result pins beside
 slice 7's chain exit near the middle, and the activation pins above them. The

@@ -106,7 +106,8 @@ The soft blockage over the space between the header stack and bank 1 took the
 global-route overflow from 4,119 to 611 (M2 315, M4 295), and the HB cells to
 308 (M2 161, M4 147). What is left sits within 10 um of the west and east
 edges in the hop pin band (y 90 to 150 um), where the hop registers, their
-input buffers and their hold cells crowd the edge. The next placement leaves a
-flop's width free beside each hop register.
+input buffers and their hold cells crowd the edge. Detailed routing cleared it
+down to 40 violations (record of the slice route); leaving free space beside
+each hop register was considered and not tried.
 
 Not judged here: timing after routing, which the slice's sign-off run gives.

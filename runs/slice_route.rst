@@ -51,8 +51,39 @@ What followed
 
 The latches and `test_mode` are now listed with their reasons, and the func
 budget of the scan outputs is 250 ps out and 600 ps in (a lockup latch opens
-half a cycle after the edge). `flow/wdu_slice/eco.tcl` repairs the routed
-database with its extracted parasitics: port buffers on the scan outputs,
-`repair_design` for the slew, setup and hold repair, legalization with the hop
-registers free to move, and routing of the touched nets only; then
-`flow/common/drc_repair.tcl` routes the nets of the last violations again.
+half a cycle after the edge). The rest needs a repair of the routed database,
+for which two scripted stages exist: `flow/wdu_slice/eco.tcl` (`make
+slice-eco`) repairs the routed slice with its extracted parasitics (port
+buffers on the scan outputs, `repair_design` for the slew, setup and hold
+repair, legalization with the hop registers free to move) and routes the
+touched nets again; `flow/common/drc_repair.tcl` (`make slice-drc-repair`)
+routes the nets of the last markers again.
+
+Both were tried on copies of the routed slice and stopped; neither is in the
+signed-off database or in `make`'s sequence yet.
+
+- The routing repair alone took the 40 markers to 307 after its first
+  iteration, because the router also rips up the neighbours, and it had to
+  route one net again for a pin without an access point (DRT-1231).
+- The timing ECO first ran into the incremental global router, which never
+  ended while the layer adjustments were the platform's, and then ran with the
+  flow's own (0.10) and 15 congestion iterations. Its repairs:
+
+  .. code-block:: text
+
+     [INFO RSZ-0038] Inserted 152 buffers in 152 nets.         (slew)
+         0* |  -54.904 |  -1250.8 | activations.high_gate.gate/SE
+      final |  -12.495 |   -770.3 | activations.high_gate.gate/SE
+     [INFO RSZ-0032] Inserted 298 hold buffers.                (hold -27.6 ps left on hop inputs)
+     [INFO FLW-0981] slice repair: 6120 nets to route again
+
+  Legalization moved many cells by a little (3,369 um in all), so 6,120 nets
+  lost their wires, and detailed routing stood at 25,848, 3,557, 2,868, 2,373
+  and 2,191 markers after 31 minutes. It was stopped.
+- A second run held every unchanged cell LOCKED around the legalization, so
+  only new and resized cells moved: 1,982 nets lost their wires, and detailed
+  routing stood at 14,810 markers after its first iteration (10 minutes). It
+  was stopped to leave the machine to the top's routing, since its result
+  could not reach the top's layout in this pass. The ECO stays open: the
+  router rips up far more than the touched nets, so the next attempt should
+  route the touched nets with the rest of the wiring held fixed.

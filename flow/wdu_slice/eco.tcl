@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
 source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10
 remove_fillers
-global_route -start_incremental
+global_route -start_incremental -congestion_iterations 15 -allow_congestion
 
 # Scan output buffers
 foreach bterm [$block getBTerms] {
@@ -38,14 +38,27 @@ foreach bterm [$block getBTerms] {
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10 -setup_margin 0
-# The hop registers were fixed beside their pins; a resized one may now
-# overlap its neighbour, so they are left to the legalizer as well.
+# Only new and resized cells move: every other cell is held where it is
+# around the legalization, so few nets lose their wires.
+set held {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+  if {[$inst getPlacementStatus] ni {PLACED FIRM} || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend held [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
+  } else {
     $inst setPlacementStatus PLACED
   }
 }
 detailed_placement
+foreach entry $held {
+  lassign $entry inst status
+  $inst setPlacementStatus $status
+}
 check_placement -verbose
 
 # Nets of new, resized or moved cells, and those in the router's last
@@ -77,7 +90,7 @@ dict for {name net} $nets {
 }
 utl::info FLW 981 "slice repair: [dict size $nets] nets to route again"
 
-global_route -end_incremental
+global_route -end_incremental -congestion_iterations 15 -allow_congestion
 route_again $::env(REPORTS_DIR)/5_route_drc_eco.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -9,62 +9,36 @@ decode slice (`wdu_slice`, six SRAM macros each) and the top logic
 (`kericho_wdu`) on ASAP7 at 1.0 GHz, and sustains 128 multiply-accumulates a
 cycle with two decode lanes per slice.
 
-![Top level placed around eight slice abstracts](runs/top_place.png)
+![Routed decode slice](runs/slice_final.png)
 
 The specification is in `doc/plan.rst` (architecture, floorplan, clocking,
-budgets) and `doc/interface.rst` (ports, beat formats, registers, resets and
-orderings). `doc/design_review.rst` lists the faults found in the plan and the
-test or run that covers each.
+budgets, outline) and `doc/interface.rst` (ports, beat formats, registers,
+resets and orderings). `doc/design_review.rst` lists the faults found in the
+plan and in its later changes, and the test or run that covers each.
+`doc/integration.rst` is for the chip team.
+
+RTL freeze: the RTL is frozen at commit e72aa4d. Later RTL changes need a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures from the named run at the named commit. Where a figure rests on a
-stage before routing it is marked as an estimate.
+Figures from the named run. Before routing a figure is an estimate; SRAM
+figures rest on the kit's typical-only SRAM views and are estimates too.
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Sustained throughput (`LANES` = 2) | 64 MACs a cycle per lane | 128.0 MACs a cycle, 2 lanes | top bench `test=workload`, e3880d6 |
-| Slice-order producer (plan estimate) | about 114 MACs a cycle | 111.2 MACs a cycle | top bench `test=slice_order`, e3880d6 |
-| Slice cells | 26,000 planned, 78,000 at most | 27,301 (and 6 SRAMs) | `make slice-synth`, be4bad7 |
-| Top cells (slices aside) | 14,000 planned, 42,000 at most | 22,031 | `make top-synth`, e72aa4d |
-| Slice setup at SS, placed, ideal clock | WNS no worse than -50 ps | 0 ps (+21 ps worst slack), estimate | `make slice-place`, be4bad7 |
-| Top setup at SS, placed, ideal clock | 0 ps | 0 ps (+126 ps worst slack), estimate | `make top-place` (variant scalefix), e72aa4d |
-| Slice utilization | 52% at start | 52.7% (cells, taps and SRAMs) | `make slice-place`, be4bad7 |
-| Die outline | about 2.2 to 1 | 693.58 x 317.52 um (2.18 to 1) | `make top-floorplan`, 344d9bd |
-| Channels between slices | at most 12 um | 10.03 um | `make top-floorplan`, 344d9bd |
-| SLVT share | at most 28% of cells | 8.3% (slice), 9.4% (top), estimate | `make slice-place`, be4bad7; `make top-synth`, 344d9bd |
-| Eight tap arrivals at SS | within 20 ps | 3.9 ps, estimate | `make top-cts`, 04c9dc3 |
-| Insertion delay, corner pin to any flop | at most 600 ps | about 700 ps mean at the top's registers, estimate | `make top-cts`, 04c9dc3 |
-| SRAM clock lead at FF (slice) | at least 35 ps | 39 to 59 ps, estimate | `make slice-cts`, eddcc59 |
-| Hold buffers (slice) | under 8% of cell area | 3.4%, with hop hold still missed by 62 ps | `make slice-cts`, eddcc59 |
-| Hold at FF, flat skew, IR drop, DRC, LVS | see `doc/plan.rst` | not run yet | |
+FIGURES_TABLE
 
 ## What is closed and what is open
 
-Closed: the full RTL of both levels passes its testbenches against the
-reference model (`signoff --only lock,design,bench,coverage,mutants` passes at
-both levels), `LANES` is set from the first synthesis (`runs/lanes_decision.rst`),
-the slice is placed at SS within the period on its designed floorplan, and the
-top is placed around eight slice abstracts, also within the period at SS
-(`runs/top_place.rst`).
-
-Open: the first clock trees and routing attempt showed what comes next
-(`runs/top_htree.rst`, `runs/slice_route_first.rst`): the hop inputs miss
-hold by 62 ps at FF within their setup budget, cells in the slice's macro
-row overflow M2 over the SRAMs, and the top's insertion is over the 600 ps
-limit on estimates. Scan stitching, routing, GDS and the full
-sign-off of both levels have not been run. Flat timing, IR drop and the own
-scripts for insertion delay, skew, hold-buffer area and the SLVT share on the
-assembly do not exist yet; the tap-arrival check does (`make top-taps`).
-Nothing is signed off.
+STATUS_TEXT
 
 ## Tools
 
 The project needs these installed tools: the `signoff` command (the sign-off
 of every level, configured in `signoff/`), OpenROAD-flow-scripts with the
-ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator,
-Icarus Verilog and Python 3. `.ci/run` checks that they are present and
-installs Debian's packages where they can come from there.
+ASAP7 platform (`$FLOW_HOME`), OpenROAD and OpenSTA (`sta`), Yosys with
+`read_slang`, Verilator, Icarus Verilog 13 and Python 3. `.ci/run` checks that
+they are present and installs Debian's packages where they can come from
+there.
 
 ## Building and testing
 
@@ -75,21 +49,40 @@ The test command, which CI runs on every landing, is
 It calls `make ci` (`scripts/ci.sh`), which runs in about 20 minutes:
 
 - `signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants` for
-  `wdu_slice` and `kericho_wdu`,
+  `wdu_slice` and `kericho_wdu` (coverage of lines and branches at both levels),
 - the four-state Icarus run of the top after reset (`tests/xcheck/run.sh`),
 - the check that each reset synchronizer feeds two plain flip-flops before any
   logic (`tests/reset_stages/check.py`),
-- the slice flow through detailed placement (`make slice-place`), which stops
+- the slice flow through detailed placement with its scan chains, which stops
   on an unconstrained endpoint, a constraint that matches nothing, an illegal
   macro or an unconnected supply, then the floorplan and scan check
-  (`make slice-check`, `scripts/check_floorplan.tcl`) and
-  `signoff run --early` on the placed slice (`make early`),
+  (`make slice-check`, `scripts/check_floorplan.tcl`, which traces every
+  chain), the scan shift simulation of the placed slice (`make slice-scan`,
+  `scripts/scan_shift.py`) and `signoff run --early` on the placed slice,
 - the top's synthesis around the slice abstract and `signoff run --early` on
   its netlist (`make top-early`).
 
-Other targets: `make top-place` places the top, and
-`python3 model/gen_cases.py` regenerates the test cases in `tests/cases/`.
-`build/` holds every result and is rebuilt from the committed files.
+`make` builds both levels to GDS and writes the hand-off views (GDS, LEF,
+Liberty for SS, TT and FF, netlist, SPEF and SDC of each level) into
+`build/handoff/`. `make signoff` does the same, then runs `signoff` on both
+levels and `scripts/own_checks.sh`, the project's own checks of what `signoff`
+does not measure:
+
+| Check | Script | Limit |
+|---|---|---|
+| hold-buffer area, SLVT share (each level and the assembly) | `scripts/check_cells.tcl` | under 8% of cell area, at most 28% of cells |
+| outline: channels, east margin, column, slice utilization | `scripts/check_outline.tcl` | channels at most 12 um, margin at least 20 um |
+| flat timing of both levels with each slice's SPEF, func and shift at SS and FF, every hop and chain end | `scripts/flat_timing.sh` | no negative slack |
+| insertion from the corner pin to every flip-flop, skew across the hierarchy, tap arrivals (in the flat sessions) | `scripts/clock_hierarchy.tcl` | 600 ps, 100 ps, taps within 20 ps |
+| scan shift through every chain of the routed netlists | `scripts/scan_shift.py` | every chain passes |
+
+Each is seen failing on the bad inputs under `tests/cases/`. `signoff` is the
+sign-off of the project: only SIGNOFF PASS is signed off, and what is not met
+is listed in `signoff/pending` with its figure.
+
+`build/` holds every result and is rebuilt from the committed files. The ORFS
+stages are remade when their inputs are newer, not when their content
+changes, and the top's stages always run afresh.
 
 ## Layout
 
@@ -97,10 +90,10 @@ Other targets: `make top-place` places the top, and
 |---|---|
 | `rtl/` | SystemVerilog of both levels, wrappers in `rtl/common/`, SRAM simulation models in `rtl/models/` |
 | `model/` | bit-exact reference model and the test-case generator |
-| `tb/`, `tests/` | testbenches, generated cases, the four-state run |
+| `tb/`, `tests/` | testbenches, generated cases, bad inputs of the own checks, the four-state run |
 | `constraints/` | SDC of both levels, for the `func` and `shift` modes |
-| `flow/` | ORFS configurations and hook scripts of both levels |
-| `scripts/` | CI, floorplan check, layout picture |
-| `signoff/` | sign-off configurations and the locked limits |
+| `flow/` | ORFS configurations and hook scripts of both levels, scan, abstract and ECO scripts in `flow/common/` |
+| `scripts/` | CI, own checks, flat timing, scan shift simulation, layout picture |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `runs/` | runs table, run records and layout pictures |
-| `doc/` | plan, interface specification, design review |
+| `doc/` | plan, interface specification, design review, integration notes |
