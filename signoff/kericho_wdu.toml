@@ -11,6 +11,9 @@ model = ["rtl/models/fakeram_256x64.v"]
 
 [power]
 workload = "test=workload"
+# Each slice draws its own sign-off run's power (52.4 mW with its six SRAMs
+# active) at its M5 supply pins.
+macro_mw.wdu_slice = 52.4
 # The package feeds the M9 mesh through bumps on a 50 um grid for each rail.
 # bumps begin: written by make bump-sources (scripts/bump_sources.tcl) from the top's power grid
 sources.VDD = [["M9", 17.500, 25.000], ["M9", 17.500, 75.000], ["M9", 17.500, 125.000], ["M9", 17.500, 175.000], ["M9", 17.500, 225.000], ["M9", 17.500, 275.000], ["M9", 67.500, 25.000], ["M9", 67.500, 75.000], ["M9", 67.500, 125.000], ["M9", 67.500, 175.000], ["M9", 67.500, 225.000], ["M9", 67.500, 275.000], ["M9", 117.500, 25.000], ["M9", 117.500, 75.000], ["M9", 117.500, 125.000], ["M9", 117.500, 175.000], ["M9", 117.500, 225.000], ["M9", 117.500, 275.000], ["M9", 167.500, 25.000], ["M9", 167.500, 75.000], ["M9", 167.500, 125.000], ["M9", 167.500, 175.000], ["M9", 167.500, 225.000], ["M9", 167.500, 275.000], ["M9", 217.500, 25.000], ["M9", 217.500, 75.000], ["M9", 217.500, 125.000], ["M9", 217.500, 175.000], ["M9", 217.500, 225.000], ["M9", 217.500, 275.000], ["M9", 267.500, 25.000], ["M9", 267.500, 75.000], ["M9", 267.500, 125.000], ["M9", 267.500, 175.000], ["M9", 267.500, 225.000], ["M9", 267.500, 275.000], ["M9", 317.500, 25.000], ["M9", 317.500, 75.000], ["M9", 317.500, 125.000], ["M9", 317.500, 175.000], ["M9", 317.500, 225.000], ["M9", 317.500, 275.000], ["M9", 367.500, 25.000], ["M9", 367.500, 75.000], ["M9", 367.500, 125.000], ["M9", 367.500, 175.000], ["M9", 367.500, 225.000], ["M9", 367.500, 275.000], ["M9", 417.500, 25.000], ["M9", 417.500, 75.000], ["M9", 417.500, 125.000], ["M9", 417.500, 175.000], ["M9", 417.500, 225.000], ["M9", 417.500, 275.000], ["M9", 467.500, 25.000], ["M9", 467.500, 75.000], ["M9", 467.500, 125.000], ["M9", 467.500, 175.000], ["M9", 467.500, 225.000], ["M9", 467.500, 275.000], ["M9", 517.500, 25.000], ["M9", 517.500, 75.000], ["M9", 517.500, 125.000], ["M9", 517.500, 175.000], ["M9", 517.500, 225.000], ["M9", 517.500, 275.000], ["M9", 567.500, 25.000], ["M9", 567.500, 75.000], ["M9", 567.500, 125.000], ["M9", 567.500, 175.000], ["M9", 567.500, 225.000], ["M9", 567.500, 275.000], ["M9", 617.500, 25.000], ["M9", 617.500, 75.000], ["M9", 617.500, 125.000], ["M9", 617.500, 175.000], ["M9", 617.500, 225.000], ["M9", 617.500, 275.000], ["M9", 667.500, 25.000], ["M9", 667.500, 75.000], ["M9", 667.500, 125.000], ["M9", 667.500, 175.000], ["M9", 667.500, 225.000], ["M9", 667.500, 275.000]]
@@ -104,11 +107,6 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so in shift the reset pins drive the plain reset stages directly"
 
-[[crossing]]
-scheme = "other"
-from = ["u_slice7.scan_out"]
-modes = ["shift"]
-reason = "core scan chains leave slice 7 for the scan output pins, timed as shift paths"
 
 [[allow]]
 what = "latch"

@@ -223,6 +223,8 @@ set wanted [dict create]
 foreach inst $::htree_buffers {
   dict set wanted $inst [$inst getLocation]
 }
+# The new buffers' supply pins join the grid's nets.
+global_connect
 legalize_held $::htree_buffers
 foreach inst $::htree_buffers {
   lassign [dict get $wanted $inst] x y

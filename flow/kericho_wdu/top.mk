@@ -97,7 +97,7 @@ top-route:
 top-final: $(SLICE_GDS)
 	@test -f $(TOP_RESULTS)/5_route.odb || { echo "top-final: no routing, run make top-route first"; exit 1; }
 	$(TOP_ORFS) clean_finish
-	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) SKIP_REPORT_METRICS=1 do-finish
 	$(TOP_ORFS) do-gds
 
 # Bump feed points for the top's IR analysis, on a 50 um grid for each rail.
@@ -116,3 +116,8 @@ bump-sources:
 top-detail-route:
 	@test -f $(TOP_RESULTS)/5_1_grt.odb || { echo "top-detail-route: no global routing, run make top-route first"; exit 1; }
 	$(TOP_ORFS) SKIP_REPORT_METRICS=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Supply pins of cells added without global_connect, joined on the final database
+.PHONY: top-supply-connect
+top-supply-connect:
+	TOP_DB=$(TOP_RESULTS)/6_final.odb openroad -exit -no_init -no_splash $(KERICHO_ROOT)/flow/kericho_wdu/supply_connect.tcl

@@ -25,11 +25,55 @@ reason from a report, a review or a failing test.
 Figures from the named run. Before routing a figure is an estimate; SRAM
 figures rest on the kit's typical-only SRAM views and are estimates too.
 
-FIGURES_TABLE
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sustained throughput (`LANES` = 2) | 64 MACs a cycle per lane | 128.0 MACs a cycle, 2 lanes | top bench `test=workload` |
+| Slice cells | 52,000 at most (1.5 times at synthesis) | 27,301 synthesized, 31,604 placed after routing (and 6 SRAMs) | slice sign-off, `runs/slice_route.rst` |
+| Top cells (slices aside) | 28,000 at most | 22,031 synthesized | `make top-synth` |
+| Die outline | about 2.2 to 1 | 693.58 x 317.52 um, 0.220 mm2 (2.18 to 1) | `scripts/check_outline.tcl`, `runs/flat_timing.rst` |
+| Channels between slices, east margin | at most 12 um, 20 um | 10.03 and 10.01 um, 20.02 um | same |
+| Slice utilization | 52% at start | 53.4% after routing | slice sign-off |
+| Slice setup at SS, routed | 0 | -132 ps (SRAM write data, 991 endpoints) | slice sign-off, `runs/slice_route.rst` |
+| Slice hold at FF, routed | 0 | -24 ps (340 scan inputs) | same |
+| Slice routing | no marker | 40 markers, 10 shorts | same |
+| Slice static IR drop | at most 1% | 0.29% (2.1 mV), SRAMs at their full power, estimate | same |
+| Slice power | | 52.4 mW under the workload, estimate | same |
+| SRAM clock lead at FF | at least 35 ps | 59 to 62 ps, estimate | `runs/slice_hop_hold.rst` |
+| Every neighbour hop, flat, routed | setup and hold met | setup at least 253 ps, hold at least 43 ps, both corners and modes | `runs/flat_timing.rst` |
+| Flat setup and hold, routed | 0 | setup -210 ps (mission-mode scan outputs), hold -23.9 ps at FF (scan inputs in the slices) | same |
+| Eight tap arrivals | within 20 ps at SS | 9.3 ps (8.5 ps at FF), routed | same |
+| Insertion, corner pin to any flip-flop | at most 600 ps | 616 ps at SS | same |
+| Skew across the hierarchy | at most 100 ps | 122 ps at SS | same |
+| Hold buffers | under 8% of cell area | 7.2% of the assembly (slice 6.4%) | `scripts/check_cells.tcl` |
+| SLVT share | at most 28% of cells | 9.5% of the assembly | same |
+| Top setup and hold, routed | 0 | setup -220 ps at the scan outputs only, hold -1.1 ps at SS | top sign-off, `runs/top_route.rst` |
+| Top routing | no marker | 109 markers at the west edge | same |
+| Scan chains | every chain shifts | 4 of 4 in the routed slice; top: TOP_SCAN | `scripts/scan_shift.py` |
 
 ## What is closed and what is open
 
-STATUS_TEXT
+Both levels reach GDS and have had a full `signoff` run in both modes at SS,
+TT and FF, with flat timing across both levels and the project's own checks
+on the assembly. Nothing is signed off: every miss stands in `signoff/pending`
+with its figure and cause, and `runs/` records each run.
+
+Closed: the RTL of both levels against the reference model (bench, coverage
+of lines and branches at both levels, mutants, gate-level simulation of the
+slice), equivalence of the slice, crossings, the slice's IR drop and power,
+DRC by the sign-off deck at both levels, the hop budget (every neighbour hop
+and chain end meets setup and hold in flat timing, `runs/flat_timing.rst`),
+tap matching, hold-buffer area and SLVT share, and the outline.
+
+Open, in order of weight: the slice's setup at SS (-132 ps on the SRAM write
+data after extraction) and hold at FF on scan inputs, its 40 routing markers
+and the scan enable's slew, for which the ECO of the routed slice was written
+and stopped before its routing finished (`runs/slice_route.rst`); the
+insertion delay (616 ps) and the skew across the hierarchy (122 ps), which
+need a faster top-logic tree; the top's 109 routing markers where the west
+edge pins meet the supply straps; the mission-mode budget of the scan
+outputs; and the top's gate-level simulation, in which the random power-up
+state of a slice trips one of its RTL assertions before the chain reset
+arrives.
 
 ## Tools
 
