@@ -108,7 +108,11 @@ handoff:
 	$(MAKE) --no-print-directory top-cts
 	$(MAKE) --no-print-directory top-route
 	$(MAKE) --no-print-directory top-final
-	$(MAKE) --no-print-directory top-views
+	$(MAKE) --no-print-directory handoff-views
+
+# The views alone, from the final databases of both levels
+.PHONY: handoff-views
+handoff-views: top-views
 	mkdir -p $(HANDOFF)/wdu_slice
 	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/wdu_slice/wdu_slice.gds
 	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/wdu_slice/wdu_slice.v

@@ -76,8 +76,9 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
      - medium
      - A fifth chain on `ring_clk`; reset synchronizers are the only non-scan
        flip-flops and `test_mode` bypasses them.
-     - open: scan insertion and the scan shift simulation come with the first
-       full layout pass
+     - scan shift simulation of the routed slice (four chains pass) and the
+       chain trace of the floorplan check in CI; the top's five chains are
+       simulated by `scripts/own_checks.sh` (`runs/flat_timing.rst`)
    * - R8
      - An illegal width corrupts every later row of the pass, but only one row
        would be flagged, and a raw 96-bit length would overrun the window.
@@ -93,32 +94,35 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
        153.36 um square with an 86 um macro row, channels of 17.28 and
        9.07 um sized by track count, and a 63 um logic band.
      - floorplan check in CI (`scripts/check_floorplan.tcl`); slice placed at
-       52.7% with WNS 0 at SS (`runs/slice_place.rst`); global route still
-       open
+       52.7% with WNS 0 at SS (`runs/slice_place.rst`); global route left 308
+       overflow and detailed routing 40 markers beside the hop input pins
+       (`runs/slice_route.rst`), still open
    * - R10
      - Hop register clock offsets of plus and minus 40 ps break hold inside the
        slice on about 530 bits.
      - high
      - No offsets; hop registers on the balanced tree; 30 ps minimum from each
        input pin to its register at FF.
-     - open: the first slice clock tree (`runs/slice_route_first.rst`) left
-       the 562 hop inputs 62 ps short of hold at FF within their setup
-       budget, so the budget and the slice tree are being revisited; flat
-       timing, hold-buffer and skew scripts are still to come
+     - flat timing of the routed assembly: every hop meets hold at FF (worst
+       43 ps) and setup at SS (worst 253 ps), after the budget went to 250 ps
+       a side (`runs/flat_timing.rst`, `runs/slice_hop_hold.rst`); hold
+       buffers 7.2% of the assembly; skew across the hierarchy 122 ps at SS,
+       over the 100 ps limit and still open
    * - R11
      - The 3-to-4 turn does not fit a 10 um margin, since its 562 nets nest.
      - medium
      - 20 um east margin and routes over slices 3 and 4 on M6 and M7.
-     - open: top global route and flat timing of the turn; the top floorplan
-       has the margin now
+     - top global route without overflow; flat timing of the 3-to-4 hop:
+       259 ps of setup at SS and 184 ps of hold (`runs/flat_timing.rst`)
    * - R12
      - An SRAM clock lead of 50 ps built at SS shrinks to about 28 ps at FF,
        short of the macros' 50 ps hold.
      - low
      - Lead set at FF (at least 35 ps); one hold buffer per SRAM input
        budgeted.
-     - first slice clock tree: SRAM lead 39 to 59 ps at FF, estimate
-       (`runs/slice_route_first.rst`); sign-off hold at FF still open
+     - slice clock tree: SRAM lead 59 to 62 ps at FF, estimate
+       (`runs/slice_hop_hold.rst`); the slice's sign-off shows no hold miss
+       at an SRAM pin
    * - R13
      - Cell limits twice the estimates were read against 1.5 times the planned
        size.
@@ -129,7 +133,9 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
      - The top's 2% share of IR drop looks tight for the SRAM power density.
      - open
      - Grid sized from the first power estimate; bumps modelled as sources.
-     - open: top and slice IR runs
+     - slice IR from its own pins: 0.29% (`runs/slice_route.rst`); the top's
+       IR run with the bumps as sources could not count the H-tree buffers'
+       current (their supply pins were on no net) and is still open
    * - S1
      - Nothing marks a tile complete. A tile at width 4 sends 64 payload beats
        per slice, so counting 128 never starts a pass, and counting headers
@@ -146,7 +152,9 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
      - medium
      - The top's IR run draws each slice's full power at its M5 pins, and a
        slice without a power figure fails the run.
-     - open: top IR run
+     - open: the top's IR run stopped on the H-tree buffers' supply pins;
+       the slice's power (52.4 mW from its own sign-off run) is set as its
+       draw at the top
    * - S3
      - A core reset during a ring access to a core register can stall the ring
        or repeat a control write after the reset.
@@ -176,7 +184,9 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
      - Port delays count from the mean arrival at the port registers; the
        neighbours' required latency goes into the integration notes and the
        hand-off SDC.
-     - open: flat timing of every external port after the clock tree
+     - flat timing of the routed assembly times every external port against
+       the top's mean: inputs meet setup, two activation inputs miss hold by
+       1.1 ps at SS and 11.7 ps at FF (`runs/flat_timing.rst`), open
    * - B1
      - The chain ends at the top logic have no budget, and nothing ties the
        top registers' clock to the slice mean. A top tree 60 ps shorter than
@@ -187,8 +197,9 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
        are brought to the tap arrival plus the slice's mean insertion, which
        is written beside its timing views, with delay buffers ahead of the
        top tap.
-     - flat timing at SS and FF on the top-to-slice-0 and slice-7-to-top
-       hops; the skew check across the hierarchy
+     - flat timing: top to slice 0 has 253 ps of setup and 208 ps of hold at
+       SS, slice 7 to top 107 ps of hold (`runs/flat_timing.rst`); the skew
+       across the hierarchy is 122 ps at SS, still over its limit
    * - B2
      - Scan hops between slices have no budget and no logic; with 45 ps of
        neighbour skew a hop misses hold by 26 ps at FF.
@@ -204,7 +215,7 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
      - medium
      - Not changed in the slice constraints. The flat timing of every hop at
        FF judges it.
-     - flat hold at FF on every hop (open until that run)
+     - flat hold at FF on every hop: worst 43 ps (`runs/flat_timing.rst`)
    * - B4
      - The 45 ps of neighbour skew at FF has nothing behind it: taps trimmed
        within 20 ps at SS can lie 38 ps apart at FF when one branch is trimmed
@@ -212,7 +223,9 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
      - medium
      - Every branch of the H-tree has the same cells and wire by
        construction; the tap arrivals are reported at FF as well as at SS.
-     - tap arrival report at FF; flat hold at FF on the 1-2 and 5-6 hops
+     - flat timing of the routed assembly: taps within 8.5 ps at FF and
+       9.3 ps at SS; hold at FF on the 1-2 hop 150 ps, on the 5-6 hop 43 ps
+       (`runs/flat_timing.rst`)
    * - B5
      - The figures given for the change were wrong (OCV is 5% of the
        insertion a side, and the port register may sit up to 50 ps off the

@@ -30,9 +30,10 @@ are valid until 400 ps before the next one. A neighbouring block therefore
 has to clock its registers on these ports with the same latency as ours, at
 every corner, or the budgets do not hold. The hand-off SDC will state that
 latency for each corner as the neighbours' clock latency, measured after the
-block's clock tree. After the top's clock tree, on placement estimates, the
-top's registers sit at a mean of 572 ps at SS, balanced against the slices'
-registers (`runs/top_route.rst`); the routed figure is in the same record.
+block's clock tree. On the routed and extracted top, the top's registers sit
+at a mean of 510.5 ps at SS (441 to 553 ps), 418.8 ps at TT and 371.5 ps at FF
+from `core_clk`; `make` writes these figures beside the top's Liberty views
+(`kericho_wdu_CORNER.insertion`).
 
 Resets
 ------
@@ -62,3 +63,13 @@ ring flip-flops. Each chain's segments end in a lockup latch, so a chain
 inverts at every flip-flop (ASAP7's scan flip-flop has only an inverted
 output) and the tester must take the chain's parity from the netlist, as
 `scripts/scan_shift.py` does. Shift runs at up to 100 MHz.
+
+Hand-off views
+--------------
+
+`make` writes the views of both levels into `build/handoff/`: for each level
+its GDS, its abstract LEF, a Liberty view for SS, TT and FF (each written in
+a session with only that corner loaded, from constraints without driving
+cells), its netlist, its SPEF and its SDC. The slice's views are the ones the
+top is built and signed off with. What is not yet met in these views is
+listed in `signoff/pending`.

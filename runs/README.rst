@@ -108,3 +108,58 @@ area without the SRAMs or slices.
      - 8,464 (pass 2)
      - 4,650
      - `slice_route_first.rst`
+   * - clock tree experiments (cells, clusters, hold cells)
+     - slice
+     - cc08afb
+     - clock tree
+     - 0 (+4.8)
+     - 0
+     - +0.9 at FF (estimate)
+     - 308
+     - not run
+     - 4,741
+     - `slice_hop_hold.rst`
+   * - routed slice, first full sign-off
+     - slice
+     - 3e162b7
+     - GDS, sign-off
+     - -132.2
+     - -28,180
+     - -23.9 at FF
+     - 308
+     - 40 markers
+     - 4,741
+     - `slice_route.rst`
+   * - timing ECO of the routed slice, two attempts
+     - slice
+     - 19cb0ad
+     - ECO routing, stopped
+     - -12.5 (after repair, estimate)
+     - -770
+     - -27.6
+     - not judged
+     - 2,191 and 14,810, stopped
+     - not recorded
+     - `slice_route.rst`
+   * - routed top, first full sign-off
+     - top
+     - a4ed0e8
+     - GDS, sign-off
+     - -220.0 (scan outputs)
+     - -644.5
+     - -1.1 at SS
+     - 0
+     - 109 markers
+     - not recorded
+     - `top_route.rst`
+   * - flat timing of the assembly
+     - both
+     - d860e1e
+     - flat STA, own checks
+     - -210.4
+     - -8,322
+     - -23.9 at FF
+     -
+     -
+     - 42,765 (assembly)
+     - `flat_timing.rst`

@@ -58,4 +58,42 @@ The first detailed route sat between 136 and 107 markers from its 6th to its
 15th iteration at 2.5 minutes each, and was stopped; the route now ends after
 12 iterations.
 
-TOP_ROUTE_RESULT
+With 12 iterations detailed routing ended at 109 markers (58 shorts, 27
+spacing, 20 end-of-line keep-outs, 3 rect-only, 1 end-of-line spacing) after
+49 minutes on 8 threads, all within 20 um of the west edge, where the
+activation and weight pins on M4 and M6 meet the supply straps:
+
+.. code-block:: text
+
+   violations by iteration: 10191 1544 992 194 153 143 142 136 136 116 109 109
+   [INFO DRT-0267] cpu time = 04:22:34, elapsed time = 00:49:26, memory = 10976.53 (MB)
+
+Sign-off of the routed top
+--------------------------
+
+`signoff run signoff/kericho_wdu.toml` in both modes at SS, TT and FF, with
+the slice by its views and its GDS merged:
+
+.. code-block:: text
+
+   fail output_setup/func/SS: -0.21997 ns (at least 0), u_slice7/scan_out[0] to scan_out[0]; 4 of 186 endpoints miss
+   fail hold/func/SS: -0.00112 ns (at least 0), act_in_data[174] to u_activation_ingress.g_slot[0].data_q[174]$_DFF_P_/D; 2 of 18682 endpoints miss
+   fail port_skew/func/SS/core_clk: 0.069241 ns (at most 0.05), u_result_unit.result_fifo.g_read[2].data_q[8]$_DFFE_PP_/CLK at 0.4614, mean 0.5306
+   fail pins: 40 supply pins are on no net of their kind (global_connect ties cells that were added late): clock_pair_west/VDD, ...
+   error run: the current of clock_pair_west, clock_middle, clock_trunk_2 and 17 more cannot be counted, since their supply pins are on no supply net
+   fail shorts: 1 shorts: VDD to act_in_data[109] to act_in_data[131] to act_in_data[145]
+   fail registers: 772 of 7032 registers' next states differ from the RTL: u_register_ring.core_regs.response_data[0], ...
+   fail synth/test=workload: %Error: wdu_bank_store.sv:92: Assertion failed in kericho_wdu_tb.dut.u_u_slice0.banks.g_bank[0]
+
+The H-tree script placed its buffers without connecting their supply pins,
+which the grid check and the IR run caught; `flow/kericho_wdu/htree.tcl` now
+runs `global_connect`, and `make top-supply-connect` joins the pins of this
+database in place. The register mismatch against the RTL appears only in the
+RTL-to-netlist comparison (the final netlist matches the synthesized one) and
+has not been investigated. The gate-level runs start from a random power-up
+state, in which a slice's bank-write assertion fires before the chain reset
+reaches it. Each miss is in `signoff/pending`.
+
+The flat timing of this layout with the routed slice is in
+`runs/flat_timing.rst`.
+
