@@ -94,6 +94,13 @@ has not been investigated. The gate-level runs start from a random power-up
 state, in which a slice's bank-write assertion fires before the chain reset
 reaches it. Each miss is in `signoff/pending`.
 
+On the routed and extracted top the top's registers sit at a mean of 510.5 ps
+at SS (441 to 553 ps), against the 572 ps that the balancing reached on
+placement estimates and the slices' registers near 595 ps; this gap and the
+top tree's own spread give the 122 ps of skew across the hierarchy. The
+balancing should be done again on the routed clock, or aimed at the slices'
+mean with the routing's delay added.
+
 The flat timing of this layout with the routed slice is in
 `runs/flat_timing.rst`.
 

@@ -1,15 +1,6 @@
 # Hold-buffer area and SLVT share of one level (TOP_DB or SLICE_DB) or of the flat assembly (both)
 
-set failures 0
-proc result {name ok message} {
-  global failures
-  if {$ok} {
-    puts "PASS $name: $message"
-  } else {
-    puts "FAIL $name: $message"
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] check_result.tcl]
 
 set levels {}
 foreach {name level} {TOP_DB top SLICE_DB slice} {

@@ -1,15 +1,6 @@
 # Floorplan and scan check of the placed slice (SLICE_DB) against its flow settings (SLICE_CONFIG)
 
-set failures 0
-proc result {name ok message} {
-  global failures
-  if {$ok} {
-    puts "PASS $name: $message"
-  } else {
-    puts "FAIL $name: $message"
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] check_result.tcl]
 
 foreach name {SLICE_DB SLICE_CONFIG} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {

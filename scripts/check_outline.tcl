@@ -1,15 +1,6 @@
 # Slice array of the top (TOP_DB, TOP_CONFIG) and slice utilization (SLICE_DB, SLICE_CONFIG)
 
-set failures 0
-proc result {name ok message} {
-  global failures
-  if {$ok} {
-    puts "PASS $name: $message"
-  } else {
-    puts "FAIL $name: $message"
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] check_result.tcl]
 
 foreach name {TOP_DB TOP_CONFIG SLICE_DB SLICE_CONFIG} {
   if {![info exists ::env($name)] || ![file isfile $::env($name)]} {

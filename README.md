@@ -48,7 +48,7 @@ figures rest on the kit's typical-only SRAM views and are estimates too.
 | SLVT share | at most 28% of cells | 9.5% of the assembly | same |
 | Top setup and hold, routed | 0 | setup -220 ps at the scan outputs only, hold -1.1 ps at SS | top sign-off, `runs/top_route.rst` |
 | Top routing | no marker | 109 markers at the west edge | same |
-| Scan chains | every chain shifts | 4 of 4 in the routed slice; top: TOP_SCAN | `scripts/scan_shift.py` |
+| Scan chains | every chain shifts | 4 of 4 in the routed slice, 5 of 5 in the routed top with the slices (13,242 to 13,251 flip-flops a core chain, 95 on the ring chain) | `scripts/scan_shift.py` |
 
 ## What is closed and what is open
 
