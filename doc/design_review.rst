@@ -134,8 +134,9 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
      - open
      - Grid sized from the first power estimate; bumps modelled as sources.
      - slice IR from its own pins: 0.29% (`runs/slice_route.rst`); the top's
-       IR run with the bumps as sources could not count the H-tree buffers'
-       current (their supply pins were on no net) and is still open
+       IR from the bumps on a copy with the H-tree buffers' supply pins
+       joined: 7.59% on VDD and 4.71% on VSS, against 2%, so the finding held
+       and the top grid must be sized again (`runs/top_route.rst`)
    * - S1
      - Nothing marks a tile complete. A tile at width 4 sends 64 payload beats
        per slice, so counting 128 never starts a pass, and counting headers
@@ -152,9 +153,8 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
      - medium
      - The top's IR run draws each slice's full power at its M5 pins, and a
        slice without a power figure fails the run.
-     - open: the top's IR run stopped on the H-tree buffers' supply pins;
-       the slice's power (52.4 mW from its own sign-off run) is set as its
-       draw at the top
+     - the slice's power (52.4 mW from its own sign-off run) is set as its
+       draw at the top; the top's IR run with it reads 7.59% (open, see R14)
    * - S3
      - A core reset during a ring access to a core register can stall the ring
        or repeat a control write after the reset.

@@ -101,6 +101,27 @@ top tree's own spread give the 122 ps of skew across the hierarchy. The
 balancing should be done again on the routed clock, or aimed at the slices'
 mean with the routing's delay added.
 
+IR drop from the bumps
+----------------------
+
+`make top-supply-connect` joined the 40 open supply pins on a copy of the
+database, and `signoff run --only grid,power,ir -D stage=6_final_supply`
+judged it: the grid passes, and with the bumps on a 50 um grid as sources and
+each slice drawing its own run's 52.4 mW at its M5 pins, the drop is far over
+the top's 2% share (review rows R14 and S2):
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 86 s            (power_mw=426.11)
+   fail drop/VDD: 7.5931 % (at most 2), 53.2 mV at u_slice5 (432.216, 240.336)
+   fail drop/VSS: 4.7139 % (at most 2), 33 mV at u_slice7 (105.624, 240.336)
+
+The worst points lie in the top row of slices, whose SRAMs face the north
+edge. The M6 and M7 straps over the slices and the M8 and M9 mesh (1.6 um
+straps at 25 um) have to be sized again, the M7 straps first, since they carry
+the slices' current from the M9 mesh down to the M6 straps over each slice's
+M5 pins.
+
 The flat timing of this layout with the routed slice is in
 `runs/flat_timing.rst`.
 

@@ -9,7 +9,7 @@ decode slice (`wdu_slice`, six SRAM macros each) and the top logic
 (`kericho_wdu`) on ASAP7 at 1.0 GHz, and sustains 128 multiply-accumulates a
 cycle with two decode lanes per slice.
 
-![Routed decode slice](runs/slice_final.png)
+![Routed top level: the top logic column on the west and eight routed slices](runs/top_final.png)
 
 The specification is in `doc/plan.rst` (architecture, floorplan, clocking,
 budgets, outline) and `doc/interface.rst` (ports, beat formats, registers,
@@ -46,8 +46,10 @@ figures rest on the kit's typical-only SRAM views and are estimates too.
 | Skew across the hierarchy | at most 100 ps | 122 ps at SS | same |
 | Hold buffers | under 8% of cell area | 7.2% of the assembly (slice 6.4%) | `scripts/check_cells.tcl` |
 | SLVT share | at most 28% of cells | 9.5% of the assembly | same |
-| Top setup and hold, routed | 0 | setup -220 ps at the scan outputs only, hold -1.1 ps at SS | top sign-off, `runs/top_route.rst` |
+| Top setup and hold, routed | 0 | setup -220 ps at the scan outputs only; hold -1.1 ps at SS and -11.7 ps at FF on two activation inputs | top sign-off, `runs/top_route.rst` |
+| DRC by the sign-off deck | no class beyond a stock block's | slice: none; top: 152 markers at the west edge pins and the H-tree's middle | both sign-offs |
 | Top routing | no marker | 109 markers at the west edge | same |
+| Top static IR drop from the bumps | at most 2% | 7.59% on VDD, 4.71% on VSS (copy with the H-tree's supply pins joined), estimate | same |
 | Scan chains | every chain shifts | 4 of 4 in the routed slice, 5 of 5 in the routed top with the slices (13,242 to 13,251 flip-flops a core chain, 95 on the ring chain) | `scripts/scan_shift.py` |
 
 ## What is closed and what is open
@@ -60,17 +62,21 @@ with its figure and cause, and `runs/` records each run.
 Closed: the RTL of both levels against the reference model (bench, coverage
 of lines and branches at both levels, mutants, gate-level simulation of the
 slice), equivalence of the slice, crossings, the slice's IR drop and power,
-DRC by the sign-off deck at both levels, the hop budget (every neighbour hop
+DRC of the slice by the sign-off deck, the hop budget (every neighbour hop
 and chain end meets setup and hold in flat timing, `runs/flat_timing.rst`),
-tap matching, hold-buffer area and SLVT share, and the outline.
+tap matching, hold-buffer area and SLVT share, the scan chains of both levels
+(shift simulation of the routed netlists), and the outline.
 
-Open, in order of weight: the slice's setup at SS (-132 ps on the SRAM write
+Open, in order of weight: the top's IR drop from the bumps (7.59%, the grid
+above the slices must be sized again); the slice's setup at SS (-132 ps on the SRAM write
 data after extraction) and hold at FF on scan inputs, its 40 routing markers
 and the scan enable's slew, for which the ECO of the routed slice was written
 and stopped before its routing finished (`runs/slice_route.rst`); the
 insertion delay (616 ps) and the skew across the hierarchy (122 ps), which
-need a faster top-logic tree; the top's 109 routing markers where the west
-edge pins meet the supply straps; the mission-mode budget of the scan
+need a faster top-logic tree balanced on the routed clock; the top's 109
+routing markers and 152 DRC markers where the west edge pins meet the supply
+straps; the register mismatch of the top's netlist against its RTL, not yet
+investigated; the mission-mode budget of the scan
 outputs; and the top's gate-level simulation, in which the random power-up
 state of a slice trips one of its RTL assertions before the chain reset
 arrives.
