@@ -18,27 +18,45 @@ SLICE_VARIANT ?= base
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/wdu_slice/$(SLICE_VARIANT)
 SLICE_LOGS = $(SLICE_WORK)/logs/asap7/wdu_slice/$(SLICE_VARIANT)
 SLICE_ORFS = mkdir -p $(SLICE_WORK) && cd $(SLICE_WORK) && \
-  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/wdu_slice/config.mk WORK_HOME=$(SLICE_WORK) \
-  NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(SLICE_VARIANT) DONT_USE_CELLS="$(ASAP7_DONT_USE)" $(SLICE_ARGS)
+  NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(SLICE_VARIANT) DONT_USE_CELLS='$(ASAP7_DONT_USE)' $(SLICE_ARGS)
 
-.PHONY: slice-synth slice-floorplan slice-gp slice-place slice-check early slice-ci slice-clean
+# Stages run again only when the content of their inputs changes. ORFS itself
+# goes by file dates, so each stage is cleaned and run through its do- target.
+STAGE = python3 $(CURDIR)/scripts/stage.py
+STAMPS = $(CURDIR)/build/stamps
+SLICE_STAMPS = $(STAMPS)/wdu_slice_$(SLICE_VARIANT)
+SLICE_FLOW = flow/wdu_slice
+SLICE_SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/wdu_slice.json'))['files']))")
+
+.PHONY: slice-synth slice-floorplan slice-steps slice-place slice-check early slice-ci slice-clean
 
 # OpenSTA only warns about a constraint that matches nothing, so the first
 # step that reads the SDC is searched for those warnings.
 slice-synth:
-	$(SLICE_ORFS) synth
+	$(STAGE) --stamp $(SLICE_STAMPS)/synth --outputs $(SLICE_RESULTS)/1_synth.odb \
+	  --inputs $(SLICE_SOURCES) designs/wdu_slice.json constraints/wdu_slice.sdc $(SLICE_FLOW)/config.mk \
+	  "$(SLICE_ORFS) clean_synth && $(SLICE_ORFS) synth"
 	@! grep -E 'STA-(0349|0351|0353|0361|0363|0366|0471)' $(SLICE_LOGS)/1_synth.log || \
 	  { echo "wdu_slice: a constraint matches nothing"; exit 1; }
 
 slice-floorplan: slice-synth
-	$(SLICE_ORFS) floorplan
+	$(STAGE) --stamp $(SLICE_STAMPS)/floorplan --outputs $(SLICE_RESULTS)/2_floorplan.odb \
+	  --inputs $(SLICE_STAMPS)/synth $(SLICE_FLOW)/config.mk $(addprefix $(SLICE_FLOW)/,post_floorplan.tcl \
+	  macros.tcl sram_plan.tcl pins.tcl pdn.tcl supply_check.tcl) \
+	  $(addprefix flow/common/,scan_swap.tcl constraint_check.tcl macro_check.tcl) \
+	  "$(SLICE_ORFS) clean_floorplan && $(SLICE_ORFS) do-floorplan"
 
-slice-gp: slice-floorplan
-	$(SLICE_ORFS) $(SLICE_RESULTS)/3_3_place_gp.odb
+# ORFS steps by name, outside the staged sequence, for a trial in a variant
+slice-steps:
+	$(SLICE_ORFS) $(SLICE_LATE) $(STEPS)
 
 slice-place: slice-floorplan
-	$(SLICE_ORFS) place
+	$(STAGE) --stamp $(SLICE_STAMPS)/place --outputs $(SLICE_RESULTS)/3_place.odb \
+	  --inputs $(SLICE_STAMPS)/floorplan $(SLICE_FLOW)/config.mk $(addprefix $(SLICE_FLOW)/,hop_registers.tcl \
+	  scan_stitch.tcl) flow/common/scan_chains.tcl \
+	  "$(SLICE_ORFS) clean_place && $(SLICE_ORFS) do-place"
 
 slice-check: slice-place
 	SLICE_DB=$(SLICE_RESULTS)/3_place.odb SLICE_CONFIG=flow/wdu_slice/config.mk \
@@ -70,16 +88,23 @@ ci:
 SLICE_LATE = SKIP_REPORT_METRICS=1
 
 slice-cts: slice-place
-	$(SLICE_ORFS) $(SLICE_LATE) cts
+	$(STAGE) --stamp $(SLICE_STAMPS)/cts --outputs $(SLICE_RESULTS)/4_cts.odb \
+	  --inputs $(SLICE_STAMPS)/place $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/cts.tcl $(SLICE_FLOW)/post_cts.tcl \
+	  "$(SLICE_ORFS) clean_cts && $(SLICE_ORFS) $(SLICE_LATE) do-cts"
 
-slice-grt: slice-cts
-	$(SLICE_ORFS) $(SLICE_LATE) $(SLICE_RESULTS)/5_1_grt.odb
+# Global routing alone, to judge a change before detailed routing
+slice-grt:
+	$(SLICE_ORFS) $(SLICE_LATE) do-grt
 
-slice-route: slice-grt
-	$(SLICE_ORFS) $(SLICE_LATE) route
+slice-route: slice-cts
+	$(STAGE) --stamp $(SLICE_STAMPS)/route --outputs $(SLICE_RESULTS)/5_route.odb \
+	  --inputs $(SLICE_STAMPS)/cts $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/global_route.tcl \
+	  "$(SLICE_ORFS) clean_route && $(SLICE_ORFS) $(SLICE_LATE) do-route"
 
 slice-final: slice-route
-	$(SLICE_ORFS) $(SLICE_LATE) finish
+	$(STAGE) --stamp $(SLICE_STAMPS)/final --outputs $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds \
+	  --inputs $(SLICE_STAMPS)/route $(SLICE_FLOW)/config.mk \
+	  "$(SLICE_ORFS) clean_finish && $(SLICE_ORFS) $(SLICE_LATE) do-finish && $(SLICE_ORFS) do-gds"
 
 slice-signoff: slice-final
 	signoff run signoff/wdu_slice.toml -j 8 --out build/signoff_slice_full
@@ -103,10 +128,6 @@ all: handoff
 
 handoff:
 	$(MAKE) --no-print-directory slice-final
-	$(MAKE) --no-print-directory top-abstract
-	$(MAKE) --no-print-directory top-place
-	$(MAKE) --no-print-directory top-cts
-	$(MAKE) --no-print-directory top-route
 	$(MAKE) --no-print-directory top-final
 	$(MAKE) --no-print-directory handoff-views
 
@@ -133,12 +154,28 @@ top-views:
 	  openroad -exit -no_init -threads 4 flow/common/abstract.tcl || exit 1; \
 	done
 
-# Sign-off of both levels and the project's own checks
-signoff: handoff
-	signoff run signoff/wdu_slice.toml -j 8; \
-	  slice=$$?; signoff run signoff/kericho_wdu.toml -j 8; top=$$?; \
-	  scripts/own_checks.sh; own=$$?; \
-	  test $$slice -eq 0 -a $$top -eq 0 -a $$own -eq 0
+# Sign-off of both levels and the project's own checks. The slice is signed
+# off while the top is built, and the own checks run beside the top's
+# sign-off. Every part runs to its end, and the target fails if any failed.
+SIGNOFF_STATUS = $(CURDIR)/build/signoff_status
+
+.PHONY: signoff signoff-slice signoff-top signoff-own
+signoff:
+	rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory slice-final
+	$(MAKE) --no-print-directory -j 2 signoff-slice handoff
+	$(MAKE) --no-print-directory -j 2 signoff-top signoff-own
+	@grep . $(SIGNOFF_STATUS)/*
+	@! grep -qv '^0$$' $(SIGNOFF_STATUS)/*
+
+signoff-slice:
+	signoff run signoff/wdu_slice.toml -j 6; echo $$? > $(SIGNOFF_STATUS)/wdu_slice
+
+signoff-top:
+	signoff run signoff/kericho_wdu.toml -j 8; echo $$? > $(SIGNOFF_STATUS)/kericho_wdu
+
+signoff-own:
+	scripts/own_checks.sh; echo $$? > $(SIGNOFF_STATUS)/own_checks
 
 # The last routing violations of the slice, repaired on the routed database
 .PHONY: slice-drc-repair

@@ -1,104 +1,105 @@
-# Top level kericho_wdu: slice abstract, synthesis, floorplan, placement and early sign-off
+# Top level kericho_wdu: slice views, then the top's own flow
 
 KERICHO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_WORK := $(KERICHO_ROOT)/build/kericho_wdu
 TOP_RESULTS := $(TOP_WORK)/results/asap7/kericho_wdu/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/kericho_wdu/base
+TOP_FLOW := $(KERICHO_ROOT)/flow/kericho_wdu
+TOP_STAMPS := $(STAMPS)/kericho_wdu
 SLICE_ABSTRACT := $(KERICHO_ROOT)/build/slice_abstract
 SLICE_RESULTS ?= $(KERICHO_ROOT)/build/wdu_slice/results/asap7/wdu_slice/base
 SLICE_DB ?= $(firstword $(wildcard $(addprefix $(SLICE_RESULTS)/,6_final.odb 4_cts.odb 3_place.odb 2_floorplan.odb)))
 SLICE_VIEWS := $(addprefix $(SLICE_ABSTRACT)/,wdu_slice.lef wdu_slice_slow.lib wdu_slice_typical.lib wdu_slice_fast.lib)
 SLICE_GDS := $(SLICE_ABSTRACT)/wdu_slice.gds
+TOP_SOURCES := $(KERICHO_ROOT)/rtl/wdu_pkg.sv $(sort $(wildcard $(KERICHO_ROOT)/rtl/common/*.sv)) \
+  $(sort $(wildcard $(KERICHO_ROOT)/rtl/top/*.sv))
 
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
 # DFFHQx4 has no scan twin, and scan flops are swapped in after synthesis.
 TOP_DONT_USE := $(ASAP7_DONT_USE)
 NUM_CORES ?= 4
 TOP_ORFS := mkdir -p $(TOP_WORK) && cd $(TOP_WORK) && \
-  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(KERICHO_ROOT)/flow/kericho_wdu/config.mk WORK_HOME=$(TOP_WORK) \
-  SLICE_ABSTRACT=$(SLICE_ABSTRACT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)"
+  $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) \
+  SLICE_ABSTRACT=$(SLICE_ABSTRACT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 TOP_IMAGE_LEFS := $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(SLICE_ABSTRACT)/wdu_slice.lef
 
 .PHONY: top-abstract top-synth top-floorplan top-place top-early
 
-# Slice views
-# Each Liberty view is written in a session of its own with one corner loaded.
-top-abstract: $(SLICE_VIEWS)
-
-$(SLICE_VIEWS) &: $(SLICE_DB) $(KERICHO_ROOT)/constraints/wdu_slice.sdc
+# Slice views, each Liberty view written in a session of its own with one corner loaded
+top-abstract:
 	@test -n "$(SLICE_DB)" || { echo "top-abstract: no slice floorplan or placement under $(SLICE_RESULTS)"; exit 1; }
-	cd $(KERICHO_ROOT) && for corner in slow typical fast; do \
+	$(STAGE) --stamp $(TOP_STAMPS)/slice_views --outputs $(SLICE_VIEWS) \
+	  --inputs $(SLICE_DB) $(KERICHO_ROOT)/constraints/wdu_slice.sdc $(KERICHO_ROOT)/flow/common/abstract.tcl \
+	  "cd $(KERICHO_ROOT) && for corner in slow typical fast; do \
 	  ABSTRACT_DB=$(SLICE_DB) ABSTRACT_SDC=$(KERICHO_ROOT)/constraints/wdu_slice.sdc ABSTRACT_CELL=wdu_slice \
-	  ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(SLICE_ABSTRACT) \
-	  ABSTRACT_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib" \
-	  openroad -exit -no_init -threads 4 $(KERICHO_ROOT)/flow/common/abstract.tcl || exit 1; \
-	done
-
-# The slice layout that the top's GDS merges
-$(SLICE_GDS): $(SLICE_RESULTS)/6_final.gds
-	mkdir -p $(SLICE_ABSTRACT)
-	cp $< $@
+	  ABSTRACT_CORNER=\$$corner ABSTRACT_DIR=$(SLICE_ABSTRACT) \
+	  ABSTRACT_LIBS='$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib' \
+	  openroad -exit -no_init -threads 4 $(KERICHO_ROOT)/flow/common/abstract.tcl || exit 1; done"
 
 # Top flow
 # OpenSTA only warns about a constraint that matches nothing, so the first step
 # that reads the SDC is searched for those warnings.
-top-synth: $(SLICE_VIEWS)
-	$(TOP_ORFS) synth
+top-synth: top-abstract
+	$(STAGE) --stamp $(TOP_STAMPS)/synth --outputs $(TOP_RESULTS)/1_synth.odb \
+	  --inputs $(TOP_STAMPS)/slice_views $(TOP_SOURCES) $(KERICHO_ROOT)/constraints/kericho_wdu.sdc $(TOP_FLOW)/config.mk \
+	  "$(TOP_ORFS) clean_synth && $(TOP_ORFS) synth"
 	@! grep -E 'STA-(0349|0351|0353|0361|0363|0366|0471|0473)' $(TOP_LOGS)/1_synth.log || \
 	  { echo "kericho_wdu: a constraint matches nothing"; exit 1; }
 
-# ORFS does not track the hook scripts, so these stages always start afresh.
 top-floorplan: top-synth
-	$(TOP_ORFS) clean_floorplan
-	$(TOP_ORFS) floorplan
+	$(STAGE) --stamp $(TOP_STAMPS)/floorplan --outputs $(TOP_RESULTS)/2_floorplan.odb \
+	  --inputs $(TOP_STAMPS)/synth $(TOP_FLOW)/config.mk $(addprefix $(TOP_FLOW)/,floorplan.tcl macro_place.tcl pdn.tcl) \
+	  $(KERICHO_ROOT)/flow/common/scan_swap.tcl \
+	  "$(TOP_ORFS) clean_floorplan && $(TOP_ORFS) do-floorplan"
 
 top-place: top-floorplan
-	$(TOP_ORFS) clean_place
-	$(TOP_ORFS) place
-	$(PYTHON_EXE) $(KERICHO_ROOT)/flow/kericho_wdu/place_image.py $(TOP_RESULTS)/3_place.def \
-	  $(TOP_WORK)/kericho_wdu_placed.png $(addprefix --lef ,$(TOP_IMAGE_LEFS))
+	$(STAGE) --stamp $(TOP_STAMPS)/place --outputs $(TOP_RESULTS)/3_place.odb \
+	  --inputs $(TOP_STAMPS)/floorplan $(TOP_FLOW)/config.mk $(addprefix $(TOP_FLOW)/,scan_stitch.tcl place_report.tcl \
+	  place_image.py) $(KERICHO_ROOT)/flow/common/scan_chains.tcl \
+	  "$(TOP_ORFS) clean_place && $(TOP_ORFS) do-place && \
+	  $(PYTHON_EXE) $(TOP_FLOW)/place_image.py $(TOP_RESULTS)/3_place.def \
+	  $(TOP_WORK)/kericho_wdu_placed.png $(addprefix --lef ,$(TOP_IMAGE_LEFS))"
 
 # Constraints of every mode on the synthesized netlist
 top-early: top-synth
 	cd $(KERICHO_ROOT) && signoff run signoff/kericho_wdu.toml -j 4 --early $(TOP_RESULTS)/1_2_yosys.v \
 	  --out build/signoff_early_top
 
-# Clock tree
-# ORFS would rebuild every stage whose inputs are newer than the placement, so the tree step
-# runs through its do- target on the placement that top-place left.
+# Clock tree, then the slice clock arrivals from the tree, reported at FF and
+# held to the limit at SS
 .PHONY: top-cts top-taps
 
-top-cts:
-	@test -f $(TOP_RESULTS)/3_place.odb || { echo "top-cts: no placement, run make top-place first"; exit 1; }
-	$(TOP_ORFS) clean_cts
-	$(TOP_ORFS) do-cts
-	$(MAKE) --no-print-directory -f $(KERICHO_ROOT)/Makefile -C $(KERICHO_ROOT) top-taps
-
-# Slice clock arrivals from the tree, reported at FF and held to the limit at SS
 TAP_CHECK = $(TOP_ORFS) run RUN_SCRIPT=$(KERICHO_ROOT)/scripts/tap_arrivals.tcl \
   TAP_DB=$(TOP_RESULTS)/4_cts.odb TAP_SDC=$(TOP_RESULTS)/4_cts.sdc
+
+top-cts: top-place
+	$(STAGE) --stamp $(TOP_STAMPS)/cts --outputs $(TOP_RESULTS)/4_cts.odb \
+	  --inputs $(TOP_STAMPS)/place $(TOP_FLOW)/config.mk $(addprefix $(TOP_FLOW)/,cts.tcl htree.tcl post_cts.tcl) \
+	  $(KERICHO_ROOT)/scripts/tap_arrivals.tcl \
+	  "$(TOP_ORFS) clean_cts && $(TOP_ORFS) do-cts && \
+	  $(TAP_CHECK) TAP_CORNER=fast RUN_LOG_NAME_STEM=tap_arrivals_fast && \
+	  $(TAP_CHECK) TAP_CORNER=slow RUN_LOG_NAME_STEM=tap_arrivals_slow"
 
 top-taps:
 	$(TAP_CHECK) TAP_CORNER=fast RUN_LOG_NAME_STEM=tap_arrivals_fast
 	$(TAP_CHECK) TAP_CORNER=slow RUN_LOG_NAME_STEM=tap_arrivals_slow
 
 # Routing and layout
-# Like the tree step, these run through their do- targets on the stage before.
 .PHONY: top-route top-final
 
-top-route:
-	@test -f $(TOP_RESULTS)/4_cts.odb || { echo "top-route: no clock tree, run make top-cts first"; exit 1; }
-	$(TOP_ORFS) clean_route
-	$(TOP_ORFS) SKIP_REPORT_METRICS=1 do-route
+top-route: top-cts
+	$(STAGE) --stamp $(TOP_STAMPS)/route --outputs $(TOP_RESULTS)/5_route.odb \
+	  --inputs $(TOP_STAMPS)/cts $(TOP_FLOW)/config.mk \
+	  "$(TOP_ORFS) clean_route && $(TOP_ORFS) SKIP_REPORT_METRICS=1 do-route"
 
-top-final: $(SLICE_GDS)
-	@test -f $(TOP_RESULTS)/5_route.odb || { echo "top-final: no routing, run make top-route first"; exit 1; }
-	$(TOP_ORFS) clean_finish
-	$(TOP_ORFS) SKIP_REPORT_METRICS=1 do-finish
-	$(TOP_ORFS) do-gds
+top-final: top-route
+	$(STAGE) --stamp $(TOP_STAMPS)/final --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds \
+	  --inputs $(TOP_STAMPS)/route $(TOP_FLOW)/config.mk $(TOP_FLOW)/layer_rc.tcl $(SLICE_RESULTS)/6_final.gds \
+	  "mkdir -p $(SLICE_ABSTRACT) && cp $(SLICE_RESULTS)/6_final.gds $(SLICE_GDS) && \
+	  $(TOP_ORFS) clean_finish && $(TOP_ORFS) SKIP_REPORT_METRICS=1 do-finish && $(TOP_ORFS) do-gds"
 
 # Bump feed points for the top's IR analysis, on a 50 um grid for each rail.
 # They are written into the [power] table of signoff/kericho_wdu.toml, between its marker lines.
@@ -120,4 +121,4 @@ top-detail-route:
 # Supply pins of cells added without global_connect, joined on the final database
 .PHONY: top-supply-connect
 top-supply-connect:
-	TOP_DB=$(TOP_RESULTS)/6_final.odb openroad -exit -no_init -no_splash $(KERICHO_ROOT)/flow/kericho_wdu/supply_connect.tcl
+	TOP_DB=$(TOP_RESULTS)/6_final.odb openroad -exit -no_init -no_splash $(TOP_FLOW)/supply_connect.tcl
