@@ -117,3 +117,33 @@ proc free_from_ties {net} {
     }
   }
 }
+
+# Output buffer beside a scan output port, driven from driver_net, or else
+# between the port and its present driver
+proc add_port_buffer {block name master_name port_net {driver_net ""}} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 934 "scan: no cell $master_name"
+  }
+  if {$driver_net eq ""} {
+    set driver_net [odb::dbNet_create $block ${name}_in]
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $driver_net
+      }
+    }
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm Y] connect $port_net
+
+  # Placed at the pin, clamped into the core; legalization finishes it
+  set pin_box [[lindex [[lindex [$port_net getBTerms] 0] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}

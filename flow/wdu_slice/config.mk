@@ -90,10 +90,9 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 10
-# With this overflow, rerouting after the repairs at global route took longer
-# than the whole routing, so the slice keeps its timing from the clock tree
-# stage.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Setup and hold are repaired once more on the global routes
+# (global_route.tcl).
+export SKIP_INCREMENTAL_REPAIR = 0
 # ASAP7 has no antenna rules. With overflow left, the antenna step also drops
 # the global routes, so it is skipped.
 export SKIP_ANTENNA_REPAIR = 1

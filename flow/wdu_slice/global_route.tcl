@@ -12,15 +12,37 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# No incremental routing
-# The slice makes no repair at this stage, so the stock script's incremental
-# route around power recovery changes nothing. With overflow left it stops
-# the stage, or drops the routes, so it is left out.
+# Repair on global-route parasitics
+# The extracted SRAM write-data nets came out 130 ps slower than the
+# placement estimate, and hold at FF missed on scan inputs that the estimate
+# did not see, so setup and hold are repaired here again with margins. Flat
+# timing reads hold inside a slice a few picoseconds worse than the slice
+# alone.
+set ::env(SETUP_SLACK_MARGIN) 20
+set ::env(HOLD_SLACK_MARGIN) 15
+
+# Setup first, then hold in a pass of its own. A hold buffer on a hop input
+# spends that input's setup budget, and with the setup margin in force the
+# hold repair stalls on the hop registers and fixes nothing else.
+if {[info commands ::stock_repair_timing_helper] eq ""} {
+  rename ::repair_timing_helper ::stock_repair_timing_helper
+  proc ::repair_timing_helper {args} {
+    ::stock_repair_timing_helper -setup {*}$args
+    set margin $::env(SETUP_SLACK_MARGIN)
+    set ::env(SETUP_SLACK_MARGIN) 0
+    ::stock_repair_timing_helper -hold {*}$args
+    set ::env(SETUP_SLACK_MARGIN) $margin
+  }
+}
+
+# Incremental routes after the repairs
+# The stock script ends each incremental route without the stage's
+# arguments, and with overflow left it then stops the stage.
 if {[info commands ::slice_global_route] eq ""} {
   rename ::global_route ::slice_global_route
   proc ::global_route {args} {
-    if {"-start_incremental" in $args || "-end_incremental" in $args} {
-      return
+    if {"-end_incremental" in $args} {
+      lappend args -congestion_iterations 15 -allow_congestion
     }
     ::slice_global_route {*}$args
   }

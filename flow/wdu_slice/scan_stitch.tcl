@@ -19,6 +19,19 @@ foreach band [scan_bands $flops $chains] {
   free_from_ties $out_net
   add_lockup $block scan_lockup_$chain DLLx1_ASAP7_75t_L $clock_net $last_net $out_net \
     [inst_center [lindex $ordered end]]
+  add_port_buffer $block scan_out_buffer_$chain BUFx4_ASAP7_75t_L $out_net
   utl::info FLW 933 "scan chain $chain: [llength $ordered] flops"
   incr chain
 }
+
+# Hop registers free to move
+# They sit side by side beside their pins, so the resizing that follows
+# would leave an upsized one overlapping its neighbour. Legalization now
+# moves them by a site or two.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+global_connect
