@@ -205,8 +205,9 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
        neighbour skew a hop misses hold by 26 ps at FF.
      - high
      - Every slice scan output leaves through a lockup latch, which gives
-       half a shift period of hold; the top's core chains enter slice 0
-       through one as well.
+       half a shift period of hold. The top's core chains enter slice 0
+       from the scan inputs and leave slice 7 into the top's own flip-flops,
+       which the latch of slice 7 serves the same way.
      - flat timing in shift mode at FF; scan shift simulation
    * - B3
      - The hold side has no margin, and one worst placement (the 3-to-4 turn,

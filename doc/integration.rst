@@ -54,15 +54,24 @@ chain.
 Scan
 ----
 
-Five chains: chains 0 to 3 on `core_clk` run through the top logic and all
-eight slices in chain order, and chain 4 holds the `ring_clk` flip-flops.
-`scan_en` and `test_mode` are held at 1 during shift and at 0 in mission mode.
-Chain `c` (0 to 3) holds about 1,746 of the top's flip-flops and then 1,437
-or 1,438 flip-flops in each slice, about 13,250 in all; chain 4 holds the 95
-ring flip-flops. Each chain's segments end in a lockup latch, so a chain
-inverts at every flip-flop (ASAP7's scan flip-flop has only an inverted
-output) and the tester must take the chain's parity from the netlist, as
+Five chains: chains 0 to 3 on `core_clk` run through all eight slices in
+chain order and then through the top logic, and chain 4 holds the `ring_clk`
+flip-flops. `scan_en` and `test_mode` are held at 1 during shift and at 0 in
+mission mode. Chain `c` (0 to 3) enters slice 0 straight from `scan_in[c]`,
+holds 1,437 or 1,438 flip-flops in each slice and then about 1,746 of the
+top's flip-flops, about 13,250 in all, and leaves through an output buffer
+at `scan_out[c]`. Chain 4 holds the 95 ring flip-flops and ends in a lockup
+latch. Every slice segment ends in a lockup latch, so the next slice, or the
+top's first flip-flop of the chain, may be clocked later. A chain inverts at
+every flip-flop (ASAP7's scan flip-flop has only an inverted output), and the
+tester must take the chain's parity from the netlist, as
 `scripts/scan_shift.py` does. Shift runs at up to 100 MHz.
+
+The top's flip-flops come last, so the slices' scan inputs stay wired to the
+ports as in the RTL, and each core scan output is driven by a top flip-flop
+near the south edge rather than by slice 7's lockup latch in the middle of
+the die. In mission mode the scan outputs then carry the top's register
+values with an ordinary clock-to-output delay.
 
 Hand-off views
 --------------

@@ -172,8 +172,9 @@ flip-flop is a scan flip-flop except the reset synchronizers, whose
 asynchronous reset has no scan twin in ASAP7 and which `test_mode` bypasses.
 Clock gates carry their test enable. Each slice has four chains on `core_clk`
 with lockup latches at its scan outputs. The top links core chain `c` (0 to 3)
-through its own core flip-flops and all slices in chain order, so scan hops
-follow the data hops, and chain 4 holds the top's `ring_clk` flip-flops.
+through all slices in chain order and then through its own core flip-flops,
+so scan hops follow the data hops, and chain 4 holds the top's `ring_clk`
+flip-flops.
 
 Floorplan
 ---------

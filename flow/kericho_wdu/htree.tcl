@@ -238,9 +238,10 @@ foreach inst $::htree_buffers {
 # Routing rules
 # The global router keeps its clock layer range for clock nets that drive no register, so the
 # trunk and the splits stay on M6 and M7, while the short tap nets reach the M5 slice pins from the
-# signal layers. Nets above the taps get double width and spacing.
+# signal layers. Nets above the taps get five times the minimum width (the deck bars even
+# multiples) and double spacing.
 set_routing_layers -clock M6-M7
-create_ndr -name htree -width {M6:M7 0.064} -spacing {M6:M7 0.064}
+create_ndr -name htree -width {M6:M7 0.16} -spacing {M6:M7 0.064}
 set ::htree_nets {}
 foreach inst $::htree_buffers {
   set net [[$inst findITerm Y] getNet]

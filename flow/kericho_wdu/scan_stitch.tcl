@@ -1,8 +1,8 @@
 # Top scan chains, stitched by location after global placement
-# Core chain c runs from scan_in[c] through a quarter of the top's core flops
-# and a lockup latch into slice 0, then through the slices in chain order,
-# whose RTL already links them, out of slice 7 to scan_out[c]. Chain 4 holds
-# the ring_clk flops and ends in its own lockup latch at scan_out[4].
+# Core chain c runs from scan_in[c] through the slices in chain order, whose
+# RTL already links them, then from slice 7 through a quarter of the top's
+# core flops to scan_out[c]. Chain 4 holds the ring_clk flops and ends in its
+# own lockup latch at scan_out[4].
 
 source $::env(KERICHO_ROOT)/flow/common/scan_chains.tcl
 
@@ -43,25 +43,37 @@ foreach inst [scan_flops $block] {
 }
 
 set column [expr {round(6.0 * $dbu)}]
-set slice [$block findInst u_slice0]
+set slice [$block findInst u_slice7]
 if {$slice eq "NULL"} {
-  utl::error FLW 935 "scan: no slice u_slice0"
+  utl::error FLW 935 "scan: no slice u_slice7"
 }
-set core_net [[$block findBTerm core_clk] getNet]
 
-# Core chains into slice 0
+# Core chains out of slice 7
+# The slice's scan outputs come from its lockup latches, which hold each bit
+# until the falling edge, so the top's flops take them without another latch.
+# Each band runs backwards, so that it ends at its bottom west corner, near
+# the scan outputs on the south edge.
 set chain 0
 foreach band [scan_bands [dict get $domains core_clk] 4] {
-  set ordered [scan_snake $band $column]
-  set slice_pin [$slice findITerm scan_in\[$chain\]]
-  set port_net [$slice_pin getNet]
+  set ordered [lreverse [scan_snake $band $column]]
+  set slice_pin [$slice findITerm scan_out\[$chain\]]
+  set out_net [$slice_pin getNet]
   $slice_pin disconnect
-  set last_net [stitch_flops $block $port_net $ordered]
-  set slice_net [odb::dbNet_create $block scan_slice_in_$chain]
+  set slice_net [odb::dbNet_create $block scan_slice_out_$chain]
   $slice_pin connect $slice_net
-  add_lockup $block scan_lockup_$chain DLLx1_ASAP7_75t_L $core_net $last_net $slice_net \
-    [inst_center [lindex $ordered end]]
-  utl::info FLW 936 "scan chain $chain: [llength $ordered] top flops, then slices 0 to 7"
+  set last_net [stitch_flops $block $slice_net $ordered]
+
+  # The port keeps the buffer that placement gave it, if any
+  if {[llength [$out_net getBTerms]] == 0} {
+    foreach iterm [$out_net getITerms] {
+      $iterm disconnect
+      $iterm connect $last_net
+    }
+    odb::dbNet_destroy $out_net
+  } else {
+    add_port_buffer $block scan_out_buffer_$chain BUFx4_ASAP7_75t_L $out_net $last_net
+  }
+  utl::info FLW 936 "scan chain $chain: slices 0 to 7, then [llength $ordered] top flops"
   incr chain
 }
 
@@ -72,4 +84,7 @@ set out_net [port_net $block scan_out\[4\]]
 free_from_ties $out_net
 add_lockup $block scan_lockup_4 DLLx1_ASAP7_75t_L [[$block findBTerm ring_clk] getNet] $last_net $out_net \
   [inst_center [lindex $ordered end]]
+add_port_buffer $block scan_out_buffer_4 BUFx4_ASAP7_75t_L $out_net
 utl::info FLW 936 "scan chain 4: [llength $ordered] ring flops"
+
+global_connect

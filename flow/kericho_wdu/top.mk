@@ -101,11 +101,11 @@ top-final: top-route
 	  "mkdir -p $(SLICE_ABSTRACT) && cp $(SLICE_RESULTS)/6_final.gds $(SLICE_GDS) && \
 	  $(TOP_ORFS) clean_finish && $(TOP_ORFS) SKIP_REPORT_METRICS=1 do-finish && $(TOP_ORFS) do-gds"
 
-# Bump feed points for the top's IR analysis, on a 50 um grid for each rail.
+# Bump feed points for the top's IR analysis: 16 um pads on a 50 um grid for each rail.
 # They are written into the [power] table of signoff/kericho_wdu.toml, between its marker lines.
 .PHONY: bump-sources
 bump-sources:
-	BUMP_DB=$(TOP_RESULTS)/2_floorplan.odb BUMP_PITCH=50 BUMP_OUT=$(TOP_WORK)/bumps.toml \
+	BUMP_DB=$(TOP_RESULTS)/2_floorplan.odb BUMP_PITCH=50 BUMP_PAD=16 BUMP_OUT=$(TOP_WORK)/bumps.toml \
 	  openroad -exit -no_init -no_splash $(KERICHO_ROOT)/scripts/bump_sources.tcl
 	$(PYTHON_EXE) -c "import re,sys; p='$(KERICHO_ROOT)/signoff/kericho_wdu.toml'; t=open(p).read(); \
 	  b=open('$(TOP_WORK)/bumps.toml').read().strip(); \
@@ -122,3 +122,10 @@ top-detail-route:
 .PHONY: top-supply-connect
 top-supply-connect:
 	TOP_DB=$(TOP_RESULTS)/6_final.odb openroad -exit -no_init -no_splash $(TOP_FLOW)/supply_connect.tcl
+
+# The top grid of PDN_TCL built again on the final database, for an IR trial
+.PHONY: top-pdn-trial
+top-pdn-trial:
+	TRIAL_DB=$(TOP_RESULTS)/6_final.odb TRIAL_OUT=$(TOP_RESULTS)/6_final_pdn_trial.odb \
+	  PDN_TCL=$(or $(TRIAL_PDN),$(TOP_FLOW)/pdn.tcl) \
+	  openroad -exit -no_init -no_splash -threads 4 $(KERICHO_ROOT)/scripts/pdn_trial.tcl
