@@ -49,6 +49,18 @@ module wdu_bank_store
   logic [63:0]  header_read_data [2];
   logic         header_select;
 
+  // The bank-write checks are armed by the first reset. In the chip the slice
+  // reset arrives down the hop chain several cycles after power-up, and until
+  // then the bank controls hold random state. Only the assertions read the
+  // flag, so synthesis removes it along with them.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // High line of a payload beat
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -88,7 +100,7 @@ module wdu_bank_store
 
     // No macro is written while the decoder may still read its bank
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      if (reset_seen && !rst) begin
         assert (!(payload_write_bank[bank] && payload_read && (payload_bank == bank)));
         assert (!(header_write_bank[bank] && header_read && (header_bank == bank)));
       end

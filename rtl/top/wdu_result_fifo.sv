@@ -79,7 +79,6 @@ module wdu_result_fifo (
     if (rst) begin
       slot <= 3'd0;
       tail <= 4'd0;
-      head <= 4'd0;
       stored <= 4'd0;
     end else begin
       if (write) begin
@@ -88,14 +87,23 @@ module wdu_result_fifo (
       if (beat_full) begin
         tail <= (tail == 4'(DEPTH - 1)) ? 4'd0 : tail + 4'd1;
       end
-      if (load) begin
-        head <= head_next;
-      end
       if (beat_full && !load) begin
         stored <= stored + 4'd1;
       end else if (!beat_full && load) begin
         stored <= stored - 4'd1;
       end
+    end
+  end
+
+  // The head pointer is kept like its copies in g_read. Synthesis would
+  // otherwise fold it into one of them, and the netlist would lose a register
+  // that the RTL comparison pairs by name.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head <= 4'd0;
+    end else if (load) begin
+      head <= head_next;
     end
   end
 

@@ -62,7 +62,6 @@ module wdu_result_unit (
       pass_head <= 1'b0;
       pass_tail <= 1'b0;
       pass_count <= 2'd0;
-      row <= 6'd0;
     end else begin
       if (pass_start) begin
         pass_tail <= !pass_tail;
@@ -75,6 +74,17 @@ module wdu_result_unit (
       end else if (!pass_start && pass_done) begin
         pass_count <= pass_count - 2'd1;
       end
+    end
+  end
+
+  // The row count is kept like its copies below. Synthesis would otherwise
+  // fold it into one of them, and the netlist would lose a register that the
+  // RTL comparison pairs by name.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row <= 6'd0;
+    end else begin
       row <= row_next;
     end
   end

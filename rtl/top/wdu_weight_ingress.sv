@@ -183,13 +183,23 @@ module wdu_weight_ingress
     if (rst) begin
       held <= 2'd0;
       write_slot <= 1'b0;
-      read_slot <= 1'b0;
       ready_q <= 1'b0;
     end else begin
       held <= held_next;
       write_slot <= write_slot ^ accept;
-      read_slot <= read_next;
       ready_q <= held_next != 2'd2;
+    end
+  end
+
+  // The read slot is kept like its copies in g_data. Synthesis would
+  // otherwise fold it into one of them, and the netlist would lose a register
+  // that the RTL comparison pairs by name.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_slot <= 1'b0;
+    end else begin
+      read_slot <= read_next;
     end
   end
 
