@@ -37,7 +37,7 @@ SLICE_SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open(
 slice-synth:
 	$(STAGE) --stamp $(SLICE_STAMPS)/synth --outputs $(SLICE_RESULTS)/1_synth.odb \
 	  --inputs $(SLICE_SOURCES) designs/wdu_slice.json constraints/wdu_slice.sdc $(SLICE_FLOW)/config.mk \
-	  "$(SLICE_ORFS) clean_synth && $(SLICE_ORFS) synth"
+	  --run "$(SLICE_ORFS) clean_synth && $(SLICE_ORFS) synth"
 	@! grep -E 'STA-(0349|0351|0353|0361|0363|0366|0471)' $(SLICE_LOGS)/1_synth.log || \
 	  { echo "wdu_slice: a constraint matches nothing"; exit 1; }
 
@@ -46,7 +46,7 @@ slice-floorplan: slice-synth
 	  --inputs $(SLICE_STAMPS)/synth $(SLICE_FLOW)/config.mk $(addprefix $(SLICE_FLOW)/,post_floorplan.tcl \
 	  macros.tcl sram_plan.tcl pins.tcl pdn.tcl supply_check.tcl) \
 	  $(addprefix flow/common/,scan_swap.tcl constraint_check.tcl macro_check.tcl) \
-	  "$(SLICE_ORFS) clean_floorplan && $(SLICE_ORFS) do-floorplan"
+	  --run "$(SLICE_ORFS) clean_floorplan && $(SLICE_ORFS) do-floorplan"
 
 # ORFS steps by name, outside the staged sequence, for a trial in a variant
 slice-steps:
@@ -56,7 +56,7 @@ slice-place: slice-floorplan
 	$(STAGE) --stamp $(SLICE_STAMPS)/place --outputs $(SLICE_RESULTS)/3_place.odb \
 	  --inputs $(SLICE_STAMPS)/floorplan $(SLICE_FLOW)/config.mk $(addprefix $(SLICE_FLOW)/,hop_registers.tcl \
 	  scan_stitch.tcl) flow/common/scan_chains.tcl \
-	  "$(SLICE_ORFS) clean_place && $(SLICE_ORFS) do-place"
+	  --run "$(SLICE_ORFS) clean_place && $(SLICE_ORFS) do-place"
 
 slice-check: slice-place
 	SLICE_DB=$(SLICE_RESULTS)/3_place.odb SLICE_CONFIG=flow/wdu_slice/config.mk \
@@ -90,7 +90,7 @@ SLICE_LATE = SKIP_REPORT_METRICS=1
 slice-cts: slice-place
 	$(STAGE) --stamp $(SLICE_STAMPS)/cts --outputs $(SLICE_RESULTS)/4_cts.odb \
 	  --inputs $(SLICE_STAMPS)/place $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/cts.tcl $(SLICE_FLOW)/post_cts.tcl \
-	  "$(SLICE_ORFS) clean_cts && $(SLICE_ORFS) $(SLICE_LATE) do-cts"
+	  --run "$(SLICE_ORFS) clean_cts && $(SLICE_ORFS) $(SLICE_LATE) do-cts"
 
 # Global routing alone, to judge a change before detailed routing
 slice-grt:
@@ -99,12 +99,12 @@ slice-grt:
 slice-route: slice-cts
 	$(STAGE) --stamp $(SLICE_STAMPS)/route --outputs $(SLICE_RESULTS)/5_route.odb \
 	  --inputs $(SLICE_STAMPS)/cts $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/global_route.tcl \
-	  "$(SLICE_ORFS) clean_route && $(SLICE_ORFS) $(SLICE_LATE) do-route"
+	  --run "$(SLICE_ORFS) clean_route && $(SLICE_ORFS) $(SLICE_LATE) do-route"
 
 slice-final: slice-route
 	$(STAGE) --stamp $(SLICE_STAMPS)/final --outputs $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds \
 	  --inputs $(SLICE_STAMPS)/route $(SLICE_FLOW)/config.mk \
-	  "$(SLICE_ORFS) clean_finish && $(SLICE_ORFS) $(SLICE_LATE) do-finish && $(SLICE_ORFS) do-gds"
+	  --run "$(SLICE_ORFS) clean_finish && $(SLICE_ORFS) $(SLICE_LATE) do-finish && $(SLICE_ORFS) do-gds"
 
 slice-signoff: slice-final
 	signoff run signoff/wdu_slice.toml -j 8 --out build/signoff_slice_full

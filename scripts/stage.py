@@ -38,7 +38,7 @@ def main():
     parser.add_argument("--stamp", required=True, help="file that keeps the inputs' digest")
     parser.add_argument("--inputs", nargs="*", default=[], help="files or folders the stage reads")
     parser.add_argument("--outputs", nargs="*", default=[], help="files the stage must leave")
-    parser.add_argument("command", help="shell command of the stage")
+    parser.add_argument("--run", required=True, dest="command", help="shell command of the stage")
     args = parser.parse_args()
 
     name = os.path.basename(args.stamp)

@@ -33,7 +33,7 @@ top-abstract:
 	@test -n "$(SLICE_DB)" || { echo "top-abstract: no slice floorplan or placement under $(SLICE_RESULTS)"; exit 1; }
 	$(STAGE) --stamp $(TOP_STAMPS)/slice_views --outputs $(SLICE_VIEWS) \
 	  --inputs $(SLICE_DB) $(KERICHO_ROOT)/constraints/wdu_slice.sdc $(KERICHO_ROOT)/flow/common/abstract.tcl \
-	  "cd $(KERICHO_ROOT) && for corner in slow typical fast; do \
+	  --run "cd $(KERICHO_ROOT) && for corner in slow typical fast; do \
 	  ABSTRACT_DB=$(SLICE_DB) ABSTRACT_SDC=$(KERICHO_ROOT)/constraints/wdu_slice.sdc ABSTRACT_CELL=wdu_slice \
 	  ABSTRACT_CORNER=\$$corner ABSTRACT_DIR=$(SLICE_ABSTRACT) \
 	  ABSTRACT_LIBS='$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib' \
@@ -45,7 +45,7 @@ top-abstract:
 top-synth: top-abstract
 	$(STAGE) --stamp $(TOP_STAMPS)/synth --outputs $(TOP_RESULTS)/1_synth.odb \
 	  --inputs $(TOP_STAMPS)/slice_views $(TOP_SOURCES) $(KERICHO_ROOT)/constraints/kericho_wdu.sdc $(TOP_FLOW)/config.mk \
-	  "$(TOP_ORFS) clean_synth && $(TOP_ORFS) synth"
+	  --run "$(TOP_ORFS) clean_synth && $(TOP_ORFS) synth"
 	@! grep -E 'STA-(0349|0351|0353|0361|0363|0366|0471|0473)' $(TOP_LOGS)/1_synth.log || \
 	  { echo "kericho_wdu: a constraint matches nothing"; exit 1; }
 
@@ -53,13 +53,13 @@ top-floorplan: top-synth
 	$(STAGE) --stamp $(TOP_STAMPS)/floorplan --outputs $(TOP_RESULTS)/2_floorplan.odb \
 	  --inputs $(TOP_STAMPS)/synth $(TOP_FLOW)/config.mk $(addprefix $(TOP_FLOW)/,floorplan.tcl macro_place.tcl pdn.tcl) \
 	  $(KERICHO_ROOT)/flow/common/scan_swap.tcl \
-	  "$(TOP_ORFS) clean_floorplan && $(TOP_ORFS) do-floorplan"
+	  --run "$(TOP_ORFS) clean_floorplan && $(TOP_ORFS) do-floorplan"
 
 top-place: top-floorplan
 	$(STAGE) --stamp $(TOP_STAMPS)/place --outputs $(TOP_RESULTS)/3_place.odb \
 	  --inputs $(TOP_STAMPS)/floorplan $(TOP_FLOW)/config.mk $(addprefix $(TOP_FLOW)/,scan_stitch.tcl place_report.tcl \
 	  place_image.py) $(KERICHO_ROOT)/flow/common/scan_chains.tcl \
-	  "$(TOP_ORFS) clean_place && $(TOP_ORFS) do-place && \
+	  --run "$(TOP_ORFS) clean_place && $(TOP_ORFS) do-place && \
 	  $(PYTHON_EXE) $(TOP_FLOW)/place_image.py $(TOP_RESULTS)/3_place.def \
 	  $(TOP_WORK)/kericho_wdu_placed.png $(addprefix --lef ,$(TOP_IMAGE_LEFS))"
 
@@ -79,7 +79,7 @@ top-cts: top-place
 	$(STAGE) --stamp $(TOP_STAMPS)/cts --outputs $(TOP_RESULTS)/4_cts.odb \
 	  --inputs $(TOP_STAMPS)/place $(TOP_FLOW)/config.mk $(addprefix $(TOP_FLOW)/,cts.tcl htree.tcl post_cts.tcl) \
 	  $(KERICHO_ROOT)/scripts/tap_arrivals.tcl \
-	  "$(TOP_ORFS) clean_cts && $(TOP_ORFS) do-cts && \
+	  --run "$(TOP_ORFS) clean_cts && $(TOP_ORFS) do-cts && \
 	  $(TAP_CHECK) TAP_CORNER=fast RUN_LOG_NAME_STEM=tap_arrivals_fast && \
 	  $(TAP_CHECK) TAP_CORNER=slow RUN_LOG_NAME_STEM=tap_arrivals_slow"
 
@@ -93,12 +93,12 @@ top-taps:
 top-route: top-cts
 	$(STAGE) --stamp $(TOP_STAMPS)/route --outputs $(TOP_RESULTS)/5_route.odb \
 	  --inputs $(TOP_STAMPS)/cts $(TOP_FLOW)/config.mk \
-	  "$(TOP_ORFS) clean_route && $(TOP_ORFS) SKIP_REPORT_METRICS=1 do-route"
+	  --run "$(TOP_ORFS) clean_route && $(TOP_ORFS) SKIP_REPORT_METRICS=1 do-route"
 
 top-final: top-route
 	$(STAGE) --stamp $(TOP_STAMPS)/final --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds \
 	  --inputs $(TOP_STAMPS)/route $(TOP_FLOW)/config.mk $(TOP_FLOW)/layer_rc.tcl $(SLICE_RESULTS)/6_final.gds \
-	  "mkdir -p $(SLICE_ABSTRACT) && cp $(SLICE_RESULTS)/6_final.gds $(SLICE_GDS) && \
+	  --run "mkdir -p $(SLICE_ABSTRACT) && cp $(SLICE_RESULTS)/6_final.gds $(SLICE_GDS) && \
 	  $(TOP_ORFS) clean_finish && $(TOP_ORFS) SKIP_REPORT_METRICS=1 do-finish && $(TOP_ORFS) do-gds"
 
 # Bump feed points for the top's IR analysis: 16 um pads on a 50 um grid for each rail.
