@@ -12,26 +12,17 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# Repair on global-route parasitics
+# Setup repair on global-route parasitics
 # The extracted SRAM write-data nets came out 130 ps slower than the
-# placement estimate, and hold at FF missed on scan inputs that the estimate
-# did not see, so setup and hold are repaired here again with margins. Flat
-# timing reads hold inside a slice a few picoseconds worse than the slice
-# alone.
+# placement estimate, so setup is repaired here again with a margin. Hold
+# stays with the clock tree stage: here the hop inputs' hold estimates moved
+# by up to 50 ps against that stage's and extraction's, and a hold pass
+# stalled on them and spent their setup budget (-39 ps).
 set ::env(SETUP_SLACK_MARGIN) 20
-set ::env(HOLD_SLACK_MARGIN) 15
-
-# Setup first, then hold in a pass of its own. A hold buffer on a hop input
-# spends that input's setup budget, and with the setup margin in force the
-# hold repair stalls on the hop registers and fixes nothing else.
 if {[info commands ::stock_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::stock_repair_timing_helper
   proc ::repair_timing_helper {args} {
     ::stock_repair_timing_helper -setup {*}$args
-    set margin $::env(SETUP_SLACK_MARGIN)
-    set ::env(SETUP_SLACK_MARGIN) 0
-    ::stock_repair_timing_helper -hold {*}$args
-    set ::env(SETUP_SLACK_MARGIN) $margin
   }
 }
 
