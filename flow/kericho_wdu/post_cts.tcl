@@ -112,6 +112,124 @@ foreach tap $taps arrival $arrivals {
 }
 puts [format "Tap spread at SS: %.1f ps before trim, %.1f ps after" $before $after]
 
+# Branches of the top logic
+# The tree builder balances neither the clock gates' branches against the
+# ungated registers nor against each other. On the routed top of the first
+# pass the ungated registers sat at 475 ps and the gates' branches from 491 to
+# 564 ps at SS. Every group below the latest by more than the tolerance gets
+# one delay buffer a round: a clock gate's registers ahead of the gate, and
+# ungated registers ahead of their leaf buffer where that buffer drives
+# registers only.
+set branch_cell BUFx4f_ASAP7_75t_SL
+set branch_tolerance 12.0
+set branch_rounds 10
+
+# Group of each top register: {gate ICG} for the nearest clock gate above
+# it, or {leaf buffer} for the buffer that drives an ungated register
+proc register_groups {} {
+  set groups {}
+  lassign [::clock_arrival::measure core_clk] name pins means
+  dict for {pin corners} $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$clock getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set key [list leaf [$driver getInst]]
+    set node [$driver getInst]
+    for {set depth 0} {$depth < 24} {incr depth} {
+      if {[string match ICG* [[$node getMaster] getName]]} {
+        set key [list gate $node]
+        break
+      }
+      set input [$node findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+        break
+      }
+      set node [[[$input getNet] getFirstOutput] getInst]
+    }
+    dict lappend groups $key [expr {[dict get $corners slow] * 1e12}]
+  }
+  return $groups
+}
+
+# A leaf buffer that also drives clock gates would move their branches too
+proc drives_registers_only {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc insert_ahead {block inst pin_name cell name} {
+  set input [$inst findITerm $pin_name]
+  set upstream [$input getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  set held [$upstream isDoNotTouch]
+  $upstream setDoNotTouch 0
+  $input disconnect
+  [$buffer findITerm A] connect $upstream
+  [$buffer findITerm Y] connect $net
+  $input connect $net
+  $upstream setDoNotTouch $held
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+set ::clock_tree_built 1
+source $::env(KERICHO_SDC)
+estimate_parasitics -placement
+set branch_buffers {}
+for {set round 0} {$round < $branch_rounds} {incr round} {
+  set groups [register_groups]
+  set latest 0.0
+  dict for {key times} $groups {
+    set latest [expr {max($latest, [mean $times])}]
+  }
+  set added {}
+  dict for {key times} $groups {
+    lassign $key kind inst
+    if {[mean $times] >= $latest - $branch_tolerance} {
+      continue
+    }
+    if {$kind eq "leaf" && (![string match clkbuf* [$inst getName]] || ![drives_registers_only $inst])} {
+      continue
+    }
+    set pin_name [expr {$kind eq "gate" ? "CLK" : "A"}]
+    lappend added [insert_ahead $block $inst $pin_name $branch_cell \
+      clock_branch_delay_[llength $branch_buffers]_[llength $added]]
+  }
+  utl::info FLW 965 [format "branch round %d: latest group at %.1f ps, %d delay buffers added" \
+    $round $latest [llength $added]]
+  if {![llength $added]} {
+    break
+  }
+  lappend branch_buffers {*}$added
+  global_connect
+  legalize_held $added
+  estimate_parasitics -placement
+}
+foreach buffer $branch_buffers {
+  $buffer setDoNotTouch 1
+  [[$buffer findITerm Y] getNet] setDoNotTouch 1
+}
+set spread {}
+dict for {key times} [register_groups] {
+  lappend spread [mean $times]
+}
+utl::info FLW 966 [format "%d branch delay buffers, group means %.1f to %.1f ps at SS" \
+  [llength $branch_buffers] [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+
 # Top logic against the slices
 # The top registers meet slices 0 and 7 at the chain ends and count in the
 # skew across the hierarchy, so they should be clocked with the slice
@@ -137,13 +255,17 @@ proc top_register_mean {} {
 set ::clock_tree_built 1
 source $::env(KERICHO_SDC)
 set slice_insertion [read_slice_insertion]
-set balance_target [expr {[mean $arrivals] + $slice_insertion}]
+# On the first pass the routed top registers came out 42 ps earlier than
+# this estimate, and the slice registers 12 ps later than their views' mean,
+# so the estimate aims past the slices by the difference.
+set estimate_bias 50.0
+set balance_target [expr {[mean $arrivals] + $slice_insertion + $estimate_bias}]
 set balance_cell BUFx4f_ASAP7_75t_SL
 set top_tap [$block findInst clock_tap_top]
 set delay_buffers {}
 set top_mean [top_register_mean]
-utl::info FLW 962 [format "top registers at %.1f ps, slice registers at %.1f ps (taps %.1f + slice %.1f) at SS" \
-  $top_mean $balance_target [mean $arrivals] $slice_insertion]
+utl::info FLW 962 [format "top registers at %.1f ps, aim %.1f ps (taps %.1f + slice %.1f + %.1f) at SS" \
+  $top_mean $balance_target [mean $arrivals] $slice_insertion $estimate_bias]
 while {$top_mean < $balance_target - 15.0 && [llength $delay_buffers] < 12} {
   set input [$top_tap findITerm A]
   set upstream [$input getNet]

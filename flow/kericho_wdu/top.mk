@@ -2,10 +2,11 @@
 
 KERICHO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_WORK := $(KERICHO_ROOT)/build/kericho_wdu
-TOP_RESULTS := $(TOP_WORK)/results/asap7/kericho_wdu/base
-TOP_LOGS := $(TOP_WORK)/logs/asap7/kericho_wdu/base
+TOP_VARIANT ?= base
+TOP_RESULTS := $(TOP_WORK)/results/asap7/kericho_wdu/$(TOP_VARIANT)
+TOP_LOGS := $(TOP_WORK)/logs/asap7/kericho_wdu/$(TOP_VARIANT)
 TOP_FLOW := $(KERICHO_ROOT)/flow/kericho_wdu
-TOP_STAMPS := $(STAMPS)/kericho_wdu
+TOP_STAMPS := $(STAMPS)/kericho_wdu_$(TOP_VARIANT)
 SLICE_ABSTRACT := $(KERICHO_ROOT)/build/slice_abstract
 SLICE_RESULTS ?= $(KERICHO_ROOT)/build/wdu_slice/results/asap7/wdu_slice/base
 SLICE_DB ?= $(firstword $(wildcard $(addprefix $(SLICE_RESULTS)/,6_final.odb 4_cts.odb 3_place.odb 2_floorplan.odb)))
@@ -20,7 +21,7 @@ TOP_DONT_USE := $(ASAP7_DONT_USE)
 NUM_CORES ?= 4
 TOP_ORFS := mkdir -p $(TOP_WORK) && cd $(TOP_WORK) && \
   $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) \
+  DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) \
   SLICE_ABSTRACT=$(SLICE_ABSTRACT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 TOP_IMAGE_LEFS := $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
@@ -38,6 +39,11 @@ top-abstract:
 	  ABSTRACT_CORNER=\$$corner ABSTRACT_DIR=$(SLICE_ABSTRACT) \
 	  ABSTRACT_LIBS='$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib' \
 	  openroad -exit -no_init -threads 4 $(KERICHO_ROOT)/flow/common/abstract.tcl || exit 1; done"
+
+# ORFS steps by name, outside the staged sequence, for a trial in a variant
+.PHONY: top-steps
+top-steps:
+	$(TOP_ORFS) $(STEPS)
 
 # Top flow
 # OpenSTA only warns about a constraint that matches nothing, so the first step
