@@ -89,9 +89,9 @@ set_output_delay {*}$ring -max 5000 $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
 # Scan chains 0 to 3 on core_clk, chain 4 on ring_clk
-# In mission mode the scan outputs carry each chain's lockup latch, which
-# opens half a cycle after the edge and which nothing reads, so they keep the
-# slices' 250 ps.
+# In mission mode the core scan outputs carry the last top register of each
+# chain, and scan_out[4] the ring chain's lockup latch. Nothing reads them,
+# so they keep the slices' 250 ps.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set scan_out_max [expr {$mode eq "shift" ? 2000 : 250}]

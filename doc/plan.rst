@@ -319,7 +319,15 @@ is read while the other is written: 4 x 3.0 + 2 x 1.8 = 15.6 mW per slice,
 125 mW for eight. The top's IR run draws each slice's full power (its logic under
 the sustained workload plus its SRAMs) at that slice's M5 supply pins, and a
 slice without a power figure fails the run. The bumps are modelled as sources:
-one feed point per bump on the M9 straps, on each rail's 50 um grid.
+each is a 16 um pad on its rail's 50 um grid, with feed points every 1.6 um
+along every M9 strap of its rail beneath the pad (two or three straps, since
+the 50 um grid does not fall on whole strap pitches).
+
+The M8 and M9 straps are 2.0 um wide (the kit's widest) every 6.4 um for each
+rail, 1.2 um apart. A mesh of 1.6 um straps every 25 um, fed at one point a
+bump, dropped 7.59% on the routed top of the first pass. With the denser mesh
+and the pads together the same layout dropped 1.86% (`runs/top_grid.rst`).
+The two changes were made at once and their shares were not measured apart.
 
 Budgets
 -------

@@ -119,9 +119,10 @@ puts [format "Tap spread at SS: %.1f ps before trim, %.1f ps after" $before $aft
 # 564 ps at SS. Every group below the latest by more than the tolerance gets
 # one delay buffer a round: a clock gate's registers ahead of the gate, and
 # ungated registers ahead of their leaf buffer where that buffer drives
-# registers only.
-set branch_cell BUFx4f_ASAP7_75t_SL
-set branch_tolerance 12.0
+# registers only. The tolerance is wider than one buffer's delay, so that a
+# lifted group does not overshoot and drag the latest along.
+set branch_cell BUFx4f_ASAP7_75t_L
+set branch_tolerance 18.0
 set branch_rounds 10
 
 # Group of each top register: {gate ICG} for the nearest clock gate above
@@ -255,10 +256,12 @@ proc top_register_mean {} {
 set ::clock_tree_built 1
 source $::env(KERICHO_SDC)
 set slice_insertion [read_slice_insertion]
-# On the first pass the routed top registers came out 42 ps earlier than
-# this estimate, and the slice registers 12 ps later than their views' mean,
-# so the estimate aims past the slices by the difference.
-set estimate_bias 50.0
+# On the first pass the routed top registers came out 42 to 62 ps earlier
+# than this estimate, and the slice registers 12 ps later than their views'
+# mean. The estimate aims 25 ps past the slices, which takes back half of
+# that and keeps the latest top register near the slices' latest, against
+# the insertion limit.
+set estimate_bias 25.0
 set balance_target [expr {[mean $arrivals] + $slice_insertion + $estimate_bias}]
 set balance_cell BUFx4f_ASAP7_75t_SL
 set top_tap [$block findInst clock_tap_top]
@@ -278,14 +281,14 @@ while {$top_mean < $balance_target - 15.0 && [llength $delay_buffers] < 12} {
   [$buffer findITerm A] connect $upstream
   [$buffer findITerm Y] connect $net
   $input connect $net
-  foreach held [list $upstream $net $buffer] {
-    $held setDoNotTouch 1
-  }
   lassign [$top_tap getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   lappend delay_buffers $buffer
   global_connect
+  foreach held [list $upstream $net $buffer] {
+    $held setDoNotTouch 1
+  }
   legalize_held [list $buffer]
   estimate_parasitics -placement
   set top_mean [top_register_mean]

@@ -130,9 +130,18 @@ Each is seen failing on the bad inputs under `tests/cases/`. `signoff` is the
 sign-off of the project: only SIGNOFF PASS is signed off, and what is not met
 is listed in `signoff/pending` with its figure.
 
-`build/` holds every result and is rebuilt from the committed files. The ORFS
-stages are remade when their inputs are newer, not when their content
-changes, and the top's stages always run afresh.
+`make signoff` signs off the slice while the top is built, and runs the own
+checks beside the top's sign-off. Every part runs to its end, each exit code
+is kept in `build/signoff_status/`, and the target fails if any part failed.
+
+`build/` holds every result and is rebuilt from the committed files. Each
+flow stage of both levels (synthesis, floorplan, placement, clock tree,
+routing, layout, and the slice views the top is built on) runs again only
+when the content of its inputs changes: `scripts/stage.py` keeps a digest of
+the stage's command, its scripts and the stamp of the stage before under
+`build/stamps/`, and a changed stage runs all those after it again.
+`make slice-steps` and `make top-steps` (with `STEPS`, `SLICE_VARIANT` or
+`TOP_VARIANT`) run single ORFS steps in a trial variant outside that sequence.
 
 ## Layout
 
