@@ -7,7 +7,10 @@ and errors, mode changes, and the budgets. Each finding below held for the plan
 and changed it. Rows R1 to R14 come from that review, rows S1 to S5 from a
 second reading of the plan, and rows B1 to B10 from a review of the hop
 budget change (150 to 250 ps a side, plan section Budgets), which took only
-the requirements and the changed section. The last column names the test or run that covers
+the requirements and the changed section. Rows C1 to C9 come from a review of
+three later changes, again with only the requirements and the changes: the
+top's scan chains leaving slice 7 into the top's flip-flops, the denser M8
+and M9 mesh with bump pads, and the balancing of the top logic's clock tree. The last column names the test or run that covers
 the row, or says that it is still open.
 
 Bench runs are runs of the top-level testbench (`tb/kericho_wdu_tb.sv`), named
@@ -266,3 +269,64 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
      - low
      - No path fails; the figure is marked as an estimate.
      - SS setup on the SRAM read paths in the slice sign-off
+   * - C1
+     - Balancing the top registers to the slices lifts the latest top
+       register too: on the trial it stood at 697 ps (estimate), about 655 ps
+       routed against the 600 ps insertion limit, and the slices' own latest
+       register is near 636 ps.
+     - high
+     - The aim past the slices was cut from 50 to 25 ps. Insertion still
+       needs a faster H-tree or slice tree (the H-tree rule is now 0.16 um
+       wide on M6 and M7).
+     - flat clocks check (insertion) on the routed assembly; open
+   * - C2
+     - The top tap's delay buffers were marked do-not-touch before
+       `global_connect`, so their supply pins stayed on no net (ODB-0383).
+     - high
+     - `global_connect` first; the trial shows no ODB-0383.
+     - `signoff` grid on the routed top
+   * - C3
+     - The branch rounds stopped at their cap while the latest group crept
+       later, because one SLVT buffer's delay exceeded the 12 ps tolerance.
+     - medium
+     - LVT delay buffers and an 18 ps tolerance: 6 rounds, 409 buffers, group
+       means 562 to 580 ps on the trial.
+     - CTS log lines FLW-0965 and FLW-0966
+   * - C4
+     - The 50 ps aim came from the latest register's shift (42 ps), while the
+       means shifted 62 ps.
+     - medium
+     - The aim is 25 ps and is checked on the routed assembly rather than
+       derived further.
+     - flat clocks check (skew) on the routed assembly
+   * - C5
+     - Slice 7 to top had 107 ps of hold at SS only because the top sat about
+       85 ps early; moving the top later takes most of it.
+     - medium
+     - None in the plan; flat timing measures the hop at SS and FF.
+     - flat timing, hop hold at SS and FF
+   * - C6
+     - The IR gain cannot be credited to the grid, since the bump model
+       changed at the same time, and only 0.14% is left.
+     - medium
+     - The plan states both changes and that their shares were not measured
+       apart (`runs/top_grid.rst`).
+     - `signoff` ir on the routed top
+   * - C7
+     - Chains 1 to 3 end 84 to 226 um north of the scan outputs, since the
+       bands are cut by height.
+     - low
+     - None; in mission mode the outputs have 750 ps, and repair buffers the
+       wires for slew.
+     - mission-mode output setup and slew on `scan_out`
+   * - C8
+     - The SDC comment still said lockup latches drive the scan outputs.
+     - low
+     - Corrected: the core outputs carry the last top register of a chain.
+     - none needed
+   * - C9
+     - SLVT delay buffers need the most cells and leak the most, and shrink
+       more at FF than wire-dominated branches.
+     - low
+     - The branch buffers are LVT.
+     - FF skew inside the top, flat timing
