@@ -309,3 +309,11 @@ repair_timing_helper -setup
 detailed_placement
 estimate_parasitics -placement
 report_clock_latency -clocks core_clk -digits 1
+
+# Clock layers for routing
+# The router keeps clock nets that drive no register to the clock layer
+# range, and the nets between branch delay buffers are such nets. On M6 and
+# M7 alone their via stacks overflowed M5 and M7 in the column (17,908 at
+# global route), so the range starts at M4, the platform's own. The H-tree's
+# rule still widens its nets wherever they run on M6 and M7.
+set_routing_layers -clock M4-M7
