@@ -18,7 +18,11 @@ plan and in its later changes, and the test or run that covers each.
 `doc/integration.rst` is for the chip team.
 
 RTL freeze: the RTL is frozen at commit e72aa4d. Later RTL changes need a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. Since the freeze, commit
+2662091 armed the slice's bank-write assertions by the first reset (the top's
+gate-level simulation failed on every test from random power-up state) and
+kept three top registers beside their copies (sign-off's RTL comparison
+found 772 registers without a partner after synthesis folded them).
 
 ## Targets and results
 
@@ -28,17 +32,17 @@ figures rest on the kit's typical-only SRAM views and are estimates too.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput (`LANES` = 2) | 64 MACs a cycle per lane | 128.0 MACs a cycle, 2 lanes | top bench `test=workload` |
-| Slice cells | 52,000 at most (1.5 times at synthesis) | 27,301 synthesized, 31,604 placed after routing (and 6 SRAMs) | slice sign-off, `runs/slice_route.rst` |
+| Slice cells | 52,000 at most (1.5 times at synthesis) | 26,955 synthesized, 24,872 after routing with buffers and ties aside (and 6 SRAMs) | slice sign-off, `runs/second_pass.rst` |
 | Top cells (slices aside) | 28,000 at most | 22,031 synthesized | `make top-synth` |
 | Die outline | about 2.2 to 1 | 693.58 x 317.52 um, 0.220 mm2 (2.18 to 1) | `scripts/check_outline.tcl`, `runs/flat_timing.rst` |
 | Channels between slices, east margin | at most 12 um, 20 um | 10.03 and 10.01 um, 20.02 um | same |
 | Slice utilization | 52% at start | 53.4% after routing | slice sign-off |
-| Slice setup at SS, routed | 0 | -132 ps (SRAM write data, 991 endpoints) | slice sign-off, `runs/slice_route.rst` |
-| Slice hold at FF, routed | 0 | -24 ps (340 scan inputs) | same |
-| Slice routing | no marker | 40 markers, 10 shorts | same |
-| Slice static IR drop | at most 1% | 0.29% (2.1 mV), SRAMs at their full power, estimate | same |
-| Slice power | | 52.4 mW under the workload, estimate | same |
-| SRAM clock lead at FF | at least 35 ps | 59 to 62 ps, estimate | `runs/slice_hop_hold.rst` |
+| Slice setup at SS, routed | 0 | -98 ps (scan enable of the east hop registers, 189 endpoints) | slice sign-off, `runs/second_pass.rst` |
+| Slice hold at FF, routed | 0 | -32 ps (560 endpoints) | same |
+| Slice routing | no marker | 48 markers, 10 shorts | same |
+| Slice static IR drop | at most 1% | 0.32% (2.3 mV), SRAMs at their full power, estimate | same |
+| Slice power | | 51.9 mW under the workload, estimate | same |
+| SRAM clock lead at FF | at least 35 ps | 51 to 63 ps, estimate | `runs/second_pass.rst` |
 | Every neighbour hop, flat, routed | setup and hold met | setup at least 253 ps, hold at least 43 ps, both corners and modes | `runs/flat_timing.rst` |
 | Flat setup and hold, routed | 0 | setup -210 ps (mission-mode scan outputs), hold -23.9 ps at FF (scan inputs in the slices) | same |
 | Eight tap arrivals | within 20 ps at SS | 9.3 ps (8.5 ps at FF), routed | same |
