@@ -9,7 +9,9 @@ decode slice (`wdu_slice`, six SRAM macros each) and the top logic
 (`kericho_wdu`) on ASAP7 at 1.0 GHz, and sustains 128 multiply-accumulates a
 cycle with two decode lanes per slice.
 
-![Routed top level: the top logic column on the west and eight routed slices](runs/top_final.png)
+![Routed top level from its GDS: the top logic column on the west, eight slices with their SRAMs, and the M8/M9 mesh](runs/top_final.png)
+
+The picture is drawn from the second pass's GDS by `scripts/gds_picture.py`; `runs/slice_final.png` shows the routed slice (`scripts/layout_picture.tcl`).
 
 The specification is in `doc/plan.rst` (architecture, floorplan, clocking,
 budgets, outline) and `doc/interface.rst` (ports, beat formats, registers,
