@@ -156,6 +156,9 @@ Flat timing and own checks (`scripts/own_checks.sh`):
    FAIL hold_area: flat: 3626.8 of 42709.5 um2 of standard cells, 8.49%, limit under 8%
    PASS slvt_share: flat: 25854 of 280670 standard cells, 9.21%, limit 28%
    PASS slice_utilization: wdu_slice 53.31% of a 149.040 x 149.040 um core, planned 52% +- 3
+   chain 0  scan_in[0] -> scan_out[0]  core_clk  length 13245  inversions 13245 (odd)  latency 13245  PASS
+   chain 4  scan_in[4] -> scan_out[4]  ring_clk  length 95  inversions 95 (odd)  latency 95  PASS
+   scan shift: 5 of 5 chains pass, 0 scan cells on no traced chain; trace 6.3 s, simulation 1364.3 s
 
 +-------------------------------+-----------------------------+-----------------------------+
 | Top and assembly figure       | First pass                  | This pass                   |

@@ -37,55 +37,53 @@ figures rest on the kit's typical-only SRAM views and are estimates too.
 | Slice cells | 52,000 at most (1.5 times at synthesis) | 26,955 synthesized, 24,872 after routing with buffers and ties aside (and 6 SRAMs) | slice sign-off, `runs/second_pass.rst` |
 | Top cells (slices aside) | 28,000 at most | 22,031 synthesized | `make top-synth` |
 | Die outline | about 2.2 to 1 | 693.58 x 317.52 um, 0.220 mm2 (2.18 to 1) | `scripts/check_outline.tcl`, `runs/flat_timing.rst` |
-| Channels between slices, east margin | at most 12 um, 20 um | 10.03 and 10.01 um, 20.02 um | same |
-| Slice utilization | 52% at start | 53.4% after routing | slice sign-off |
+| Channels between slices, east margin | at most 12 um, 20 um | 10.03 and 10.01 um, 20.02 um | own checks, `runs/second_pass.rst` |
+| Slice utilization | 52% at start | 53.3% after routing | same |
 | Slice setup at SS, routed | 0 | -98 ps (scan enable of the east hop registers, 189 endpoints) | slice sign-off, `runs/second_pass.rst` |
 | Slice hold at FF, routed | 0 | -32 ps (560 endpoints) | same |
 | Slice routing | no marker | 48 markers, 10 shorts | same |
 | Slice static IR drop | at most 1% | 0.32% (2.3 mV), SRAMs at their full power, estimate | same |
 | Slice power | | 51.9 mW under the workload, estimate | same |
 | SRAM clock lead at FF | at least 35 ps | 51 to 63 ps, estimate | `runs/second_pass.rst` |
-| Every neighbour hop, flat, routed | setup and hold met | setup at least 253 ps, hold at least 43 ps, both corners and modes | `runs/flat_timing.rst` |
-| Flat setup and hold, routed | 0 | setup -210 ps (mission-mode scan outputs), hold -23.9 ps at FF (scan inputs in the slices) | same |
-| Eight tap arrivals | within 20 ps at SS | 9.3 ps (8.5 ps at FF), routed | same |
-| Insertion, corner pin to any flip-flop | at most 600 ps | 616 ps at SS | same |
-| Skew across the hierarchy | at most 100 ps | 122 ps at SS | same |
-| Hold buffers | under 8% of cell area | 7.2% of the assembly (slice 6.4%) | `scripts/check_cells.tcl` |
-| SLVT share | at most 28% of cells | 9.5% of the assembly | same |
-| Top setup and hold, routed | 0 | setup -220 ps at the scan outputs only; hold -1.1 ps at SS and -11.7 ps at FF on two activation inputs | top sign-off, `runs/top_route.rst` |
+| Every neighbour hop, flat, routed | setup and hold met | setup at least 141 ps (3-to-4 turn), hold at least 8.4 ps (slice 7 to top at FF), both corners and modes | own checks, `runs/second_pass.rst` |
+| Flat setup and hold, routed | 0 | setup -33.1 ps at SS (20 endpoints), hold -32.1 ps at FF (488 endpoints inside the slices) | same |
+| Eight tap arrivals | within 20 ps at SS | 19.3 ps (17.9 ps at FF), routed | same |
+| Insertion, corner pin to any flip-flop | at most 600 ps | 731 ps at SS (the H-tree routed on M4 and M5) | same |
+| Skew across the hierarchy | at most 100 ps | 110 ps at SS | same |
+| Hold buffers | under 8% of cell area | 8.49% of the assembly (slice 5.7% at the tree stage) | `scripts/check_cells.tcl`, same run |
+| SLVT share | at most 28% of cells | 9.2% of the assembly | same |
+| Top setup and hold, routed | 0 | setup -21 ps at SS on 4 activation inputs; hold met | top sign-off, `runs/second_pass.rst` |
 | DRC by the sign-off deck | no class beyond a stock block's | slice: none; top: 152 markers at the west edge pins and the H-tree's middle | both sign-offs |
-| Top routing | no marker | 109 markers at the west edge | same |
-| Top static IR drop from the bumps | at most 2% | 7.59% on VDD, 4.71% on VSS (copy with the H-tree's supply pins joined), estimate | same |
-| Scan chains | every chain shifts | 4 of 4 in the routed slice, 5 of 5 in the routed top with the slices (13,242 to 13,251 flip-flops a core chain, 95 on the ring chain) | `scripts/scan_shift.py` |
+| Top routing | no marker | 5 markers (4 shorts) at the south edge pins | same |
+| Top static IR drop from the bumps | at most 2% | 1.86% on VDD, 1.85% on VSS, 16 um bump pads, estimate | same, `runs/top_grid.rst` |
+| Scan chains | every chain shifts | 4 of 4 in the routed slice, 5 of 5 in the routed top with the slices (13,245 to 13,253 flip-flops a core chain, 95 on the ring chain) | `scripts/scan_shift.py`, `runs/second_pass.rst` |
 
 ## What is closed and what is open
 
-Both levels reach GDS and have had a full `signoff` run in both modes at SS,
-TT and FF, with flat timing across both levels and the project's own checks
-on the assembly. Nothing is signed off: every miss stands in `signoff/pending`
-with its figure and cause, and `runs/` records each run.
+Both levels were rebuilt by `make signoff` from a clean clone in the second
+pass, reached GDS and had a full `signoff` run in both modes at SS, TT and FF,
+with flat timing across both levels and the project's own checks on the
+assembly (`runs/second_pass.rst`). Nothing is signed off: every miss stands
+in `signoff/pending` with its figure and cause, and `runs/` records each run.
 
 Closed: the RTL of both levels against the reference model (bench, coverage
-of lines and branches at both levels, mutants, gate-level simulation of the
-slice), equivalence of the slice, crossings, the slice's IR drop and power,
-DRC of the slice by the sign-off deck, the hop budget (every neighbour hop
-and chain end meets setup and hold in flat timing, `runs/flat_timing.rst`),
-tap matching, hold-buffer area and SLVT share, the scan chains of both levels
-(shift simulation of the routed netlists), and the outline.
+of lines and branches at both levels, mutants, gate-level simulation of both
+levels from random power-up state), the RTL comparison and equivalence of
+both levels, the slice's crossings, IR drop and power, the top's IR drop from
+the bumps, its hold, port skew and mission-mode scan outputs, the hop budget
+(every neighbour hop and chain end meets setup and hold in flat timing), tap
+matching, SLVT share, the scan chains, and the outline.
 
-Open, in order of weight: the top's IR drop from the bumps (7.59%, the grid
-above the slices must be sized again); the slice's setup at SS (-132 ps on the SRAM write
-data after extraction) and hold at FF on scan inputs, its 40 routing markers
-and the scan enable's slew, for which the ECO of the routed slice was written
-and stopped before its routing finished (`runs/slice_route.rst`); the
-insertion delay (616 ps) and the skew across the hierarchy (122 ps), which
-need a faster top-logic tree balanced on the routed clock; the top's 109
-routing markers and 152 DRC markers where the west edge pins meet the supply
-straps; the register mismatch of the top's netlist against its RTL, not yet
-investigated; the mission-mode budget of the scan
-outputs; and the top's gate-level simulation, in which the random power-up
-state of a slice trips one of its RTL assertions before the chain reset
-arrives.
+Open, in order of weight: the insertion delay (731 ps), because the H-tree's
+long nets left M6 and M7 once the clock layer range began at M4 for the
+branch delay nets, and the skew across the hierarchy (110 ps); the slice's
+hold at FF (-32 ps on 560 endpoints, with no hold repair after the setup
+repair at global route) and the scan enable's slew and setup on its east hop
+registers, for which the ECO of the routed slice exists but is not in the
+sequence; hold-buffer area (8.49% of the assembly); the slice's 48 and the
+top's 5 routing markers; the top's clock slew on 12 weight-ingress pins, 4
+activation inputs 21 ps over their budget, and the ring scan chain ending on
+a synchronizer's first stage.
 
 ## Tools
 
