@@ -43,6 +43,10 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export SCAN_KEEP_INSTANCES = u_reset_control.u_core_sync.* u_reset_control.u_ring_sync.*
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+# Vertical straps of the grid (width, spacing between the rails, pitch, offset in um), read by
+# pdn.tcl and by floorplan.tcl, whose south edge pins keep clear of them
+export TOP_M5_STRAPS = 0.12 0.072 5.4 2.46
+export TOP_M7_STRAPS = 0.544 4.856 10.8 2.0
 
 # Placement
 export PLACE_DENSITY = 0.55

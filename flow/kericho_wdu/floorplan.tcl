@@ -56,8 +56,8 @@ proc slices_in_chain_order {block} {
   return $order
 }
 
-# Places ports evenly between two points of one die edge, alternating over the given layers.
-proc place_edge_pins {ports edge from to layers} {
+# Places ports evenly between two points of the west edge, alternating over the given layers.
+proc place_west_pins {ports from to layers} {
   set count [llength $ports]
   set step [expr {($to - $from) / double(max($count - 1, 1))}]
   set index 0
@@ -66,15 +66,59 @@ proc place_edge_pins {ports edge from to layers} {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
     set width [[[ord::get_db_tech] findLayer $layer] getWidth]
     set width [expr {$width / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
-    if {$edge eq "west"} {
-      place_pin -pin_name $port -layer $layer -location [list 0 $position] \
-        -pin_size [list 0.4 $width] -force_to_die_boundary
-    } else {
-      place_pin -pin_name $port -layer $layer -location [list $position 0] \
-        -pin_size [list $width 0.4] -force_to_die_boundary
-    }
+    place_pin -pin_name $port -layer $layer -location [list 0 $position] \
+      -pin_size [list 0.4 $width] -force_to_die_boundary
     incr index
   }
+}
+
+# Places ports along the south edge between two x positions on the given layers, clear of the
+# vertical straps of each layer. On the second pass three M7 pins stood under M7 VSS straps and
+# shorted to them. Free slots lie on a fine grid; the ports take evenly spaced ones in order.
+proc place_south_pins {ports from to layers keep_clear} {
+  set grid 0.08
+  set slots {}
+  for {set position $from} {$position <= $to + 1e-6} {set position [expr {$position + $grid}]} {
+    foreach layer $layers {
+      set free 1
+      foreach span [dict get $keep_clear $layer] {
+        lassign $span low high
+        if {$position > $low && $position < $high} {
+          set free 0
+        }
+      }
+      if {$free} {
+        lappend slots [list $position $layer]
+      }
+    }
+  }
+  set count [llength $ports]
+  if {[llength $slots] < 2 * $count} {
+    error "south edge: [llength $slots] free pin slots for $count ports"
+  }
+  set index 0
+  foreach port $ports {
+    lassign [lindex $slots [expr {round($index * ([llength $slots] - 1) / double(max($count - 1, 1)))}]] \
+      position layer
+    set width [[[ord::get_db_tech] findLayer $layer] getWidth]
+    set width [expr {$width / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+    place_pin -pin_name $port -layer $layer -location [list $position 0] \
+      -pin_size [list $width 0.4] -force_to_die_boundary
+    incr index
+  }
+}
+
+# Spans of the vertical straps of one layer across the column, widened by a clearance, from the
+# layer's strap settings in config.mk (width, spacing between the two rails, pitch, offset)
+proc strap_spans {settings column clearance} {
+  lassign $settings width spacing pitch offset
+  set spans {}
+  for {set x $offset} {$x < $column} {set x [expr {$x + $pitch}]} {
+    foreach start [list $x [expr {$x + $width + $spacing}]] {
+      lappend spans [list [expr {$start - $clearance}] [expr {$start + $width + $clearance}]]
+    }
+  }
+  return $spans
 }
 
 # Port names of a bus, bit 0 first
@@ -186,14 +230,16 @@ set west_ports [concat \
   [port_bits wgt_in_data*] \
   [port_bits {res_out_valid res_out_ready}] [port_bits res_out_data*] \
   [port_bits {act_in_valid act_in_ready act_in_last}] [port_bits act_in_data*]]
-place_edge_pins $west_ports west 1.0 [expr {$die_height - 1.0}] {M4 M6}
+place_west_pins $west_ports 1.0 [expr {$die_height - 1.0}] {M4 M6}
 
 # South edge pins, under the column
 set south_ports [concat core_clk rst_n ring_clk ring_rst_n scan_en test_mode \
   [port_bits scan_in*] [port_bits scan_out*] \
   [port_bits {ring_in_valid ring_in_ready}] [port_bits ring_in_data*] \
   [port_bits {ring_out_valid ring_out_ready}] [port_bits ring_out_data*]]
-place_edge_pins $south_ports south 1.0 [expr {$column - 1.0}] {M5 M7}
+set keep_clear [dict create M5 [strap_spans $::env(TOP_M5_STRAPS) $column 0.3] \
+  M7 [strap_spans $::env(TOP_M7_STRAPS) $column 0.3]]
+place_south_pins $south_ports 1.0 [expr {$column - 1.0}] {M5 M7} $keep_clear
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

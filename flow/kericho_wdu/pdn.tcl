@@ -10,9 +10,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.46
+# The M5 and M7 strap settings live in config.mk, since the south edge pins keep clear of them.
+lassign $::env(TOP_M5_STRAPS) width spacing pitch offset
+add_pdn_stripe -grid top -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+lassign $::env(TOP_M7_STRAPS) width spacing pitch offset
+add_pdn_stripe -grid top -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 1.0
 

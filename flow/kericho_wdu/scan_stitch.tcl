@@ -42,6 +42,26 @@ foreach inst [scan_flops $block] {
   dict lappend domains $port $inst
 }
 
+# A synchronizer's first stage may feed its second stage and nothing else.
+# Inside a chain its other load is the next flop's scan input, which the
+# scan enable blocks outside shift, but the flop that ends a chain drives
+# the lockup latch or the port buffer in every mode. So no chain ends on a
+# first stage (wdu_sync names it meta): the nearest flop before it that is
+# none takes the end.
+proc clear_chain_end {ordered} {
+  if {![string match *.meta* [[lindex $ordered end] getName]]} {
+    return $ordered
+  }
+  for {set k [expr {[llength $ordered] - 2}]} {$k >= 0} {incr k -1} {
+    set flop [lindex $ordered $k]
+    if {![string match *.meta* [$flop getName]]} {
+      utl::info FLW 975 "scan: [$flop getName] ends the chain in place of [[lindex $ordered end] getName]"
+      return [concat [lreplace $ordered $k $k] [list $flop]]
+    }
+  }
+  utl::error FLW 976 "scan: every flop of a chain is a synchronizer's first stage"
+}
+
 set column [expr {round(6.0 * $dbu)}]
 set slice [$block findInst u_slice7]
 if {$slice eq "NULL"} {
@@ -55,7 +75,7 @@ if {$slice eq "NULL"} {
 # the scan outputs on the south edge.
 set chain 0
 foreach band [scan_bands [dict get $domains core_clk] 4] {
-  set ordered [lreverse [scan_snake $band $column]]
+  set ordered [clear_chain_end [lreverse [scan_snake $band $column]]]
   set slice_pin [$slice findITerm scan_out\[$chain\]]
   set out_net [$slice_pin getNet]
   $slice_pin disconnect
@@ -78,7 +98,7 @@ foreach band [scan_bands [dict get $domains core_clk] 4] {
 }
 
 # Ring chain
-set ordered [scan_snake [dict get $domains ring_clk] $column]
+set ordered [clear_chain_end [scan_snake [dict get $domains ring_clk] $column]]
 set last_net [stitch_flops $block [port_net $block scan_in\[4\]] $ordered]
 set out_net [port_net $block scan_out\[4\]]
 free_from_ties $out_net

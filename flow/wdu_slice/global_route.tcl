@@ -12,17 +12,36 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# Setup repair on global-route parasitics
+# Slew margin for the repair on global-route parasitics
+# On the second pass the extracted scan enable of the east hop registers had
+# 0.40 ns of slew at SS against the limit of 0.32 ns, on a net that this
+# repair had left alone, so the repair here aims a fifth below the limit.
+set ::env(SLEW_MARGIN) 20
+
+# Setup, then hold, repair on global-route parasitics
 # The extracted SRAM write-data nets came out 130 ps slower than the
-# placement estimate, so setup is repaired here again with a margin. Hold
-# stays with the clock tree stage: here the hop inputs' hold estimates moved
-# by up to 50 ps against that stage's and extraction's, and a hold pass
-# stalled on them and spent their setup budget (-39 ps).
+# placement estimate, so setup is repaired here again with a margin. On the
+# second pass no hold repair followed it, and 560 endpoints inside the slice
+# (worst chain.beat_data to activations.shadow_high) missed hold by 32 ps at
+# FF after routing. Hold is repaired here too, except from the hop inputs, which keep the tree
+# stage's repair: their hold estimates here moved by up to 50 ps against that
+# stage's and extraction's, and a pass that included them stalled on them and
+# spent their setup budget (-39 ps). Their hold is set aside by a false path
+# for this pass alone and taken off again before the stage writes its SDC;
+# it is in no constraint file.
 set ::env(SETUP_SLACK_MARGIN) 20
 if {[info commands ::stock_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::stock_repair_timing_helper
   proc ::repair_timing_helper {args} {
     ::stock_repair_timing_helper -setup {*}$args
+    set hop_inputs [get_ports chain_in_*]
+    if {[llength $hop_inputs] == 0} {
+      utl::error FLW 974 "global route: no hop input ports chain_in_*"
+    }
+    set_false_path -hold -from $hop_inputs
+    ::stock_repair_timing_helper -hold {*}$args
+    unset_path_exceptions -hold -from $hop_inputs
+    report_worst_slack -min
   }
 }
 
