@@ -90,6 +90,7 @@ SLICE_LATE = SKIP_REPORT_METRICS=1
 slice-cts: slice-place
 	$(STAGE) --stamp $(SLICE_STAMPS)/cts --outputs $(SLICE_RESULTS)/4_cts.odb \
 	  --inputs $(SLICE_STAMPS)/place $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/cts.tcl $(SLICE_FLOW)/post_cts.tcl \
+	  flow/common/clock_gates.tcl \
 	  --run "$(SLICE_ORFS) clean_cts && $(SLICE_ORFS) $(SLICE_LATE) do-cts"
 
 # Global routing alone, to judge a change before detailed routing

@@ -3,6 +3,13 @@
 # The platform's clock wire estimate is 51 ohm/um. The H-tree runs on M6 and M7 (12 ohm/um).
 set_wire_rc -clock -layers {M6 M7}
 
+# Clock gates
+# Synthesis leaves every gate an ICGx1_ASAP7_75t_R. In the slice such a gate took
+# 47.5 ps at SS and the SLVT ICGx4 29 ps; the top's gated branches were its latest
+# (491 to 564 ps at SS on the first pass, against 475 ps for the ungated registers).
+source $::env(KERICHO_ROOT)/flow/common/clock_gates.tcl
+resize_clock_gates ICGx4_ASAP7_75t_SL
+
 source [file join [file dirname [info script]] htree.tcl]
 
 # Clock gates below a listed net get a tree only when their own output net is listed too.

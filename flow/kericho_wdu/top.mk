@@ -84,7 +84,7 @@ TAP_CHECK = $(TOP_ORFS) run RUN_SCRIPT=$(KERICHO_ROOT)/scripts/tap_arrivals.tcl 
 top-cts: top-place
 	$(STAGE) --stamp $(TOP_STAMPS)/cts --outputs $(TOP_RESULTS)/4_cts.odb \
 	  --inputs $(TOP_STAMPS)/place $(TOP_FLOW)/config.mk $(addprefix $(TOP_FLOW)/,cts.tcl htree.tcl post_cts.tcl) \
-	  $(KERICHO_ROOT)/scripts/tap_arrivals.tcl \
+	  $(KERICHO_ROOT)/scripts/tap_arrivals.tcl $(KERICHO_ROOT)/flow/common/clock_gates.tcl \
 	  --run "$(TOP_ORFS) clean_cts && $(TOP_ORFS) do-cts && \
 	  $(TAP_CHECK) TAP_CORNER=fast RUN_LOG_NAME_STEM=tap_arrivals_fast && \
 	  $(TAP_CHECK) TAP_CORNER=slow RUN_LOG_NAME_STEM=tap_arrivals_slow"

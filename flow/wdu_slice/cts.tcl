@@ -18,3 +18,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 utl::info FLW 951 "[llength $::sram_clock_pins] SRAM clock pins off $::sram_clock_net until the tree is built"
+
+# Clock gates
+# On the second pass's tree an ICGx1_ASAP7_75t_R gate took 47.5 ps at SS
+# between its branch and its own tree, and the tree builder then delayed the
+# ungated registers by five buffers (63 ps) to match the gated ones, which
+# left the registers at 239 ps mean. With the SLVT ICGx4 the gate took
+# 29 ps and the mean came to 218 ps (tree stage trial, same placement).
+source $::env(SLICE_ROOT)/flow/common/clock_gates.tcl
+resize_clock_gates ICGx4_ASAP7_75t_SL
