@@ -159,6 +159,8 @@ top-views:
 # off while the top is built, and the own checks run beside the top's
 # sign-off. Every part runs to its end, and the target fails if any failed.
 SIGNOFF_STATUS = $(CURDIR)/build/signoff_status
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the full runs.
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-slice signoff-top signoff-own
 signoff:
@@ -170,10 +172,10 @@ signoff:
 	@! grep -qv '^0$$' $(SIGNOFF_STATUS)/*
 
 signoff-slice:
-	signoff run signoff/wdu_slice.toml -j 6; echo $$? > $(SIGNOFF_STATUS)/wdu_slice
+	signoff run signoff/wdu_slice.toml -j 6 $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/wdu_slice
 
 signoff-top:
-	signoff run signoff/kericho_wdu.toml -j 8; echo $$? > $(SIGNOFF_STATUS)/kericho_wdu
+	signoff run signoff/kericho_wdu.toml -j 8 $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/kericho_wdu
 
 signoff-own:
 	scripts/own_checks.sh; echo $$? > $(SIGNOFF_STATUS)/own_checks

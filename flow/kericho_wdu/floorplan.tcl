@@ -109,11 +109,12 @@ proc place_south_pins {ports from to layers keep_clear} {
 }
 
 # Spans of the vertical straps of one layer across the column, widened by a clearance, from the
-# layer's strap settings in config.mk (width, spacing between the two rails, pitch, offset)
+# layer's strap settings in config.mk (width, spacing between the two rails, pitch, offset). The
+# grid centres the first strap on the offset.
 proc strap_spans {settings column clearance} {
   lassign $settings width spacing pitch offset
   set spans {}
-  for {set x $offset} {$x < $column} {set x [expr {$x + $pitch}]} {
+  for {set x [expr {$offset - $width / 2.0}]} {$x < $column} {set x [expr {$x + $pitch}]} {
     foreach start [list $x [expr {$x + $width + $spacing}]] {
       lappend spans [list [expr {$start - $clearance}] [expr {$start + $width + $clearance}]]
     }
