@@ -51,7 +51,10 @@ export TOP_M7_STRAPS = 0.544 4.856 10.8 2.0
 # Placement
 export PLACE_DENSITY = 0.55
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_report.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
+# Port buffers: left to itself buffer_ports takes the hold delay cell HB3xp67,
+# which then stood on every port path of the second pass.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

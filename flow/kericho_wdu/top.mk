@@ -63,7 +63,7 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(STAGE) --stamp $(TOP_STAMPS)/place --outputs $(TOP_RESULTS)/3_place.odb \
-	  --inputs $(TOP_STAMPS)/floorplan $(TOP_FLOW)/config.mk $(addprefix $(TOP_FLOW)/,scan_stitch.tcl place_report.tcl \
+	  --inputs $(TOP_STAMPS)/floorplan $(TOP_FLOW)/config.mk $(addprefix $(TOP_FLOW)/,global_place.tcl port_buffers.tcl scan_stitch.tcl place_report.tcl \
 	  place_image.py) $(KERICHO_ROOT)/flow/common/scan_chains.tcl \
 	  --run "$(TOP_ORFS) clean_place && $(TOP_ORFS) do-place && \
 	  $(PYTHON_EXE) $(TOP_FLOW)/place_image.py $(TOP_RESULTS)/3_place.def \
