@@ -236,12 +236,11 @@ foreach inst $::htree_buffers {
 }
 
 # Routing rules
-# The global router keeps its clock layer range for clock nets that drive no register, so the
-# trunk and the splits stay on M6 and M7, while the short tap nets reach the M5 slice pins from the
-# signal layers. Nets above the taps get five times the minimum width (the deck bars even
-# multiples) and double spacing.
-set_routing_layers -clock M6-M7
-create_ndr -name htree -width {M6:M7 0.16} -spacing {M6:M7 0.064}
+# The global router keeps its clock layer range for clock nets that drive no register, while the
+# short tap nets reach the M5 slice pins from the signal layers. The range is set once the whole
+# tree is built (post_cts.tcl). Nets above the taps get five times the minimum width on M5 to M7
+# (the deck bars even multiples) and the spacing of such a width; M5 carries the vertical trunk.
+create_ndr -name htree -width {M5 0.12 M6:M7 0.16} -spacing {M5 0.072 M6:M7 0.072}
 set ::htree_nets {}
 foreach inst $::htree_buffers {
   set net [[$inst findITerm Y] getNet]

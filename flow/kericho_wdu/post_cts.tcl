@@ -173,7 +173,7 @@ proc insert_ahead {block inst pin_name cell name} {
   set upstream [$input getNet]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   set net [odb::dbNet_create $block clknet_$name]
-  $net setSigType SIGNAL
+  $net setSigType CLOCK
   set held [$upstream isDoNotTouch]
   $upstream setDoNotTouch 0
   $input disconnect
@@ -276,7 +276,7 @@ while {$top_mean < $balance_target - 15.0 && [llength $delay_buffers] < 12} {
   set index [llength $delay_buffers]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $balance_cell] clock_top_delay_$index]
   set net [odb::dbNet_create $block clknet_top_delay_$index]
-  $net setSigType SIGNAL
+  $net setSigType CLOCK
   $input disconnect
   [$buffer findITerm A] connect $upstream
   [$buffer findITerm Y] connect $net
@@ -312,12 +312,14 @@ report_clock_latency -clocks core_clk -digits 1
 
 # Clock layers for routing
 # The global router keeps clock nets that drive no register to the clock
-# layer range, and decides which nets are clock nets by their signal type.
-# The nets between delay buffers are such nets: on the second pass 408 of
-# them in the column overflowed M5 and M7 on M6 and M7 alone (17,908 at
-# global route), and with the range widened to M4-M7 the H-tree's long nets
-# left M6 and M7 for M4 and M5. The delay nets are therefore typed as signal
-# nets above, which routes them on the signal layers, and the clock range
-# stays M6-M7 for the H-tree. Timing still treats them as clock nets, since
-# the clock reaches them.
-set_routing_layers -clock M6-M7
+# layer range. Besides the H-tree those are the nets between branch delay
+# buffers and the upper nets of the top logic's own tree, all in the column.
+# On M6 and M7 alone their via stacks overflowed M5 in the column (17,710 at
+# global route on the third pass's tree, with the range kept from the
+# H-tree script), while with M5-M7 the same tree routed with no overflow. The
+# router then keeps the horizontal H-tree nets on M6 but takes M5 for the
+# vertical trunk in the column, where the H-tree's rule gives it a wide wire
+# (htree.tcl). Neither typing the delay nets as signal nets (with timing
+# loaded the router finds them by the clock they carry) nor taking M5's
+# capacity under the trunk (it then overflowed there) moved the trunk to M7.
+set_routing_layers -clock M5-M7
