@@ -257,8 +257,11 @@ with the weight pins beside slice 0's chain entry, the result pins beside
 slice 7's chain exit near the middle, and the activation pins above them. The
 ring, test and reset pins sit on the south edge under the top column, and
 `core_clk` at the southwest corner. Top cells stay inside the column, and the
-channels hold only clock and repair buffers. Slices route on M1 to M5. The
-top routes signals up to M7 and uses M6 and M7 for the upper clock tree.
+channels hold only clock and repair buffers. Each top port has a BUFx4
+buffer beside its pin, which drives the wire into the column. Slices route on
+M1 to M5. The top routes signals up to M7. Its clock nets that drive no
+register route on M5 to M7, since on M6 and M7 alone their via stacks
+overflowed M5 in the column.
 
 Clock tree
 ----------
@@ -270,7 +273,13 @@ buffer beside each slice's clock pin. The path lengths from the middle are
 equal by construction, and the tap buffers are trimmed until the eight arrivals
 lie within 20 ps at SS. A ninth tap at the column-0 split drives the top
 logic's own tree, so that the top's chain-end registers share almost all of
-their clock path with slices 0 and 7.
+their clock path with slices 0 and 7. The horizontal levels run on M6 and the
+vertical trunk in the column on M5, where the router keeps it, all at five
+times the minimum width (0.16 um on M6 and M7, 0.12 um on M5).
+
+Every clock gate at both levels is the kit's SLVT ICGx4. The tree builder
+delays the ungated registers to match the gated branches, so the gate's own
+delay sets the insertion of the whole tree.
 
 Each slice builds its own tree below its tap. The SRAM clock pins take the
 clock ahead of the registers, because the macros need 50 ps of hold at every
