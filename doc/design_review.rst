@@ -10,7 +10,10 @@ budget change (150 to 250 ps a side, plan section Budgets), which took only
 the requirements and the changed section. Rows C1 to C9 come from a review of
 three later changes, again with only the requirements and the changes: the
 top's scan chains leaving slice 7 into the top's flip-flops, the denser M8
-and M9 mesh with bump pads, and the balancing of the top logic's clock tree. The last column names the test or run that covers
+and M9 mesh with bump pads, and the balancing of the top logic's clock tree. Rows D1 to D6 come from a
+review of the third pass's changes in the same way: every clock gate made the
+SLVT ICGx4, a BUFx4 beside each top port, and the top's clock nets that drive
+no register on M5 to M7 with the vertical trunk on M5. The last column names the test or run that covers
 the row, or says that it is still open.
 
 Bench runs are runs of the top-level testbench (`tb/kericho_wdu_tb.sv`), named
@@ -330,3 +333,44 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
      - low
      - The branch buffers are LVT.
      - FF skew inside the top, flat timing
+   * - D1
+     - The requirements put the clock tree's upper levels on M6 and M7, and
+       the vertical trunk (about 159 um up the column) now runs on M5.
+     - high
+     - None that meets the requirement yet. The router keeps the trunk on M5
+       whenever M5 is in the clock range, and on M6 and M7 alone the column
+       overflowed (`runs/third_pass.rst`). The trunk has the wide rule
+       (0.12 um) on M5, and the item is listed as open in the README.
+     - by-layer guide report of the H-tree nets; open
+   * - D2
+     - SLVT gates balanced against LVT and SLVT buffer chains at SS need not
+       stay balanced at FF, and the difference lands on hops whose ends differ.
+     - medium
+     - None in the plan. Flat timing measures every hop's hold at FF.
+     - flat timing, hop hold at FF
+   * - D3
+     - A result output launched near 525 ps after the pin edge has about 45 ps
+       left for clock-to-output, the new port buffer and the pin wire.
+     - medium
+     - None in the plan. The outputs' budgets count from the mean arrival of
+       the top's own port registers, not from the pin, so the case applies only
+       if those registers are that late against their mean.
+     - top sign-off, output setup on `res_out_*`
+   * - D4
+     - The reviewed excerpt placed `core_clk` at the north edge and the trunk
+       at the southwest corner.
+     - low
+     - None: the north edge pin is the slice's own clock pin, described just
+       before the excerpt, and the top's pin is at the southwest corner.
+     - none needed
+   * - D5
+     - The die height does not add up: 2 x 153.36 + 10.01 + 2 x 0.27 is
+       317.27 um, not 317.52 um.
+     - low
+     - Corrected in the plan from the floorplan's slice origins.
+     - `scripts/check_outline.tcl`
+   * - D6
+     - The ring domain's clock gates take the SLVT ICGx4 with no timing need.
+     - low
+     - None. They are a few cells, and the SLVT share is measured.
+     - own check slvt_share

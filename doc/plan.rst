@@ -239,9 +239,11 @@ turn climbs there and over the two slices on M6 and M7, up to about 150 um.
 
 The die width is the top column (30 um), four slices, three channels and the
 east margin: 30 + 4 x 153.36 + 3 x 10.03 + 20.04 = 693.58 um. Its height is two
-slices, the central channel and one empty row at the bottom and top, which
-keeps the edge rails' vias: 2 x 153.36 + 10.01 + 2 x 0.27 = 317.52 um. That is
-2.18 to 1. The channels are a few nanometres over 10 um because each slice
+slices, the central channel and an empty margin at the bottom and top, which
+keeps the edge rails' vias. The bottom row of slices starts at 0.288 um, the
+first M4 track position above one row, and the top margin is 0.504 um, since
+the core holds whole rows: 0.288 + 2 x 153.36 + 10.008 + 0.504 = 317.52 um.
+That is 2.18 to 1. The channels are a few nanometres over 10 um because each slice
 origin is moved onto the tracks of its hop and clock pins. The top logic's
 21,992 cells take 39.5% of the column after placement.
 
