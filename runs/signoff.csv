@@ -3,30 +3,30 @@ kericho_wdu,bench_cycles,11760
 kericho_wdu,bench_lanes,2
 kericho_wdu,bench_macs_per_cycle,128
 kericho_wdu,bench_slice_order_macs_per_cycle,111.17
-kericho_wdu,cell_area_um2,4835.18
+kericho_wdu,cell_area_um2,4944.88
 kericho_wdu,core_area_um2,219850
 kericho_wdu,die_area_um2,220224
 kericho_wdu,excepted_endpoints,304
 kericho_wdu,exceptions,11
-kericho_wdu,hold_slack_ns,-0.011658
+kericho_wdu,hold_slack_ns,0.000798
 kericho_wdu,mac_rate_per_lane,64
 kericho_wdu,max_delays_ns,1
 kericho_wdu,period_ns,1
-kericho_wdu,power_mw,6.91153
-kericho_wdu,setup_slack_ns,-0.219966
-kericho_wdu,synth_cells,22031
-kericho_wdu,timed_endpoints,37757
-kericho_wdu,wire_length_um,302051
+kericho_wdu,power_mw,426.901
+kericho_wdu,setup_slack_ns,-0.030392
+kericho_wdu,synth_cells,22072
+kericho_wdu,timed_endpoints,37793
+kericho_wdu,wire_length_um,299954
 wdu_slice,bench_cycles,4160
-wdu_slice,cell_area_um2,4741.21
+wdu_slice,cell_area_um2,4794.68
 wdu_slice,core_area_um2,22212.9
 wdu_slice,die_area_um2,23519.3
 wdu_slice,excepted_endpoints,0
 wdu_slice,exceptions,2
-wdu_slice,hold_slack_ns,-0.02393
+wdu_slice,hold_slack_ns,-0.04288
 wdu_slice,period_ns,1
-wdu_slice,power_mw,52.4054
-wdu_slice,setup_slack_ns,-0.132167
-wdu_slice,synth_cells,27300
+wdu_slice,power_mw,52.2659
+wdu_slice,setup_slack_ns,-0.131269
+wdu_slice,synth_cells,26955
 wdu_slice,timed_endpoints,31316
-wdu_slice,wire_length_um,420040
+wdu_slice,wire_length_um,413303

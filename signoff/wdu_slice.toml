@@ -1,6 +1,10 @@
 include = "signoff/wdu_slice.limits.toml"
 design = "designs/wdu_slice.json"
 
+# Flow variant of the layout; trials run in variants of their own
+[vars]
+variant = "base"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.v"]
@@ -21,9 +25,9 @@ name = "shift"
 sdc = ["constraints/wdu_slice.sdc"]
 
 [files]
-synth = "build/wdu_slice/results/asap7/wdu_slice/base/1_2_yosys.v"
-odb = "build/wdu_slice/results/asap7/wdu_slice/base/6_final.odb"
-gds = "build/wdu_slice/results/asap7/wdu_slice/base/6_final.gds"
+synth = "build/wdu_slice/results/asap7/wdu_slice/$variant/1_2_yosys.v"
+odb = "build/wdu_slice/results/asap7/wdu_slice/$variant/6_final.odb"
+gds = "build/wdu_slice/results/asap7/wdu_slice/$variant/6_final.gds"
 
 # Chain hop: 250 ps on each side of the pin at SS, 30 ps pin to register at FF
 [[timing.port]]

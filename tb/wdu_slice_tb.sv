@@ -372,7 +372,7 @@ module wdu_slice_tb;
     int start;
     load_tile(0);
     load_tile(1);
-    reset_slots(0, 10);
+    reset_slots(0, 24);
 
     // Tile A (tile 0, slice 3) in bank 0, tile B (tile 1, slice 6) in bank 1
     last = write_tile(0, 3, 0, 24);
@@ -416,7 +416,7 @@ module wdu_slice_tb;
     int commands [4];
     load_tile(5);
     load_tile(0);
-    reset_slots(0, 10);
+    reset_slots(0, 24);
 
     // Slice 5 of the faulty tile twice in bank 1, then slice 2 of it in bank 0, then a clean tile in bank 1
     last = write_tile(5, 5, 1, 24);
@@ -451,7 +451,7 @@ module wdu_slice_tb;
     int fresh;
     load_tile(0);
     load_tile(1);
-    reset_slots(0, 10);
+    reset_slots(0, 24);
     last = write_tile(0, 4, 0, 24);
     send_half(0, 0, 4, 0, free_slot(last + 1, 0));
     send_half(0, 0, 4, 1, free_slot(last + 1, 0));

@@ -49,14 +49,23 @@ module wdu_bank_store
   logic [63:0]  header_read_data [2];
   logic         header_select;
 
-  // The bank-write checks are armed by the first reset. In the chip the slice
-  // reset arrives down the hop chain several cycles after power-up, and until
-  // then the bank controls hold random state. Only the assertions read the
-  // flag, so synthesis removes it along with them.
+  // The bank-write checks are armed by the first full reset. In the chip the
+  // slice reset arrives down the hop chain several cycles after power-up, and
+  // until then the hop registers carry random values that can look like a
+  // short reset while the bank controls still hold random state. The top
+  // holds a core reset for at least 32 cycles, so a run of 24 marks a real
+  // one. Only the assertions read the flag, so synthesis removes it along
+  // with them.
+  logic [4:0] reset_run = '0;
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (!rst) begin
+      reset_run <= '0;
+    end else if (reset_run != 5'd24) begin
+      reset_run <= reset_run + 5'd1;
+    end
+    if (reset_run == 5'd24) begin
       reset_seen <= 1'b1;
     end
   end
