@@ -248,8 +248,9 @@ origin is moved onto the tracks of its hop and clock pins. The top logic's
 21,992 cells take 39.5% of the column after placement.
 
 At RTL freeze the outline is as follows. The slice is 153.36 um square
-(23,519 um2) with a 149.04 um square core, at 53.4% utilization after routing
-(4,741 um2 of cells and 7,022 um2 of SRAMs, as the sign-off counts it). The
+(23,519 um2) with a 149.04 um square core, at 53.7% utilization after routing
+(4,795 um2 of cells and 7,022 um2 of SRAMs, as the sign-off counts it in the
+third pass). The
 die is 693.58 x 317.52 um, or 220,227 um2 (0.220 mm2): the 30 um top column
 on the west, the two rows of four slices with 10.03 um channels between them
 and a 10.01 um channel between the rows, and the 20.04 um east margin.

@@ -163,3 +163,25 @@ area without the SRAMs or slices.
      -
      - 42,765 (assembly)
      - `flat_timing.rst`
+   * - third pass, clock gates and port buffers
+     - slice
+     - b2c4f75
+     - GDS, sign-off
+     - -131.3
+     - not recorded
+     - -42.9
+     - 105 (global route)
+     - 9
+     - 4,795
+     - `third_pass.rst`
+   * - third pass, clock layers M5-M7
+     - top
+     - b2c4f75
+     - GDS, sign-off
+     - -30.4
+     - not recorded
+     - +0.8
+     - 0
+     - 18 (inside slices)
+     - 4,945
+     - `third_pass.rst`

@@ -162,3 +162,81 @@ design without timing loaded the signal type alone had decided it, so with
 timing the router finds clock nets by the clock they carry. The flow now
 sets the range to M5-M7 and widens M5 in the H-tree's rule (0.12 um, five
 times the minimum width), where the trunk runs.
+
+Main run
+--------
+
+`make signoff SIGNOFF_FLAGS=--record` at commit b2c4f75 then built the slice and the top from
+these flows (slice stages from the tree on, the top from its views on) and
+signed both off, both modes, SS, TT and FF. The top's branch balancing needed
+326 delay buffers (404 in the second pass), and global routing of the top
+ended with no overflow. Detailed routing of the top ended with no marker.
+
+.. code-block:: text
+
+   [INFO FLW-0962] top registers at 551.6 ps, aim 602.0 ps (taps 361.8 + slice 215.2 + 25.0) at SS
+   SIGNOFF FAIL wdu_slice: 22 passed; failed: record; open: routing, drc, lvs, slack, electrical
+   SIGNOFF FAIL kericho_wdu: 20 passed; failed: gatesim, crossings, routing, lvs; open: drc, slack, clocks, electrical
+   func   SS  clocks: insertion 608.3 ps (limit 600), skew 91.6 ps (limit 100), tap spread 8.4 ps (limit 20)  FAIL
+   func   SS  setup WNS -54.6 ps ... worst hop setup -54.6 ps (u_slice3 -> u_slice4), hold 68.0 ps (u_slice7 -> top)
+   func   FF  setup WNS 225.1 ps  hold WNS 0.8 ps ... worst hop hold 21.9 ps (u_slice7 -> top)  PASS
+   scan shift: 5 of 5 chains pass, 0 scan cells on no traced chain
+
+The top's crossings, routing and LVS failed only on pending rows that nothing
+failed under any more, and the slice's record on its stale row. The top's
+gate-level simulation failed every test on a bank-write assertion inside
+slice 1 at 4 ns. Power-up values in the hop chain had looked like a short
+reset and armed the assertion while the bank controls were still random.
+The assertions now wait for a reset of 24 cycles (the top holds one for at
+least 32), and the slice bench resets for 24 cycles. With that change
+`signoff run --only gatesim` passed 18 of 18 at the top, and the slice's
+bench, coverage, mutants, gate-level simulation, RTL comparison and
+equivalence passed. Runs with the pending list renewed: the slice signs off
+OPEN (23 passed), the top's failing groups other than drc are all OPEN.
+
++-------------------------------+-----------------------------+-----------------------------+
+| Figure                        | Second pass                 | Third pass                  |
++===============================+=============================+=============================+
+| Slice register mean at SS     | 239 ps (tree stage)         | 218 ps (tree stage)         |
++-------------------------------+-----------------------------+-----------------------------+
+| Insertion at SS (flat)        | 731 ps                      | 608 ps                      |
++-------------------------------+-----------------------------+-----------------------------+
+| Skew across the hierarchy     | 110 ps                      | 91.6 ps                     |
++-------------------------------+-----------------------------+-----------------------------+
+| Tap spread at SS (flat)       | 19.3 ps                     | 8.4 ps                      |
++-------------------------------+-----------------------------+-----------------------------+
+| Flat hold at FF               | -32.1 ps (488 endpoints)    | +0.8 ps                     |
++-------------------------------+-----------------------------+-----------------------------+
+| Flat setup at SS              | -33.1 ps                    | -54.6 ps (3-to-4 turn)      |
++-------------------------------+-----------------------------+-----------------------------+
+| Top router markers            | 5                           | 0                           |
++-------------------------------+-----------------------------+-----------------------------+
+| Top setup at SS               | -21 ps                      | -30 ps (4 activation inputs)|
++-------------------------------+-----------------------------+-----------------------------+
+| Slice setup / output / hold   | -98 / -47 / -32 ps          | -131 / -118 / -43 ps        |
++-------------------------------+-----------------------------+-----------------------------+
+| Slice router markers          | 48                          | 40                          |
++-------------------------------+-----------------------------+-----------------------------+
+| Hold-buffer area, assembly    | 8.49%                       | 8.82%                       |
++-------------------------------+-----------------------------+-----------------------------+
+
+The slice's port figures got worse. Its HB3xp67 port buffers drive the hop
+wires: on the 3-to-4 turn slice 3's output buffer took 376 ps into 48.7 fF
+(943 ps of slew), and inside the slice the worst output buffer took 172 ps.
+The setup repair at global route removed delay from the hop inputs, which
+the hold pass there then set aside, so they miss hold by 43 ps at FF against
+their budget (flat timing of the real hops meets hold). The scan enable's
+buffer in the east hop column sees 0.47 ns of slew. At the top the
+activation inputs now have BUFx4 buffers at their pins, but hold repair put
+HB4xp67 cells on their long wires in the column (328 ps into 18.9 fF on the
+worst), which fails setup by 30 ps and slew by 0.13 ns.
+
+A slice trial (variant p1) with BUFx4 port buffers and no buffer removal in
+the repairs reached global route with setup met at the 20 ps margin, hold
+repaired except the hop inputs at -24.8 ps (estimate), and the tree at
+216.5 ps mean and 30.9 ps of skew at SS. Its routed figures were not read
+before this pass ended; it is not the slice the top was built on.
+
+Not run in this pass: the routing repair and ECO stages, a full top sign-off
+after the pending list was renewed (its drc check takes 34 minutes; the
+other failing groups were run again), and the H-tree trunk on M7.

@@ -11,7 +11,7 @@ cycle with two decode lanes per slice.
 
 ![Routed top level from its GDS: the top logic column on the west, eight slices with their SRAMs, and the M8/M9 mesh](runs/top_final.png)
 
-The picture is drawn from the second pass's GDS by `scripts/gds_picture.py`; `runs/slice_final.png` shows the routed slice (`scripts/layout_picture.tcl`).
+The picture is drawn from the third pass's GDS by `scripts/gds_picture.py`; `runs/slice_final.png` shows the routed slice (`scripts/layout_picture.tcl`).
 
 The specification is in `doc/plan.rst` (architecture, floorplan, clocking,
 budgets, outline) and `doc/interface.rst` (ports, beat formats, registers,
@@ -24,7 +24,11 @@ reason from a report, a review or a failing test. Since the freeze, commit
 2662091 armed the slice's bank-write assertions by the first reset (the top's
 gate-level simulation failed on every test from random power-up state) and
 kept three top registers beside their copies (sign-off's RTL comparison
-found 772 registers without a partner after synthesis folded them).
+found 772 registers without a partner after synthesis folded them). Commit
+1d1fa87 arms those assertions only after a reset of 24 cycles, because the
+top's gate-level simulation failed again on every test when power-up values
+in the hop chain looked like a short reset. Both changes touch only logic
+that the assertions read, which synthesis removes.
 
 ## Targets and results
 
@@ -34,56 +38,70 @@ figures rest on the kit's typical-only SRAM views and are estimates too.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput (`LANES` = 2) | 64 MACs a cycle per lane | 128.0 MACs a cycle, 2 lanes | top bench `test=workload` |
-| Slice cells | 52,000 at most (1.5 times at synthesis) | 26,955 synthesized, 24,872 after routing with buffers and ties aside (and 6 SRAMs) | slice sign-off, `runs/second_pass.rst` |
-| Top cells (slices aside) | 28,000 at most | 22,031 synthesized | `make top-synth` |
-| Die outline | about 2.2 to 1 | 693.58 x 317.52 um, 0.220 mm2 (2.18 to 1) | `scripts/check_outline.tcl`, `runs/flat_timing.rst` |
-| Channels between slices, east margin | at most 12 um, 20 um | 10.03 and 10.01 um, 20.02 um | own checks, `runs/second_pass.rst` |
-| Slice utilization | 52% at start | 53.3% after routing | same |
-| Slice setup at SS, routed | 0 | -98 ps (scan enable of the east hop registers, 189 endpoints) | slice sign-off, `runs/second_pass.rst` |
-| Slice hold at FF, routed | 0 | -32 ps (560 endpoints) | same |
-| Slice routing | no marker | 48 markers, 10 shorts | same |
-| Slice static IR drop | at most 1% | 0.32% (2.3 mV), SRAMs at their full power, estimate | same |
-| Slice power | | 51.9 mW under the workload, estimate | same |
-| SRAM clock lead at FF | at least 35 ps | 51 to 63 ps, estimate | `runs/second_pass.rst` |
-| Every neighbour hop, flat, routed | setup and hold met | setup at least 141 ps (3-to-4 turn), hold at least 8.4 ps (slice 7 to top at FF), both corners and modes | own checks, `runs/second_pass.rst` |
-| Flat setup and hold, routed | 0 | setup -33.1 ps at SS (20 endpoints), hold -32.1 ps at FF (488 endpoints inside the slices) | same |
-| Eight tap arrivals | within 20 ps at SS | 19.3 ps (17.9 ps at FF), routed | same |
-| Insertion, corner pin to any flip-flop | at most 600 ps | 731 ps at SS (the H-tree routed on M4 and M5) | same |
-| Skew across the hierarchy | at most 100 ps | 110 ps at SS | same |
-| Hold buffers | under 8% of cell area | 8.49% of the assembly (slice 5.7% at the tree stage) | `scripts/check_cells.tcl`, same run |
-| SLVT share | at most 28% of cells | 9.2% of the assembly | same |
-| Top setup and hold, routed | 0 | setup -21 ps at SS on 4 activation inputs; hold met | top sign-off, `runs/second_pass.rst` |
-| DRC by the sign-off deck | no class beyond a stock block's | slice: none; top: 152 markers at the west edge pins and the H-tree's middle | both sign-offs |
-| Top routing | no marker | 5 markers (4 shorts) at the south edge pins | same |
-| Top static IR drop from the bumps | at most 2% | 1.86% on VDD, 1.85% on VSS, 16 um bump pads, estimate | same, `runs/top_grid.rst` |
-| Scan chains | every chain shifts | 4 of 4 in the routed slice, 5 of 5 in the routed top with the slices (13,245 to 13,253 flip-flops a core chain, 95 on the ring chain) | `scripts/scan_shift.py`, `runs/second_pass.rst` |
+| Slice cells | 52,000 at most (1.5 times at synthesis) | 26,955 synthesized, 24,872 after routing with buffers and ties aside (and 6 SRAMs) | slice sign-off, `runs/third_pass.rst` |
+| Top cells (slices aside) | 28,000 at most | 22,072 synthesized | top sign-off, same |
+| Die outline | about 2.2 to 1 | 693.58 x 317.52 um, 0.220 mm2 (2.18 to 1) | `scripts/check_outline.tcl`, same |
+| Channels between slices, east margin | at most 12 um, 20 um | 10.03 and 10.01 um, 20.02 um | own checks, same |
+| Slice utilization | 52% at start | 53.7% after routing | same |
+| Slice setup at SS, routed | 0 | -131 ps (scan enable of the east hop registers, 267 endpoints) | slice sign-off, same |
+| Slice output setup at SS | 0 | -118 ps on 78 hop outputs (HB3xp67 port buffers) | same |
+| Slice hold at FF, routed | 0 | -43 ps on 369 hop inputs against their budget; inside the slice met | same |
+| Slice routing | no marker | 40 markers, 10 shorts | same |
+| Slice static IR drop | at most 1% | 0.31% (2.2 mV), SRAMs at their full power, estimate | same |
+| Slice power | | 52.3 mW under the workload, estimate | same |
+| Every neighbour hop, flat, routed | setup and hold met | hold at least 21.9 ps at FF; setup -54.6 ps on the 3-to-4 turn at SS, the others met | own checks, same |
+| Flat setup and hold, routed | 0 | setup -54.6 ps at SS (23 endpoints), hold met (+0.8 ps at FF) | same |
+| Eight tap arrivals | within 20 ps at SS | 8.4 ps (8.7 ps at FF), routed | same |
+| Insertion, corner pin to any flip-flop | at most 600 ps | 608.3 ps at SS (a top activation register) | same |
+| Skew across the hierarchy | at most 100 ps | 91.6 ps at SS | same |
+| Hold buffers | under 8% of cell area | 8.82% of the assembly, the slices' HB3xp67 port buffers counted | `scripts/check_cells.tcl`, same |
+| SLVT share | at most 28% of cells | 9.45% of the assembly | same |
+| Top setup and hold, routed | 0 | setup -30 ps at SS on 4 activation inputs; hold met | top sign-off, same |
+| DRC by the sign-off deck | no class beyond a stock block's | slice: 9 markers at one router marker; top: the same markers inside two slices | both sign-offs |
+| Top routing | no marker | no marker | same |
+| Top static IR drop from the bumps | at most 2% | 1.86%, 16 um bump pads, estimate | same, `runs/top_grid.rst` |
+| Scan chains | every chain shifts | 4 of 4 in the routed slice, 5 of 5 in the routed top with the slices | `scripts/scan_shift.py`, same |
 
 ## What is closed and what is open
 
-Both levels were rebuilt by `make signoff` from a clean clone in the second
-pass, reached GDS and had a full `signoff` run in both modes at SS, TT and FF,
-with flat timing across both levels and the project's own checks on the
-assembly (`runs/second_pass.rst`). Nothing is signed off: every miss stands
-in `signoff/pending` with its figure and cause, and `runs/` records each run.
+Both levels were rebuilt by `make signoff` in the third pass, reached GDS and
+had a full `signoff` run in both modes at SS, TT and FF, with flat timing
+across both levels and the project's own checks on the assembly
+(`runs/third_pass.rst`). Nothing is signed off. The slice's sign-off is OPEN
+with the renewed pending list. The top's gate-level simulation was run again
+after the assertion change and passed, and its other failing groups except
+drc were run again and are OPEN. Every miss stands in `signoff/pending` with
+its figure and cause.
 
 Closed: the RTL of both levels against the reference model (bench, coverage
 of lines and branches at both levels, mutants, gate-level simulation of both
 levels from random power-up state), the RTL comparison and equivalence of
-both levels, the slice's crossings, IR drop and power, the top's IR drop from
-the bumps, its hold, port skew and mission-mode scan outputs, the hop budget
-(every neighbour hop and chain end meets setup and hold in flat timing), tap
-matching, SLVT share, the scan chains, and the outline.
+both levels, crossings at both levels, the slice's IR drop and power, the
+top's IR drop from the bumps, its hold, port skew, routing and LVS, flat hold
+on every hop, tap matching, skew across the hierarchy, SLVT share, the scan
+chains, and the outline.
 
-Open, in order of weight: the insertion delay (731 ps), because the H-tree's
-long nets left M6 and M7 once the clock layer range began at M4 for the
-branch delay nets, and the skew across the hierarchy (110 ps); the slice's
-hold at FF (-32 ps on 560 endpoints, with no hold repair after the setup
-repair at global route) and the scan enable's slew and setup on its east hop
-registers, for which the ECO of the routed slice exists but is not in the
-sequence; hold-buffer area (8.49% of the assembly); the slice's 48 and the
-top's 5 routing markers; the top's clock slew on 12 weight-ingress pins, 4
-activation inputs 21 ps over their budget, and the ring scan chain ending on
-a synchronizer's first stage.
+Open, in order of weight:
+
+- The slice's HB3xp67 port buffers, which the placer chose. They break the
+  3-to-4 turn in flat timing (-54.6 ps), the slice's output budget (-118 ps)
+  and the hold-buffer share (8.82%). The top now places BUFx4 buffers at its
+  pins. A slice trial with BUFx4 port buffers met setup at global route; its
+  routed figures are not read yet.
+- The H-tree's vertical trunk runs on M5 with a wide rule, against the
+  requirement of M6 and M7 for the upper levels (design review row D1). The
+  router keeps it on M5 whenever M5 is in the clock range, and the column
+  overflows on M6 and M7 alone.
+- Insertion of 608.3 ps against 600 ps, on a top register. The top registers
+  are aimed 25 ps past the slices.
+- The slice's hop inputs miss their hold budget by 43 ps at FF (the setup
+  repair at global route removed their delay), and its scan enable misses
+  setup by 131 ps with 0.47 ns of slew on one buffer.
+- At the top, HB4xp67 hold buffers on the activation inputs' long wires
+  (setup -30 ps, slew 0.45 ns), and 64 ps of clock slew on 5 result FIFO
+  pins.
+- The slice's 40 router markers and 8 LVS shorts, in two clusters. The
+  routing repair stage is not in the sequence.
 
 ## Tools
 
