@@ -234,8 +234,12 @@ worst), which fails setup by 30 ps and slew by 0.13 ns.
 A slice trial (variant p1) with BUFx4 port buffers and no buffer removal in
 the repairs reached global route with setup met at the 20 ps margin, hold
 repaired except the hop inputs at -24.8 ps (estimate), and the tree at
-216.5 ps mean and 30.9 ps of skew at SS. Its routed figures were not read
-before this pass ended; it is not the slice the top was built on.
+216.5 ps mean and 30.9 ps of skew at SS. Routed and signed off for slack,
+electrical and routing alone (`signoff run signoff/wdu_slice.toml -D
+variant=p1 --only slack,electrical,routing`), it met output setup and the
+scan enable's setup, missed setup by 3.5 ps at SS on 3 internal endpoints,
+and still missed hop-input hold by 31 ps at FF (153 endpoints). It is not the
+slice the top was built on.
 
 Not run in this pass: the routing repair and ECO stages, a full top sign-off
 after the pending list was renewed (its drc check takes 34 minutes; the

@@ -86,8 +86,9 @@ Open, in order of weight:
 - The slice's HB3xp67 port buffers, which the placer chose. They break the
   3-to-4 turn in flat timing (-54.6 ps), the slice's output budget (-118 ps)
   and the hold-buffer share (8.82%). The top now places BUFx4 buffers at its
-  pins. A slice trial with BUFx4 port buffers met setup at global route; its
-  routed figures are not read yet.
+  pins. A routed slice trial with BUFx4 port buffers met output setup and
+  the scan enable's setup, with setup -3.5 ps and hop-input hold -31 ps at FF
+  (`runs/third_pass.rst`).
 - The H-tree's vertical trunk runs on M5 with a wide rule, against the
   requirement of M6 and M7 for the upper levels (design review row D1). The
   router keeps it on M5 whenever M5 is in the clock range, and the column
