@@ -63,6 +63,13 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW_DIR)/hop_registers.tcl
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
+# Port buffers: BUFx4. Left to itself the placer chose the hold cell HB3xp67
+# for them, and the third pass's hop outputs then missed setup by 118 ps at
+# SS (172 ps in the buffer alone). Setup repair does not remove buffers, so
+# that the port buffers stay: with both settings a trial of the third pass
+# met output setup and the scan enable's setup (runs/third_pass.rst).
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
+export SKIP_BUFFER_REMOVAL = 1
 
 # Floorplan check (scripts/check_floorplan.tcl)
 export SLICE_UTILIZATION = 52

@@ -23,24 +23,18 @@ set ::env(SLEW_MARGIN) 20
 # placement estimate, so setup is repaired here again with a margin. On the
 # second pass no hold repair followed it, and 560 endpoints inside the slice
 # (worst chain.beat_data to activations.shadow_high) missed hold by 32 ps at
-# FF after routing. Hold is repaired here too, except from the hop inputs, which keep the tree
-# stage's repair: their hold estimates here moved by up to 50 ps against that
-# stage's and extraction's, and a pass that included them stalled on them and
-# spent their setup budget (-39 ps). Their hold is set aside by a false path
-# for this pass alone and taken off again before the stage writes its SDC;
-# it is in no constraint file.
+# FF after routing. Hold is repaired here on every endpoint. The third pass
+# set the hop inputs aside here (a pass with the HB3xp67 port buffers had
+# stalled on them and spent their setup budget), and they then missed hold by
+# up to 31 ps at FF on the routed trial with BUFx4 port buffers, where this
+# stage's estimate had them at -25 ps and the same endpoints kept 110 to
+# 130 ps of setup slack at SS.
 set ::env(SETUP_SLACK_MARGIN) 20
 if {[info commands ::stock_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::stock_repair_timing_helper
   proc ::repair_timing_helper {args} {
     ::stock_repair_timing_helper -setup {*}$args
-    set hop_inputs [get_ports chain_in_*]
-    if {[llength $hop_inputs] == 0} {
-      utl::error FLW 974 "global route: no hop input ports chain_in_*"
-    }
-    set_false_path -hold -from $hop_inputs
     ::stock_repair_timing_helper -hold {*}$args
-    unset_path_exceptions -hold -from $hop_inputs
     report_worst_slack -min
   }
 }
