@@ -60,6 +60,12 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Global route: slew repaired again after the hold repair (global_route.tcl).
+# Detailed routing starts with the H-tree's vertical trunk moved from M5 to
+# M7 in the global routing guides (trunk_guides.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/trunk_guides.tcl
+
 # Detailed routing stops after 12 iterations: on the first top route the markers
 # stayed between 136 and 107 from the 6th to the 15th, at 2.5 minutes an iteration.
 export DETAILED_ROUTE_END_ITERATION = 12

@@ -112,6 +112,89 @@ foreach tap $taps arrival $arrivals {
 }
 puts [format "Tap spread at SS: %.1f ps before trim, %.1f ps after" $before $after]
 
+# Long leaf nets
+# The column is 30 um wide and 300 um tall, and the tree builder's clusters
+# there stretch along it: on the third pass one leaf net reached 21 registers
+# over 127 um (y 148 to 272 um), and the far ones had 64.1 ps of clock slew
+# at TT against the limit of 60 ps. A leaf net that drives registers only and
+# whose registers span more than 90 um (half-perimeter) is split in two: each
+# half, nearer and farther from the leaf buffer, gets a buffer of its own at
+# its centre, so both halves stay one stage below the leaf buffer. (A trial
+# that gave the far half alone a buffer put it one stage later than the near
+# half, and the branch balancing below then lifted both without end.)
+set split_span 90.0
+set split_cell BUFx12f_ASAP7_75t_SL
+set split_buffers {}
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set sinks {}
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[$iterm getMTerm] ne [[[$iterm getInst] getMaster] findMTerm CLK] ||
+        [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set registers_only 0
+      break
+    }
+    lassign [$iterm getAvgXY] ok x y
+    lappend sinks [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  if {!$registers_only || [llength $sinks] < 4} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $split_span} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set driver_x [expr {$driver_x / double($dbu)}]
+  set driver_y [expr {$driver_y / double($dbu)}]
+  set ranked [lsort -real -index 0 [lmap sink $sinks {
+    list [expr {abs([lindex $sink 1] - $driver_x) + abs([lindex $sink 2] - $driver_y)}] {*}$sink
+  }]]
+  set middle [expr {[llength $ranked] / 2}]
+  set master [[ord::get_db] findMaster $split_cell]
+  foreach half [list [lrange $ranked 0 [expr {$middle - 1}]] [lrange $ranked $middle end]] side {near far} {
+    set name clkbuf_split_${split_count}_$side
+    set buffer [odb::dbInst_create $block $master $name]
+    set half_net [odb::dbNet_create $block clknet_split_${split_count}_$side]
+    $half_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $half_net
+    foreach sink $half {
+      set iterm [lindex $sink 1]
+      $iterm disconnect
+      $iterm connect $half_net
+    }
+    set x [mean [lmap sink $half {lindex $sink 2}]]
+    set y [mean [lmap sink $half {lindex $sink 3}]]
+    $buffer setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] \
+      [expr {round($y * $dbu - [$master getHeight] / 2)}]
+    $buffer setPlacementStatus PLACED
+    lappend split_buffers $buffer
+  }
+  utl::info FLW 967 [format "%s: %d registers over %.1f um split in two" [$net getName] \
+    [llength $sinks] [expr {$width + $height}]]
+  incr split_count
+}
+if {[llength $split_buffers]} {
+  global_connect
+  legalize_held $split_buffers
+}
+utl::info FLW 968 "$split_count long leaf nets split"
+
 # Branches of the top logic
 # The tree builder balances neither the clock gates' branches against the
 # ungated registers nor against each other. On the routed top of the first
@@ -258,10 +341,11 @@ source $::env(KERICHO_SDC)
 set slice_insertion [read_slice_insertion]
 # On the first pass the routed top registers came out 42 to 62 ps earlier
 # than this estimate, and the slice registers 12 ps later than their views'
-# mean. The estimate aims 25 ps past the slices, which takes back half of
-# that and keeps the latest top register near the slices' latest, against
-# the insertion limit.
-set estimate_bias 25.0
+# mean. The estimate aims 12 ps past the slices: the third pass aimed 25 ps
+# past them, and its latest top register (an activation ingress register)
+# came out at 608.3 ps from the corner pin at SS, over the 600 ps limit,
+# with the skew across the hierarchy at 91.6 ps of its 100.
+set estimate_bias 12.0
 set balance_target [expr {[mean $arrivals] + $slice_insertion + $estimate_bias}]
 set balance_cell BUFx4f_ASAP7_75t_SL
 set top_tap [$block findInst clock_tap_top]

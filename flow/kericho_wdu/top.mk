@@ -98,7 +98,7 @@ top-taps:
 
 top-route: top-cts
 	$(STAGE) --stamp $(TOP_STAMPS)/route --outputs $(TOP_RESULTS)/5_route.odb \
-	  --inputs $(TOP_STAMPS)/cts $(TOP_FLOW)/config.mk \
+	  --inputs $(TOP_STAMPS)/cts $(TOP_FLOW)/config.mk $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/trunk_guides.tcl \
 	  --run "$(TOP_ORFS) clean_route && $(TOP_ORFS) SKIP_REPORT_METRICS=1 do-route"
 
 top-final: top-route
