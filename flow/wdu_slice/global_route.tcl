@@ -82,7 +82,12 @@ proc ::pin_slack {iterm side} {
 
 proc ::hop_input_hold {margin setup_floor} {
   set block [ord::get_db_block]
-  set ladder {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  # cells from the least delay up; a BUFx2 first, since an HB1xp67 took
+  # more than 30 ps of setup slack at SS on some pins for less than 8 ps of
+  # hold at FF
+  set ladder {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  # setup slack that a new cell needs beyond the floor
+  set headroom 20.0
   lassign [::hop_input_registers] pins skipped
   if {[llength $pins] == 0} {
     utl::error FLW 974 "hop input hold: no hop input reaches a register D pin"
@@ -90,7 +95,7 @@ proc ::hop_input_hold {margin setup_floor} {
   utl::info FLW 975 "hop input hold: [llength $pins] hop input registers, $skipped inputs with another fan-out left to repair_timing"
   set settled {}
   set added 0
-  set removed 0
+  set stepped_back 0
   for {set round 0} {$round < 8} {incr round} {
     set changed 0
     foreach iterm $pins {
@@ -103,18 +108,11 @@ proc ::hop_input_hold {margin setup_floor} {
       set own [string match hop_hold_* [$driver getName]]
       set step [expr {$own ? [lsearch -exact $ladder [[$driver getMaster] getName]] : -1}]
       if {$setup < $setup_floor} {
-        # one step back (the smallest cell is taken out), then the pin stays as it is
+        # one step back, then the pin stays as it is; cells are never deleted
+        # here, since the global router keeps the nets it has seen
         if {$own && $step > 0} {
           $driver swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step - 1}]]]
-          set changed 1
-        } elseif {$own} {
-          set upstream [[$driver findITerm A] getNet]
-          set own_net [$iterm getNet]
-          $iterm disconnect
-          odb::dbInst_destroy $driver
-          odb::dbNet_destroy $own_net
-          $iterm connect $upstream
-          incr removed
+          incr stepped_back
           set changed 1
         }
         lappend settled $iterm
@@ -125,6 +123,10 @@ proc ::hop_input_hold {margin setup_floor} {
       }
       if {$own && $step < [llength $ladder] - 1} {
         $driver swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
+      } elseif {$setup < $setup_floor + $headroom} {
+        # too little setup slack for even the smallest cell
+        lappend settled $iterm
+        continue
       } else {
         set inst [$iterm getInst]
         set master [[ord::get_db] findMaster [lindex $ladder 0]]
@@ -159,8 +161,8 @@ proc ::hop_input_hold {margin setup_floor} {
       incr short
     }
   }
-  utl::info FLW 976 [format "hop input hold: %d delay cells added and %d taken out in %d rounds, %d set by setup; %d registers short of hold, worst hold %.1f ps, worst setup %.1f ps" \
-    $added $removed $round [llength $settled] $short $worst_hold $worst_setup]
+  utl::info FLW 976 [format "hop input hold: %d delay cells added, %d stepped back, in %d rounds, %d set by setup; %d registers short of hold, worst hold %.1f ps, worst setup %.1f ps" \
+    $added $stepped_back $round [llength $settled] $short $worst_hold $worst_setup]
 }
 
 if {[info commands ::stock_repair_timing_helper] eq ""} {
