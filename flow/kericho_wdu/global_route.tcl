@@ -1,16 +1,74 @@
-# Repair on global-route parasitics: setup and hold, then slew, then both again
-# The stock stage repairs slew before timing and not after. On the third pass
-# hold repair put HB4xp67 cells at the start of the activation inputs' long
-# wires into the column (hold4580 drove 18.9 fF with 0.44 ns of slew at SS),
-# which left 18 pins over the slew limit and four activation inputs 30 ps
-# short of setup at SS. Slew is repaired once more after the first round,
-# then setup and hold again on what that changed.
+# Hold cells beside their loads
+# On the third pass hold repair put HB4xp67 cells at the start of the
+# activation inputs' long wires into the column (hold4580 drove 18.9 fF over
+# 66 um with 0.44 ns of slew at SS), which left 18 pins over the slew limit
+# and four activation inputs 30 ps short of setup at SS. A repair_design
+# after the hold repair found none of that slew on global-route parasitics
+# (a trial of the fourth pass's placement: 0 violations, 11 HB cells still
+# driving more than 30 um). So after the stock repairs every HB cell whose
+# loads lie more than 30 um away moves to their centre, a chain of them one
+# cell a round, and the wire is left to the cell ahead of the chain; then
+# setup and hold are repaired again on what that changed.
+proc ::hold_cells_to_loads {reach rounds} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved_total 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {![string match HB* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [$iterm getAvgXY] ok x y
+          if {$ok} {
+            lappend xs $x
+            lappend ys $y
+          }
+        }
+      }
+      if {![llength $xs]} {
+        continue
+      }
+      set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      lassign [$inst getLocation] x y
+      if {(abs($cx - $x) + abs($cy - $y)) / double($dbu) <= $reach} {
+        continue
+      }
+      $inst setLocation [expr {round($cx)}] [expr {round($cy)}]
+      incr moved
+    }
+    incr moved_total $moved
+    if {!$moved} {
+      break
+    }
+  }
+  utl::info FLW 978 "hold cells moved beside their loads: $moved_total in $round rounds"
+  return $moved_total
+}
+
 if {[info commands ::stock_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::stock_repair_timing_helper
   proc ::repair_timing_helper {args} {
     ::stock_repair_timing_helper {*}$args
-    repair_design_helper
-    ::stock_repair_timing_helper -setup {*}$args
-    ::stock_repair_timing_helper -hold {*}$args
+    # The moves happen inside an incremental route of their own, so that the
+    # global router sees the nets that they change.
+    global_route -start_incremental
+    set moved [::hold_cells_to_loads 30.0 4]
+    detailed_placement
+    global_route -end_incremental
+    if {$moved} {
+      estimate_parasitics -global_routing
+      ::stock_repair_timing_helper -setup {*}$args
+      ::stock_repair_timing_helper -hold {*}$args
+    }
   }
 }

@@ -170,7 +170,12 @@ if {[info commands ::stock_repair_timing_helper] eq ""} {
   proc ::repair_timing_helper {args} {
     ::stock_repair_timing_helper -setup {*}$args
     ::stock_repair_timing_helper -hold {*}$args
+    # The cells go in inside an incremental route of their own, so that the
+    # global router sees their nets.
+    global_route -start_incremental
     ::hop_input_hold $::env(HOLD_SLACK_MARGIN) 5
+    detailed_placement
+    global_route -end_incremental
     estimate_parasitics -global_routing
     report_worst_slack -min
   }
