@@ -277,8 +277,17 @@ equal by construction, and the tap buffers are trimmed until the eight arrivals
 lie within 20 ps at SS. A ninth tap at the column-0 split drives the top
 logic's own tree, so that the top's chain-end registers share almost all of
 their clock path with slices 0 and 7. The horizontal levels run on M6 and the
-vertical trunk in the column on M5, where the router keeps it, all at five
-times the minimum width (0.16 um on M6 and M7, 0.12 um on M5).
+vertical trunk in the column on M7, all at five times the minimum width (0.16
+um on M6 and M7). The global router keeps the trunk on M5 whenever M5 is in
+the clock layer range, so its M5 guide is moved to M7 (with M5 and M6 guides at
+both ends for the via stacks) before detailed routing. The short hops across
+the channel from each column split to its two taps (3 to 6 um) stay on M5 at
+0.12 um.
+
+The top logic's tree stays inside the 30 um column, where the tree builder's
+clusters stretch along it. A leaf net whose registers span more than 90 um is
+split in two, each half with its own buffer at its centre, so that the far
+registers keep their clock slew under the limit.
 
 Every clock gate at both levels is the kit's SLVT ICGx4. The tree builder
 delays the ungated registers to match the gated branches, so the gate's own
@@ -290,7 +299,11 @@ corner. The lead is set at FF, at least 35 ps there (about 60 ps at SS), and one
 hold buffer for each SRAM input is budgeted as well. The hop registers stay on
 the balanced tree, because the port registers must lie within 30 ps of their
 mean arrival and the hierarchy within 100 ps of skew. Hop hold is paid by a
-minimum delay of 30 ps from each slice input pin to its register at FF.
+minimum delay of 30 ps from each slice input pin to its register at FF. Each
+slice port has a BUFx4 port buffer, and timing repair keeps it. Where timing
+repair leaves a hop input short of hold, a scripted pass at global routing adds
+a delay cell beside the hop register's D pin, from a BUFx2 up to an HB4xp67,
+while the input keeps at least 5 ps of setup slack at SS.
 
 .. list-table::
    :header-rows: 1
@@ -303,6 +316,8 @@ minimum delay of 30 ps from each slice input pin to its register at FF.
      - 200 ps
    * - total, against the 600 ps limit
      - 500 ps
+   * - ninth tap to a top register
+     - the slices' mean insertion plus 12 ps
 
 Port timing
 ~~~~~~~~~~~

@@ -19,8 +19,8 @@ if {[dict size $levels] == 0} {
 
 # Standard cells are every instance of a non-block master except the physical-only classes
 # (fill, decap, tap, endcap, antenna diode). Ties count as cells. Hold buffers are what
-# repair_timing inserts (hold<N>, the last part of the name) and every delay cell (HB*),
-# whatever its name.
+# repair_timing inserts (hold<N>, the last part of the name), the slice's hop-input delay
+# cells (hop_hold_<N>, some of them BUFx2) and every delay cell (HB*), whatever its name.
 proc measure {block} {
   set dbu [$block getDefUnits]
   set figures [dict create cells 0 area 0.0 hold 0 hold_area 0.0 slvt 0 physical 0 hold_masters {}]
@@ -38,7 +38,7 @@ proc measure {block} {
     dict incr figures cells
     dict set figures area [expr {[dict get $figures area] + $area}]
     set name [lindex [split [$inst getName] "/"] end]
-    if {[regexp {^hold[0-9]+$} $name] || [string match HB* [$master getName]]} {
+    if {[regexp {^(hold|hop_hold_)[0-9]+$} $name] || [string match HB* [$master getName]]} {
       dict incr figures hold
       dict set figures hold_area [expr {[dict get $figures hold_area] + $area}]
       set masters [dict get $figures hold_masters]
