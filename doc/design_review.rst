@@ -13,7 +13,11 @@ top's scan chains leaving slice 7 into the top's flip-flops, the denser M8
 and M9 mesh with bump pads, and the balancing of the top logic's clock tree. Rows D1 to D6 come from a
 review of the third pass's changes in the same way: every clock gate made the
 SLVT ICGx4, a BUFx4 beside each top port, and the top's clock nets that drive
-no register on M5 to M7 with the vertical trunk on M5. The last column names the test or run that covers
+no register on M5 to M7 with the vertical trunk on M5. Rows D7 to D12 come
+from a review of the fourth pass's changes, again with only the requirements
+and the changed plan: the trunk moved to M7 in the routing guides, long leaf
+nets of the top tree split in two, BUFx4 port buffers in the slice, and a
+scripted pass that adds delay cells to hop inputs short of hold. The last column names the test or run that covers
 the row, or says that it is still open.
 
 Bench runs are runs of the top-level testbench (`tb/kericho_wdu_tb.sv`), named
@@ -374,3 +378,53 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
      - low
      - None. They are a few cells, and the SLVT share is measured.
      - own check slvt_share
+   * - D7
+     - The hops from each column split across the channel to its two taps
+       (3 to 6 um) stay on M5, while the requirements put the tree's upper
+       levels on M6 and M7.
+     - high
+     - Not yet made. The guide rewrite can take them to M7 as well (a
+       trial of that rewrite on the third pass's global routing was stopped
+       before its detailed routing ended, to leave the machine to the main
+       build). Open in the README.
+     - by-layer wire report of the H-tree nets; open
+   * - D8
+     - The trunk is moved after global routing, so the router never counted
+       it on M7, and any later incremental global route would build its
+       guides on M5 again.
+     - medium
+     - The rewrite is the last step before detailed routing, and no repair
+       runs after it. A trial on the third pass's global routing routed with
+       no marker and 155.4 um of the trunk on M7 (`runs/fourth_pass.rst`).
+     - top router markers, by-layer wire report of `clknet_clock_trunk_1`
+   * - D9
+     - A split leaf puts one more buffer on its registers' clock path, off
+       the path that the top shares with slices 0 and 7, and a leaf over
+       about 180 um would leave halves still over 90 um.
+     - medium
+     - The split comes before the branch balancing, which counts each half
+       as a group of its own. The longest leaf on the fourth pass's tree was
+       127 um, so one split serves.
+     - flat timing, hold at FF on the 7-to-top and top-to-0 hops; clock
+       slew at sign-off
+   * - D10
+     - Delay cells added on global-route estimates are not checked after
+       detailed routing, and the flat view of hops 1 to 2 and 5 to 6 has the
+       longest unshared clock path.
+     - medium
+     - The pass was taken out of the flow after its trial left 1,081 router
+       markers at the west hop pins. Hop hold is measured by the slice's
+       sign-off and by flat timing.
+     - slice sign-off hold at FF, flat timing of every hop
+   * - D11
+     - The insertion budget table leaves out the top logic's own tree.
+     - medium
+     - A row for the ninth tap to a top register was added to the plan.
+     - own check insertion_delay
+   * - D12
+     - BUFx2 cells used as delay cells would be missed by a hold-area count
+       that goes by cell type.
+     - low
+     - `scripts/check_cells.tcl` counts the pass's cells (`hop_hold_<N>`)
+       with the hold cells.
+     - own check hold_area

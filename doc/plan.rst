@@ -300,10 +300,7 @@ hold buffer for each SRAM input is budgeted as well. The hop registers stay on
 the balanced tree, because the port registers must lie within 30 ps of their
 mean arrival and the hierarchy within 100 ps of skew. Hop hold is paid by a
 minimum delay of 30 ps from each slice input pin to its register at FF. Each
-slice port has a BUFx4 port buffer, and timing repair keeps it. Where timing
-repair leaves a hop input short of hold, a scripted pass at global routing adds
-a delay cell beside the hop register's D pin, from a BUFx2 up to an HB4xp67,
-while the input keeps at least 5 ps of setup slack at SS.
+slice port has a BUFx4 port buffer, and timing repair keeps it.
 
 .. list-table::
    :header-rows: 1
