@@ -1,7 +1,7 @@
 # Vertical capacity
 # The platform takes a quarter off every layer. With that the first global
 # route of the fourth pass overflowed M5 by 17,486 at the east margin (x 660
-# to 700 um), where the 3-to-4 turn's 1,100 hop nets climb from slice 3 to
+# to 700 um), where the 3-to-4 turn's 560 hop nets climb from slice 3 to
 # slice 4 and only M3, M5 and M7 run vertically; the margin holds no cells.
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M5 0.15
