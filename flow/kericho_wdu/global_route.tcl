@@ -1,11 +1,26 @@
-# Vertical capacity
+# Vertical capacity at the east margin
 # The platform takes a quarter off every layer. With that the first global
 # route of the fourth pass overflowed M5 by 17,486 at the east margin (x 660
 # to 700 um), where the 3-to-4 turn's 560 hop nets climb from slice 3 to
-# slice 4 and only M3, M5 and M7 run vertically; the margin holds no cells.
+# slice 4, and with 15% off M3, M5 and M7 it still overflowed by 16,604. The
+# router counts M3 in the margin's vertical capacity but assigns none of the
+# turn to it (its pins are on M4 at the slices' edge), so M5 took it all.
+# With M3 taken out of the margin, the router sends part of the turn over the
+# slices on M7, and a trial routed with no overflow.
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M7 0.15
+set block [ord::get_db_block]
+set margin_west 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set margin_west [expr {max($margin_west, [[$inst getBBox] xMax])}]
+  }
+}
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set_global_routing_region_adjustment [list [expr {$margin_west / double($dbu)}] 0 \
+  [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -layer M3 -adjustment 1.0
 
 # Hold cells beside their loads
 # On the third pass hold repair put HB4xp67 cells at the start of the

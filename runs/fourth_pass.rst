@@ -1,0 +1,107 @@
+Fourth pass: slice port buffers, the trunk on M7 and the top's repairs
+=====================================================================
+
+This pass took the slice trial of the third pass (BUFx4 port buffers, no
+buffer removal in timing repair) into the slice flow, moved the H-tree's
+vertical trunk to M7, and changed the top's clock tree and global-route
+repair. Runs used 8 threads for the main build and 4 to 6 for trials beside
+it.
+
+Slice hop inputs
+----------------
+
+On the routed trial, 150 of the 562 hop input registers missed hold at FF
+(sign-off's SPEF, one corner a session). The same endpoints had plenty of
+setup slack at SS, so the window was not the limit:
+
+.. code-block:: text
+
+   endpoint            hold FF   setup SS   (ps)
+   beat_data[455]      -30.7     129.4
+   beat_data[483]      -30.2     125.3
+   beat_data[491]      -30.0     132.3
+   beat_data[476]      -24.0     110.5
+
+On the worst path the capture register's clock arrives 28.9 ps after the
+reference register's at FF (170.9 against 142.0 ps with OCV), and the data
+path is two BUFx4 cells, one of them SLVT (34 ps in all).
+
+The first run of this pass repaired hold at global route on every endpoint,
+hop inputs included. `repair_timing` added no cell there and stopped:
+
+.. code-block:: text
+
+   final |       0 |       0 |            0 |    +0.2% | -29.438 | -1867.249 | chain.beat_data[66]$_DFF_P_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+On that path setup had 138.4 ps at SS on the same parasitics. A scripted
+pass then put a delay cell (BUFx2 up to HB4xp67) beside each short hop
+register's D pin and stepped it up or down by the slacks. It met hold on the
+estimates,
+
+.. code-block:: text
+
+   [INFO FLW-0976] hop input hold: 535 delay cells added, 8 stepped back, in 5 rounds, 345 set by setup; 0 registers short of hold, worst hold 3.1 ps, worst setup -21.9 ps
+
+but detailed routing ended at 1,081 markers (465 end-of-line keep-out, 324
+shorts), all within 10 um of the west edge between y 90 and 150 um, where the
+hop pins, port buffers, tree-stage hold cells and registers already crowd.
+A first version that deleted cells it no longer needed crashed the global
+router's incremental update (signal 11 in `GlobalRouter::addDirtyNet`). The
+pass was taken out, and the slice stays on the trial's flow: its routed
+database is the trial's, built from the same settings as the committed
+flow. Hop-input hold at FF stays open at -30.7 ps.
+
+Top clock tree
+--------------
+
+The long leaf nets of the top logic's tree are split in two (post_cts.tcl).
+A first version gave only the far half a buffer. The branch balancing then
+lifted the near half, which lifted the far half too, one buffer a round:
+
+.. code-block:: text
+
+   [INFO FLW-0965] branch round 4: latest group at 578.9 ps, 97 delay buffers added
+   [INFO FLW-0965] branch round 9: latest group at 661.8 ps, 98 delay buffers added
+   [INFO FLW-0966] 911 branch delay buffers, group means 637.5 to 678.9 ps at SS
+
+With a buffer for each half the balancing settled as before (326 buffers on
+the third pass's placement). The top tree now aims 12 ps past the slices
+instead of 25.
+
+H-tree trunk on M7
+------------------
+
+`trunk_guides.tcl` moves the trunk's M5 guide to M7 before detailed routing.
+On the third pass's global routing (`clknet_clock_trunk_1`, 156.8 um):
+
+.. code-block:: text
+
+   [INFO FLW-0994] trunk guides: 1 runs, 156.8 um moved to M7
+   [INFO DRT-0199]   Number of violations = 0.
+   Layer M6   :  0.29um
+   Layer M7   : 155.39um
+
+A second trial that also moved the 3 to 6 um hops across the channel was
+stopped before its detailed routing ended, so those hops stay on M5.
+
+Top global route
+----------------
+
+A trial on the third pass's placement showed that a `repair_design` after
+the hold repair finds no slew to repair on global-route parasitics, while 11
+HB cells still drove more than 30 um (hpwl 63 to 68 um, the activation
+inputs' hold cells). The stage now moves such cells beside their loads after
+the stock repairs, then repairs setup and hold again.
+
+On the fourth pass's placement the first global route overflowed M5 at the
+east margin with the platform's 25% off every layer:
+
+.. code-block:: text
+
+   M5              797839        137925           17.29%             1 /  9 / 17486
+   M7             3617918         34481            0.95%             0 /  2 / 1316
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The turn's 560 hop nets climb there from slice 3 to slice 4 on M3, M5 and
+M7, and the margin holds no cells, so those three layers lose 15% instead.
