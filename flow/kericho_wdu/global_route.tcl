@@ -6,7 +6,9 @@
 # router counts M3 in the margin's vertical capacity but assigns none of the
 # turn to it (its pins are on M4 at the slices' edge), so M5 took it all.
 # With M3 taken out of the margin, the router sends part of the turn over the
-# slices on M7, and a trial routed with no overflow.
+# slices on M7. A trial at 4 threads routed with no overflow; the flow at 8
+# threads left 695 (M4 166, M5 277, M6 135, M7 117), which goes on to
+# detailed routing (GLOBAL_ROUTE_ARGS in config.mk).
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M7 0.15
@@ -94,5 +96,18 @@ if {[info commands ::stock_repair_timing_helper] eq ""} {
       ::stock_repair_timing_helper -setup {*}$args
       ::stock_repair_timing_helper -hold {*}$args
     }
+  }
+}
+
+# Incremental routes after the repairs
+# The stock script ends each incremental route without the stage's
+# arguments, and with overflow left it then stops the stage.
+if {[info commands ::top_global_route] eq ""} {
+  rename ::global_route ::top_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::top_global_route {*}$args
   }
 }
