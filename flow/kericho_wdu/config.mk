@@ -64,7 +64,6 @@ export MAX_ROUTING_LAYER = M7
 # Detailed routing starts with the H-tree's vertical trunk moved from M5 to
 # M7 in the global routing guides (trunk_guides.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/trunk_guides.tcl
 
 # Detailed routing stops after 12 iterations: on the first top route the markers

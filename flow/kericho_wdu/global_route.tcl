@@ -8,7 +8,7 @@
 # With M3 taken out of the margin, the router sends part of the turn over the
 # slices on M7. A trial at 4 threads routed with no overflow; the flow at 8
 # threads left 695 (M4 166, M5 277, M6 135, M7 117), which goes on to
-# detailed routing (GLOBAL_ROUTE_ARGS in config.mk).
+# detailed routing.
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M7 0.15
@@ -23,6 +23,7 @@ set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set_global_routing_region_adjustment [list [expr {$margin_west / double($dbu)}] 0 \
   [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -layer M3 -adjustment 1.0
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose"
 
 # Hold cells beside their loads
 # On the third pass hold repair put HB4xp67 cells at the start of the
