@@ -185,3 +185,36 @@ area without the SRAMs or slices.
      - 18 (inside slices)
      - 4,945
      - `third_pass.rst`
+   * - fourth pass, hop-input delay cells at global route (trial)
+     - slice
+     - 7bae72c
+     - detailed routing
+     - not judged
+     - not judged
+     - +3.1 (estimate, hop inputs)
+     - not recorded
+     - 1,081 router markers
+     - not recorded
+     - `fourth_pass.rst`
+   * - fourth pass, BUFx4 port buffers kept
+     - slice
+     - e18dc64
+     - GDS, sign-off
+     - -3.5
+     - -4.9
+     - -30.7
+     - not recorded
+     - 0 (19 router markers)
+     - 4,806
+     - `fourth_pass.rst`
+   * - trunk guides on M7 (trial on the third pass's global routing)
+     - top
+     - 363fc0b
+     - detailed routing
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0 router markers
+     - not recorded
+     - `fourth_pass.rst`
