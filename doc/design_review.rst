@@ -383,10 +383,11 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
        (3 to 6 um) stay on M5, while the requirements put the tree's upper
        levels on M6 and M7.
      - high
-     - Not yet made. The guide rewrite can take them to M7 as well (a
-       trial of that rewrite on the third pass's global routing was stopped
-       before its detailed routing ended, to leave the machine to the main
-       build). Open in the README.
+     - Not yet made. The guide rewrite can take them to M7 as well: a trial
+       on the third pass's global routing moved all 13 runs and routed with
+       no marker, with three of the four column nets 4.6 um on M7 and the
+       fourth (`clknet_clock_column_2`) taken to M2 and M3 by the router
+       (`runs/fourth_pass.rst`). Open in the README.
      - by-layer wire report of the H-tree nets; open
    * - D8
      - The trunk is moved after global routing, so the router never counted
@@ -425,6 +426,6 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
      - BUFx2 cells used as delay cells would be missed by a hold-area count
        that goes by cell type.
      - low
-     - `scripts/check_cells.tcl` counts the pass's cells (`hop_hold_<N>`)
-       with the hold cells.
+     - `scripts/check_cells.tcl` counts such cells (`hop_hold_<N>`) with
+       the hold cells, though the pass that made them is out of the flow.
      - own check hold_area

@@ -218,3 +218,14 @@ area without the SRAMs or slices.
      - 0 router markers
      - not recorded
      - `fourth_pass.rst`
+   * - fourth pass, top on the new slice views
+     - top
+     - f8967c1
+     - global route, hold repair not finished
+     - not judged
+     - not judged
+     - -20.2 (repair under way)
+     - 695 (first route)
+     - not run
+     - not recorded
+     - `fourth_pass.rst`

@@ -82,8 +82,11 @@ On the third pass's global routing (`clknet_clock_trunk_1`, 156.8 um):
    Layer M6   :  0.29um
    Layer M7   : 155.39um
 
-A second trial that also moved the 3 to 6 um hops across the channel was
-stopped before its detailed routing ended, so those hops stay on M5.
+A second trial also moved the 3 to 6 um hops from each column split across
+the channel (13 runs, 188.7 um) and routed with no marker as well. Three of
+the four column nets then ran 4.6 um on M7, and the router took the fourth
+(`clknet_clock_column_2`) to M2 and M3 (5.2 um on M3). The flow moves only
+the trunk so far.
 
 Top global route
 ----------------
@@ -105,3 +108,60 @@ east margin with the platform's 25% off every layer:
 
 The turn's 560 hop nets climb there from slice 3 to slice 4 on M3, M5 and
 M7, and the margin holds no cells, so those three layers lose 15% instead.
+
+Slice sign-off
+--------------
+
+`signoff run signoff/wdu_slice.toml -j 6 --record` on the slice built with
+the trial's settings, after the pending list was renewed:
+
+.. code-block:: text
+
+   SIGNOFF OPEN wdu_slice (not signed off): 22 passed; open: routing, lvs, slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third pass
+     - Fourth pass
+   * - setup at SS
+     - -131 ps (scan enable, 267 endpoints)
+     - -3.5 ps (3 endpoints inside the slice)
+   * - output setup at SS
+     - -118 ps (78 hop outputs)
+     - met
+   * - hold at FF
+     - -43 ps (369 hop inputs)
+     - -30.7 ps (153 hop inputs)
+   * - router markers
+     - 40 (10 shorts)
+     - 19 (4 shorts)
+   * - DRC markers of the deck
+     - 9
+     - 0
+   * - electrical slew at SS
+     - 0.47 ns on 106 pins
+     - 0.337 ns on 4 pins
+   * - clock slew at TT
+     - met
+     - 60.4 ps on 2 pins (limit 60)
+   * - IR drop, power
+     - 0.31%, 52.3 mW
+     - 0.29%, 52.5 mW
+
+Seventeen of the 19 markers sit in one cluster beside the bank SRAMs (x 58.8
+to 59.2 um, y 89.7 to 100.6 um).
+
+Top
+---
+
+The top was built again on the new slice views. Its clock tree put the top
+registers at 570.3 ps at SS on the estimate (aim 584.6 ps), with 272 branch
+delay buffers. Its routing stage had not finished when this record was
+written: the hold repair at global route ran more than 50 minutes, against
+15 on the third pass. So the fourth pass has no routed top, no top sign-off,
+no flat timing and no own checks on the assembly. The top's figures and
+pending rows are still the third pass's. The new slice's BUFx4 port buffers
+should remove the 3-to-4 turn's flat setup miss, which came from the HB3xp67
+port buffers. That is not yet measured.

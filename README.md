@@ -11,7 +11,7 @@ cycle with two decode lanes per slice.
 
 ![Routed top level from its GDS: the top logic column on the west, eight slices with their SRAMs, and the M8/M9 mesh](runs/top_final.png)
 
-The picture is drawn from the third pass's GDS by `scripts/gds_picture.py`; `runs/slice_final.png` shows the routed slice (`scripts/layout_picture.tcl`).
+The picture is drawn from the third pass's GDS by `scripts/gds_picture.py`; `runs/slice_final.png` shows the fourth pass's routed slice (`scripts/layout_picture.tcl`).
 
 The specification is in `doc/plan.rst` (architecture, floorplan, clocking,
 budgets, outline) and `doc/interface.rst` (ports, beat formats, registers,
@@ -33,23 +33,26 @@ that the assertions read, which synthesis removes.
 ## Targets and results
 
 Figures from the named run. Before routing a figure is an estimate; SRAM
-figures rest on the kit's typical-only SRAM views and are estimates too.
+figures rest on the kit's typical-only SRAM views and are estimates too. The
+slice rows come from the fourth pass. The top, flat and own-check rows come
+from the third pass, whose slice had HB3xp67 port buffers, because the
+fourth pass's top did not finish routing.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput (`LANES` = 2) | 64 MACs a cycle per lane | 128.0 MACs a cycle, 2 lanes | top bench `test=workload` |
 | Slice cells | 52,000 at most (1.5 times at synthesis) | 26,955 synthesized, 24,872 after routing with buffers and ties aside (and 6 SRAMs) | slice sign-off, `runs/fourth_pass.rst` |
-| Top cells (slices aside) | 28,000 at most | 22,072 synthesized | top sign-off, same |
-| Die outline | about 2.2 to 1 | 693.58 x 317.52 um, 0.220 mm2 (2.18 to 1) | `scripts/check_outline.tcl`, same |
+| Top cells (slices aside) | 28,000 at most | 22,072 synthesized | top sign-off, `runs/third_pass.rst` |
+| Die outline | about 2.2 to 1 | 693.58 x 317.52 um, 0.220 mm2 (2.18 to 1) | `scripts/check_outline.tcl`, `runs/third_pass.rst` |
 | Channels between slices, east margin | at most 12 um, 20 um | 10.03 and 10.01 um, 20.02 um | own checks, same |
-| Slice utilization | 52% at start | 53.7% after routing | same |
+| Slice utilization | 52% at start | 53.7% after routing | slice sign-off, `runs/fourth_pass.rst` |
 | Slice setup at SS, routed | 0 | -3.5 ps on 3 endpoints inside the slice; scan enable met | slice sign-off, same |
 | Slice output setup at SS | 0 | met (BUFx4 port buffers) | same |
 | Slice hold at FF, routed | 0 | -30.7 ps on 153 hop inputs against their budget; inside the slice met | same |
 | Slice routing | no marker | 19 markers, 4 shorts; no DRC marker from the deck | same |
 | Slice static IR drop | at most 1% | 0.29% (2.1 mV), SRAMs at their full power, estimate | same |
 | Slice power | | 52.5 mW under the workload, estimate | same |
-| Every neighbour hop, flat, routed | setup and hold met | hold at least 21.9 ps at FF; setup -54.6 ps on the 3-to-4 turn at SS, the others met | own checks, same |
+| Every neighbour hop, flat, routed | setup and hold met | hold at least 21.9 ps at FF; setup -54.6 ps on the 3-to-4 turn at SS, the others met | own checks, `runs/third_pass.rst` (slice of the third pass) |
 | Flat setup and hold, routed | 0 | setup -54.6 ps at SS (23 endpoints), hold met (+0.8 ps at FF) | same |
 | Eight tap arrivals | within 20 ps at SS | 8.4 ps (8.7 ps at FF), routed | same |
 | Insertion, corner pin to any flip-flop | at most 600 ps | 608.3 ps at SS (a top activation register) | same |
@@ -57,52 +60,60 @@ figures rest on the kit's typical-only SRAM views and are estimates too.
 | Hold buffers | under 8% of cell area | 8.82% of the assembly, the slices' HB3xp67 port buffers counted | `scripts/check_cells.tcl`, same |
 | SLVT share | at most 28% of cells | 9.45% of the assembly | same |
 | Top setup and hold, routed | 0 | setup -30 ps at SS on 4 activation inputs; hold met | top sign-off, same |
-| DRC by the sign-off deck | no class beyond a stock block's | slice: 9 markers at one router marker; top: the same markers inside two slices | both sign-offs |
-| Top routing | no marker | no marker | same |
+| DRC by the sign-off deck | no class beyond a stock block's | slice: none (fourth pass); top: 18 markers inside two slices, the third pass's slice markers | slice sign-off, `runs/fourth_pass.rst`; top sign-off, `runs/third_pass.rst` |
+| Top routing | no marker | no marker | top sign-off, `runs/third_pass.rst` |
 | Top static IR drop from the bumps | at most 2% | 1.86%, 16 um bump pads, estimate | same, `runs/top_grid.rst` |
 | Scan chains | every chain shifts | 4 of 4 in the routed slice, 5 of 5 in the routed top with the slices | `scripts/scan_shift.py`, same |
 
 ## What is closed and what is open
 
-Both levels were rebuilt by `make signoff` in the third pass, reached GDS and
-had a full `signoff` run in both modes at SS, TT and FF, with flat timing
-across both levels and the project's own checks on the assembly
-(`runs/third_pass.rst`). Nothing is signed off. The slice's sign-off is OPEN
-with the renewed pending list. The top's gate-level simulation was run again
-after the assertion change and passed, and its other failing groups except
-drc were run again and are OPEN. Every miss stands in `signoff/pending` with
-its figure and cause.
+The fourth pass rebuilt the slice with BUFx4 port buffers kept through timing
+repair and ran its full `signoff` in both modes at SS, TT and FF: SIGNOFF
+OPEN, 22 passed (`runs/fourth_pass.rst`). The top was rebuilt on the new slice
+views up to its clock tree, and its routing stage had not finished when the
+pass was written up, so the top's sign-off, flat timing and the own checks on
+the assembly were not run again. Their figures are the third pass's
+(`runs/third_pass.rst`), on a slice that still had HB3xp67 port buffers.
+Nothing is signed off. Every miss stands in `signoff/pending` with its figure
+and cause, the top's rows as the third pass measured them.
 
 Closed: the RTL of both levels against the reference model (bench, coverage
 of lines and branches at both levels, mutants, gate-level simulation of both
 levels from random power-up state), the RTL comparison and equivalence of
-both levels, crossings at both levels, the slice's IR drop and power, the
-top's IR drop from the bumps, its hold, port skew, routing and LVS, flat hold
-on every hop, tap matching, skew across the hierarchy, SLVT share, the scan
-chains, and the outline.
+both levels, crossings at both levels, the slice's IR drop, power and DRC,
+its output budget and scan enable, the top's IR drop from the bumps, its
+hold, port skew, routing and LVS (third pass), flat hold on every hop, tap
+matching, skew across the hierarchy, SLVT share, the scan chains, and the
+outline.
 
 Open, in order of weight:
 
-- The slice's HB3xp67 port buffers, which the placer chose. They break the
-  3-to-4 turn in flat timing (-54.6 ps), the slice's output budget (-118 ps)
-  and the hold-buffer share (8.82%). The top now places BUFx4 buffers at its
-  pins. A routed slice trial with BUFx4 port buffers met output setup and
-  the scan enable's setup, with setup -3.5 ps and hop-input hold -31 ps at FF
-  (`runs/third_pass.rst`).
-- The H-tree's vertical trunk runs on M5 with a wide rule, against the
-  requirement of M6 and M7 for the upper levels (design review row D1). The
-  router keeps it on M5 whenever M5 is in the clock range, and the column
-  overflows on M6 and M7 alone.
-- Insertion of 608.3 ps against 600 ps, on a top register. The top registers
-  are aimed 25 ps past the slices.
-- The slice's hop inputs miss their hold budget by 43 ps at FF (the setup
-  repair at global route removed their delay), and its scan enable misses
-  setup by 131 ps with 0.47 ns of slew on one buffer.
-- At the top, HB4xp67 hold buffers on the activation inputs' long wires
-  (setup -30 ps, slew 0.45 ns), and 64 ps of clock slew on 5 result FIFO
-  pins.
-- The slice's 40 router markers and 8 LVS shorts, in two clusters. The
-  routing repair stage is not in the sequence.
+- The top on the new slice: route, sign-off, flat timing and the own checks.
+  The 3-to-4 turn's flat setup miss (-54.6 ps) and the hold-buffer share
+  (8.82%) came from the slice's old HB3xp67 port buffers and are to be
+  measured again. The top's global route now takes M3 out of the east margin
+  (the turn overflowed M5 by 16,604 otherwise) and goes on to detailed
+  routing with 695 overflow at 8 threads.
+- The slice's hop inputs miss hold by 30.7 ps at FF on 153 endpoints.
+  `repair_timing` stops on them with over 110 ps of setup slack left, and a
+  scripted pass of delay cells that met them on estimates left 1,081 router
+  markers at the west hop pins.
+- The H-tree's vertical trunk is moved to M7 before detailed routing
+  (`flow/kericho_wdu/trunk_guides.tcl`; a trial routed it 155.4 um on M7 with
+  no marker), but the fourth pass's top was not routed with it, and the 3 to
+  6 um hops across the channel from each column split stay on M5 (design
+  review rows D1 and D7).
+- Insertion of 608.3 ps against 600 ps on a top register (third pass). The
+  top tree now aims 12 ps past the slices instead of 25, which put the top
+  registers at 570.3 ps on the fourth pass's clock-tree estimate.
+- At the top (third pass), HB4xp67 hold buffers on the activation inputs'
+  long wires (setup -30 ps, slew 0.45 ns), and 64 ps of clock slew on 5
+  result FIFO pins. The global route now moves such cells beside their
+  loads, and long leaf nets are split in two, neither yet measured routed.
+- The slice's 19 router markers and 4 LVS shorts, mostly in one cluster
+  beside the bank SRAMs, 60.4 ps of clock slew on 2 pins and 0.337 ns of
+  slew on 4 placement buffers. The routing repair stage is not in the
+  sequence.
 
 ## Tools
 
