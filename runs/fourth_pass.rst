@@ -48,9 +48,13 @@ shorts), all within 10 um of the west edge between y 90 and 150 um, where the
 hop pins, port buffers, tree-stage hold cells and registers already crowd.
 A first version that deleted cells it no longer needed crashed the global
 router's incremental update (signal 11 in `GlobalRouter::addDirtyNet`). The
-pass was taken out, and the slice stays on the trial's flow: its routed
-database is the trial's, built from the same settings as the committed
-flow. Hop-input hold at FF stays open at -30.7 ps.
+pass was taken out, and the slice flow is now the trial's: the committed
+settings equal those of the third pass's trial. The signed-off slice
+database is that trial's routed database, copied into the flow's folder with
+the stage digests of the committed inputs written beside it, not a rebuild
+from this commit; a clean build reruns it. Hop-input hold at FF stays open
+at -30.7 ps (153 endpoints in sign-off, 150 in the per-endpoint session
+above).
 
 Top clock tree
 --------------
