@@ -221,10 +221,10 @@ area without the SRAMs or slices.
    * - fourth pass, top on the new slice views
      - top
      - f8967c1
-     - global route, hold repair not finished
+     - global route, stopped (EST-0005 after the antenna step)
      - not judged
      - not judged
-     - -20.2 (repair under way)
+     - -20.2 (during repair)
      - 695 (first route)
      - not run
      - not recorded

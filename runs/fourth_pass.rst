@@ -162,10 +162,23 @@ Top
 
 The top was built again on the new slice views. Its clock tree put the top
 registers at 570.3 ps at SS on the estimate (aim 584.6 ps), with 272 branch
-delay buffers. Its routing stage had not finished when this record was
-written: the hold repair at global route ran more than 50 minutes, against
-15 on the third pass. So the fourth pass has no routed top, no top sign-off,
-no flat timing and no own checks on the assembly. The top's figures and
+delay buffers. Its global-route stage then failed at its end:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 6830 hold buffers.
+   Took 5154 seconds: repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 100 -verbose
+   [INFO FLW-0978] hold cells moved beside their loads: 0 in 0 rounds
+   Repair antennas...
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+With overflow left, the antenna step drops the global routes, as it did in
+the slice, whose flow skips it. The top's stage now skips it too (ASAP7 has
+no antenna rules). The hold repair took 86 minutes against 15 on the third
+pass, stuck at -20.2 ps on the scan input of
+`u_weight_ingress.g_slot[0].data_q[501]` for most of it. There was no time
+left for another route, so the fourth pass has no routed top, no top
+sign-off, no flat timing and no own checks on the assembly. The top's figures and
 pending rows are still the third pass's. The new slice's BUFx4 port buffers
 should remove the 3-to-4 turn's flat setup miss, which came from the HB3xp67
 port buffers. That is not yet measured.

@@ -24,6 +24,10 @@ set dbu [$block getDbUnitsPerMicron]
 set_global_routing_region_adjustment [list [expr {$margin_west / double($dbu)}] 0 \
   [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -layer M3 -adjustment 1.0
 set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose"
+# ASAP7 has no antenna rules, and with overflow left the antenna step drops
+# the global routes: the fourth pass's stage then stopped at its last
+# parasitics estimate (EST-0005) after 86 minutes of hold repair.
+set ::env(SKIP_ANTENNA_REPAIR) 1
 
 # Hold cells beside their loads
 # On the third pass hold repair put HB4xp67 cells at the start of the

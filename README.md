@@ -36,7 +36,7 @@ Figures from the named run. Before routing a figure is an estimate; SRAM
 figures rest on the kit's typical-only SRAM views and are estimates too. The
 slice rows come from the fourth pass. The top, flat and own-check rows come
 from the third pass, whose slice had HB3xp67 port buffers, because the
-fourth pass's top did not finish routing.
+fourth pass's top did not reach detailed routing.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -70,9 +70,10 @@ fourth pass's top did not finish routing.
 The fourth pass rebuilt the slice with BUFx4 port buffers kept through timing
 repair and ran its full `signoff` in both modes at SS, TT and FF: SIGNOFF
 OPEN, 22 passed (`runs/fourth_pass.rst`). The top was rebuilt on the new slice
-views up to its clock tree, and its routing stage had not finished when the
-pass was written up, so the top's sign-off, flat timing and the own checks on
-the assembly were not run again. Their figures are the third pass's
+views up to its clock tree. Its global-route stage stopped at its end, after
+86 minutes of hold repair, because the antenna step dropped the routes with
+overflow left (now skipped), so the top's sign-off, flat timing and the own
+checks on the assembly were not run again. Their figures are the third pass's
 (`runs/third_pass.rst`), on a slice that still had HB3xp67 port buffers.
 Nothing is signed off. Every miss stands in `signoff/pending` with its figure
 and cause, the top's rows as the third pass measured them.
@@ -93,7 +94,9 @@ Open, in order of weight:
   (8.82%) came from the slice's old HB3xp67 port buffers and are to be
   measured again. The top's global route now takes M3 out of the east margin
   (the turn overflowed M5 by 16,604 otherwise) and goes on to detailed
-  routing with 695 overflow at 8 threads.
+  routing with 695 overflow at 8 threads. Its hold repair took 86 minutes
+  and 6,830 hold buffers on the new slice views, against 15 minutes on the
+  third pass.
 - The slice's hop inputs miss hold by 30.7 ps at FF on 153 endpoints.
   `repair_timing` stops on them with over 110 ps of setup slack left, and a
   scripted pass of delay cells that met them on estimates left 1,081 router
