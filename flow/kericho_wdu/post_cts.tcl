@@ -385,11 +385,19 @@ if {$top_mean > $balance_target + 15.0} {
 
 # Timing repair
 # Port budgets count from the mean arrival at the top registers, which the tree has now set.
-# Hold waits for global routing: the placed-slice abstract puts the slice clock pins about 250 ps
-# behind the top registers, and hold repair against that filled the column with buffers (RSZ-0060).
+# Hold is repaired here as well as at global route. The second and third
+# passes left it to global routing because the placed slice's abstract then
+# put the slice clock pins about 250 ps behind the top registers, and hold
+# repair against that filled the column with buffers (RSZ-0060); the slice
+# views now come from the routed slice. On the fourth pass the global-route
+# stage spent 86 minutes on hold repair (6,830 buffers), most of it in the
+# incremental global routes that follow each change. On the same tree with
+# placement parasitics (a trial in a variant of the fifth pass), the repair
+# took 49 s for 6,794 buffers, with setup still met.
 set ::clock_tree_built 1
 source $::env(KERICHO_SDC)
 repair_timing_helper -setup
+repair_timing_helper -hold
 detailed_placement
 estimate_parasitics -placement
 report_clock_latency -clocks core_clk -digits 1
