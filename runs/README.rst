@@ -229,3 +229,36 @@ area without the SRAMs or slices.
      - not run
      - not recorded
      - `fourth_pass.rst`
+   * - fifth pass, slice rebuilt from the committed flow
+     - slice
+     - 8c4c0b2
+     - GDS, sign-off
+     - -61.7
+     - -809.6
+     - -45.4
+     - not recorded
+     - 2 (3 router markers)
+     - 4,864
+     - `fifth_pass.rst`
+   * - hop input registers on clock buffers of their own (trial)
+     - slice
+     - 8c4c0b2 and a trial script
+     - clock tree
+     - not judged
+     - not judged
+     - not judged (hop groups 56.4 ps after the aim at FF)
+     - not run
+     - not run
+     - not recorded
+     - `fifth_pass.rst`
+   * - top hold repair on placement parasitics (trial)
+     - top
+     - c360a81 and a trial script
+     - global route
+     - +6.0 (estimate)
+     - 0 (estimate)
+     - +9.7 (estimate)
+     - 686
+     - not run
+     - not recorded
+     - `fifth_pass.rst`

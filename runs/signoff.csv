@@ -18,15 +18,15 @@ kericho_wdu,synth_cells,22072
 kericho_wdu,timed_endpoints,37793
 kericho_wdu,wire_length_um,299954
 wdu_slice,bench_cycles,4160
-wdu_slice,cell_area_um2,4805.95
+wdu_slice,cell_area_um2,4863.98
 wdu_slice,core_area_um2,22212.9
 wdu_slice,die_area_um2,23519.3
 wdu_slice,excepted_endpoints,0
 wdu_slice,exceptions,2
-wdu_slice,hold_slack_ns,-0.030731
+wdu_slice,hold_slack_ns,-0.045435
 wdu_slice,period_ns,1
-wdu_slice,power_mw,52.5121
-wdu_slice,setup_slack_ns,-0.003549
-wdu_slice,synth_cells,26955
+wdu_slice,power_mw,52.9237
+wdu_slice,setup_slack_ns,-0.061731
+wdu_slice,synth_cells,27488
 wdu_slice,timed_endpoints,31316
-wdu_slice,wire_length_um,415512
+wdu_slice,wire_length_um,420746

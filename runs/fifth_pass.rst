@@ -1,0 +1,129 @@
+Fifth pass: a clean rebuild, hold repair at the top's clock tree
+===============================================================
+
+The build folder of the fourth pass was gone, so this pass rebuilt both
+levels from the committed files with `make`. The main flow ran at 8 threads;
+trials ran beside it at 2 to 4 threads in flow variants of their own, from
+copies of the main run's databases.
+
+Slice, rebuilt
+--------------
+
+The fourth pass's signed-off slice was a copy of a trial's routed database,
+not a rebuild. Built from the committed flow, the slice came out differently:
+
+.. code-block:: text
+
+   detailed_route: 10 iterations, 5 violations left, 2,382 s at 8 threads
+   SIGNOFF ... wdu_slice: setup -61.7 ps at SS (72 hop inputs), hold -45.4 ps at FF (239 hop inputs)
+
+Routing improved (3 router markers against 19, one short against four), and
+every timing miss sits on the hop inputs. Two paths from the sign-off's
+reports show why both setup and hold miss there:
+
+.. code-block:: text
+
+   setup, SS: chain_in_data[284] -> chain.beat_data[284]                slack -61.7 ps
+      reference register clock 246.5 ps, capture register clock 210.9 ps
+      chain_in_data[284] (in)            15.7 fF   67.3 ps
+      hold7705/Y (HB4xp67_ASAP7_75t_R)            145.2 ps
+      input221/Y (BUFx4_ASAP7_75t_L)                40.1 ps
+
+   hold, FF: chain_in_data[437] -> chain.beat_data[437]                  slack -45.4 ps
+      reference register clock 141.8 ps, capture register clock 183.6 ps
+      hold7390/Y (BUFx4_ASAP7_75t_SL)               13.6 ps
+      input391/Y (BUFx4_ASAP7_75t_SL)               13.5 ps
+
+The hop budgets count from a reference register's clock pin, so the input
+delay and the capture clock have no common path for reconvergence pessimism
+to remove, and the 5% OCV counts in full on both clock paths. The capture
+registers stand at the west edge and are clocked later than the reference at
+FF. The tree stage's hold repair gave the hop inputs HB4xp67 cells. The
+global-route stage leaves the hop inputs out of its hold repair, and its setup
+repair (20 ps margin) then turned some of those cells into BUFx4 SLVT, as the
+databases show:
+
+.. code-block:: text
+
+   4_cts    hold7390 HB4xp67_ASAP7_75t_R
+   5_1_grt  hold7390 BUFx4_ASAP7_75t_SL
+   6_final  hold7390 BUFx4_ASAP7_75t_SL
+
+Those inputs miss hold. The inputs that kept their HB4xp67 miss setup at
+SS, where the cell takes 145 ps against 45 ps at FF. The window needs delay
+cells whose delay changes less from FF to SS than HB4xp67's (a
+BUFx2 chain), kept beside the pin, and repair at global route that may not
+undo them. That change did not fit into this pass.
+
+A trial at the tree stage gave each group of hop input registers on one leaf
+a clock buffer of its own, fed from a higher tree node to bring them 12 ps
+ahead of the mean at FF (variant `hopclk`). It made them later, not earlier:
+the higher nodes stand far from the west edge, and each step up the tree
+added wire:
+
+.. code-block:: text
+
+   [INFO FLW-0996] hop input registers: 562, 0 behind a clock gate left on their tree, 30 groups given a buffer of their own
+   [INFO FLW-0997] hop round 0: latest group 28.8 ps after the aim at FF
+   [INFO FLW-0997] hop round 2: latest group 51.1 ps after the aim at FF
+   [INFO FLW-0997] hop round 5: latest group 56.4 ps after the aim at FF
+   [INFO FLW-0954] register clock arrival at fast: mean 150.8 ps, 134.4 to 190.3 ps, skew 55.9 ps
+
+against a skew of 25.8 ps at FF without it. The trial's script is not in the
+flow.
+
+Top hold repair at the clock tree
+---------------------------------
+
+On the fourth pass the top's global-route stage spent 86 minutes on hold
+repair. A trial on the tree stage's database (variant `early`, with slice
+views written from the slice's tree-stage database) listed the hold misses
+on placement parasitics at FF: 2,821 endpoints at up to -72.1 ps, 1,177 of
+them the weight ingress registers behind `wgt_in_data`, whose input delay
+counts from a reference register 71 ps earlier at FF with OCV. The same
+repair on placement parasitics took 49 s:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 7149 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 6794 hold buffers.
+   hold repair took 49 s
+   worst slack min 9.73
+
+The time at global route went into the incremental routes that follow each
+repair, not into the repair. The top's tree stage now repairs hold after
+setup. The trial's global-route stage then took 12.7 minutes in all at 4
+threads (213 more hold buffers in 98 s). In the main run:
+
+.. code-block:: text
+
+   [INFO FLW-0962] top registers at 542.9 ps, aim 586.5 ps (taps 361.5 + slice 213.0 + 12.0) at SS
+   [INFO FLW-0963] 2 delay buffers ahead of the top tap, top registers at 571.9 ps at SS
+   [INFO RSZ-0032] Inserted 6587 hold buffers.
+   Took 51 seconds: repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 100 -hold -verbose
+   Insertion 360.6 to 362.5 ps, spread 1.9 ps (limit 20.0 ps)     (taps, SS, estimate)
+   Total          9617302        535784            5.57%             0 /  0 /  0     (global route)
+
+A second trial (variant `hopbuf`, from the rebuilt slice's tree stage)
+repaired the hop inputs at global route after the other endpoints, with the
+HB cells barred (`set_dont_use`), so that only plain buffers were left to it:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 551 endpoints with hold violations.
+          0 |       0 |       0 |            0 |    +0.0% | -29.435 | -1922.302 | chain.beat_data[66]$_DFF_P_/D
+         80 |       0 |      36 |            0 |    +0.1% |  -8.227 | -678.176 | chain.beat_data[417]$_DFF_P_/D
+      final |       0 |       0 |            0 |    +0.1% |  -8.227 | -609.426 | chain.beat_data[417]$_DFF_P_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   worst slack min -8.23
+   worst slack max 20.25
+
+It stopped at the setup margin (20 ps) with hold still 8 ps short on the
+global-route estimates, which understate the lateness of the hop registers'
+clock against extraction (their leaves came out up to 17 ps after the mean
+at FF extracted, against at most 4 ps on the estimates). So with the capture
+registers clocked after the reference, the hop's window at the pin (30 ps at
+FF, 250 ps at SS, both against the reference, OCV in full) does not hold any
+set of delay cells. The next change is on the clock side: the hop input
+registers at or before the reference, by a tree built for them near the
+west edge rather than from nodes further up.

@@ -41,17 +41,17 @@ fourth pass's top did not reach detailed routing.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput (`LANES` = 2) | 64 MACs a cycle per lane | 128.0 MACs a cycle, 2 lanes | top bench `test=workload` |
-| Slice cells | 52,000 at most (1.5 times at synthesis) | 26,955 synthesized, 24,872 after routing with buffers and ties aside (and 6 SRAMs) | slice sign-off, `runs/fourth_pass.rst` |
+| Slice cells | 52,000 at most (1.5 times at synthesis) | 27,488 synthesized, 25,385 after routing with buffers and ties aside (and 6 SRAMs) | slice sign-off, `runs/fifth_pass.rst` |
 | Top cells (slices aside) | 28,000 at most | 22,072 synthesized | top sign-off, `runs/third_pass.rst` |
 | Die outline | about 2.2 to 1 | 693.58 x 317.52 um, 0.220 mm2 (2.18 to 1) | `scripts/check_outline.tcl`, `runs/third_pass.rst` |
 | Channels between slices, east margin | at most 12 um, 20 um | 10.03 and 10.01 um, 20.02 um | own checks, same |
 | Slice utilization | 52% at start | 53.7% after routing | slice sign-off, `runs/fourth_pass.rst` |
-| Slice setup at SS, routed | 0 | -3.5 ps on 3 endpoints inside the slice; scan enable met | slice sign-off, same |
+| Slice setup at SS, routed | 0 | -61.7 ps on 72 hop inputs; inside the slice and scan enable met | slice sign-off, same |
 | Slice output setup at SS | 0 | met (BUFx4 port buffers) | same |
-| Slice hold at FF, routed | 0 | -30.7 ps on 153 hop inputs against their budget; inside the slice met | same |
-| Slice routing | no marker | 19 markers, 4 shorts; no DRC marker from the deck | same |
-| Slice static IR drop | at most 1% | 0.29% (2.1 mV), SRAMs at their full power, estimate | same |
-| Slice power | | 52.5 mW under the workload, estimate | same |
+| Slice hold at FF, routed | 0 | -45.4 ps on 239 hop inputs against their budget; inside the slice met | same |
+| Slice routing | no marker | 3 router markers, 1 short; 2 DRC markers of the deck (M4.S.1) at one of them | same |
+| Slice static IR drop | at most 1% | 0.30% (2.1 mV), SRAMs at their full power, estimate | same |
+| Slice power | | 52.9 mW under the workload, estimate | same |
 | Every neighbour hop, flat, routed | setup and hold met | hold at least 21.9 ps at FF; setup -54.6 ps on the 3-to-4 turn at SS, the others met | own checks, `runs/third_pass.rst` (slice of the third pass) |
 | Flat setup and hold, routed | 0 | setup -54.6 ps at SS (23 endpoints), hold met (+0.8 ps at FF) | same |
 | Eight tap arrivals | within 20 ps at SS | 8.4 ps (8.7 ps at FF), routed | same |
