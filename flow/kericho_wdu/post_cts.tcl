@@ -118,10 +118,15 @@ puts [format "Tap spread at SS: %.1f ps before trim, %.1f ps after" $before $aft
 # over 127 um (y 148 to 272 um), and the far ones had 64.1 ps of clock slew
 # at TT against the limit of 60 ps. A leaf net that drives registers only and
 # whose registers span more than 90 um (half-perimeter) is split in two: each
-# half, nearer and farther from the leaf buffer, gets a buffer of its own at
-# its centre, so both halves stay one stage below the leaf buffer. (A trial
-# that gave the far half alone a buffer put it one stage later than the near
-# half, and the branch balancing below then lifted both without end.)
+# half gets a buffer of its own at its centre, so both halves stay one stage
+# below the leaf buffer. (A trial that gave the far half alone a buffer put it
+# one stage later than the near half, and the branch balancing below then
+# lifted both without end.) The halves are cut across the net's longer side.
+# The fourth and fifth passes cut them by distance from the leaf buffer
+# instead, and on the fifth pass's routed top the farther half of a weight
+# ingress leaf then held registers on both sides of the buffer, 150 um apart:
+# 115.8 ps of clock slew at TT, 62.8 ps of port skew at SS and the latest
+# register of the assembly (628.9 ps from the corner pin at SS).
 set split_span 90.0
 set split_cell BUFx12f_ASAP7_75t_SL
 set split_buffers {}
@@ -158,15 +163,11 @@ foreach net [$block getNets] {
   if {$width + $height <= $split_span} {
     continue
   }
-  lassign [[$driver getInst] getLocation] driver_x driver_y
-  set driver_x [expr {$driver_x / double($dbu)}]
-  set driver_y [expr {$driver_y / double($dbu)}]
-  set ranked [lsort -real -index 0 [lmap sink $sinks {
-    list [expr {abs([lindex $sink 1] - $driver_x) + abs([lindex $sink 2] - $driver_y)}] {*}$sink
-  }]]
+  set axis [expr {$height > $width ? 2 : 1}]
+  set ranked [lsort -real -index 0 [lmap sink $sinks {list [lindex $sink $axis] {*}$sink}]]
   set middle [expr {[llength $ranked] / 2}]
   set master [[ord::get_db] findMaster $split_cell]
-  foreach half [list [lrange $ranked 0 [expr {$middle - 1}]] [lrange $ranked $middle end]] side {near far} {
+  foreach half [list [lrange $ranked 0 [expr {$middle - 1}]] [lrange $ranked $middle end]] side {low high} {
     set name clkbuf_split_${split_count}_$side
     set buffer [odb::dbInst_create $block $master $name]
     set half_net [odb::dbNet_create $block clknet_split_${split_count}_$side]
