@@ -286,8 +286,8 @@ the channel from each column split to its two taps (3 to 6 um) stay on M5 at
 
 The top logic's tree stays inside the 30 um column, where the tree builder's
 clusters stretch along it. A leaf net whose registers span more than 90 um is
-split in two, each half with its own buffer at its centre, so that the far
-registers keep their clock slew under the limit.
+split in two across its longer side, each half with its own buffer at its
+centre, so that the far registers keep their clock slew under the limit.
 
 Every clock gate at both levels is the kit's SLVT ICGx4. The tree builder
 delays the ungated registers to match the gated branches, so the gate's own

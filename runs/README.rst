@@ -262,3 +262,25 @@ area without the SRAMs or slices.
      - not run
      - not recorded
      - `fifth_pass.rst`
+   * - hop input registers under one root buffer at the west edge (trial)
+     - slice
+     - 8c4c0b2 and a trial script
+     - clock tree
+     - not judged
+     - not judged
+     - not judged (hop leaves 114.9 ps at FF, mean 144.3 ps)
+     - not run
+     - not run
+     - not recorded
+     - `fifth_pass.rst`
+   * - fifth pass, top first run
+     - top
+     - 8c4c0b2
+     - GDS, sign-off
+     - -13.6
+     - -13.6
+     - -8.5
+     - 0
+     - 4 (0 router markers)
+     - 4,953
+     - `fifth_pass.rst`

@@ -17,9 +17,12 @@ not a rebuild. Built from the committed flow, the slice came out differently:
    detailed_route: 10 iterations, 5 violations left, 2,382 s at 8 threads
    SIGNOFF ... wdu_slice: setup -61.7 ps at SS (72 hop inputs), hold -45.4 ps at FF (239 hop inputs)
 
-Routing improved (3 router markers against 19, one short against four), and
-every timing miss sits on the hop inputs. Two paths from the sign-off's
-reports show why both setup and hold miss there:
+Routing improved (3 router markers against 19, one short against four).
+Setup misses at SS on 21 hop inputs (worst -61.7 ps) and on 51 write-data
+pins of the bank 1 high payload SRAM from `banks.high_pending` (worst -35.8
+ps); hold misses at FF on 238 hop inputs (worst -45.4 ps) and one scan input
+between two hop registers (-5.6 ps). Two paths from the sign-off's reports
+show why both setup and hold miss at the hop inputs:
 
 .. code-block:: text
 
@@ -127,3 +130,81 @@ FF, 250 ps at SS, both against the reference, OCV in full) does not hold any
 set of delay cells. The next change is on the clock side: the hop input
 registers at or before the reference, by a tree built for them near the
 west edge rather than from nodes further up.
+
+Top, first run
+--------------
+
+The top then routed with no marker (detailed routing 3,052 s at 8 threads,
+trunk guides as on the fourth pass: `clknet_clock_trunk_1` 158.5 um moved to
+M7). Its sign-off (`make signoff SIGNOFF_FLAGS=--record`):
+
+.. code-block:: text
+
+   SIGNOFF FAIL kericho_wdu (not signed off): 24 passed; failed: slack, clocks; open: drc, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third pass
+     - Fifth pass, first run
+   * - setup at SS
+     - -30 ps (4 activation inputs)
+     - -13.6 ps (res_out_ready to u_result_unit.credits[4])
+   * - hold at FF
+     - met
+     - -8.5 ps on 131 result FIFO registers (row_q to entry_q)
+   * - hold at SS
+     - met
+     - -4.3 ps on act_in_data[99]
+   * - clock slew at TT
+     - 64.1 ps on 5 pins
+     - 115.8 ps on 8 pins (u_weight_ingress.g_slot[0].data_q[498])
+   * - port skew at SS
+     - met
+     - 62.8 ps (limit 50), same register
+   * - electrical slew at SS
+     - 0.45 ns on 18 pins
+     - 0.387 ns on 14 pins (activation inputs)
+   * - router markers, LVS
+     - 0, clean
+     - 0, clean
+   * - DRC markers of the deck
+     - 18 inside two slices
+     - 4 of M4.S.1 inside two slices (the slice's own marker)
+   * - IR drop from the bumps, power
+     - 1.86%
+     - 1.86%, 426.9 mW at TT under the workload
+
+The deck took 2,621 s of the run. The own checks on the same layout:
+
+.. code-block:: text
+
+   PASS hold_area: flat: 3290.4 of 43864.7 um2 of standard cells, 7.50%, limit under 8%
+   PASS slvt_share: flat: 30419 of 288962 standard cells, 10.53%, limit 28%
+   PASS slice_utilization: wdu_slice 53.98% of a 149.040 x 149.040 um core, planned 52% +- 3
+   func   SS  setup WNS -35.8 ps TNS -515.5 ps  hold WNS -4.3 ps  violations 30 setup 1 hold  worst hop setup 323.0 ps (u_slice3 -> u_slice4), hold 50.2 ps (u_slice7 -> top)
+   func   SS  clocks: insertion 628.9 ps (limit 600), skew 120.6 ps (limit 100), tap spread 4.8 ps (limit 20)  FAIL
+   func   FF  setup WNS 205.2 ps TNS 0.0 ps  hold WNS -8.5 ps  violations 0 setup 139 hold  worst hop setup 592.6 ps (u_slice3 -> u_slice4), hold 15.9 ps (u_slice7 -> top)
+   PASS scan_slice, PASS scan_top (2,288 s)
+
+With BUFx4 port buffers in the slice, every neighbour hop now meets setup
+flat (the 3-to-4 turn had -54.6 ps on the third pass; now +323.0 ps at SS),
+and flat hold on the hops is at least 15.9 ps at FF although each slice
+misses its own hop-input budget: the budget counts from the mean, while in
+the assembly both ends of a hop are hop registers at the west and east edges
+of neighbouring slices. The flat setup miss (-35.8 ps) is the slice's own
+SRAM write-data path, seen in every copy.
+
+The latest register and the clock slew were one leaf net. The leaf split of
+the clock-tree stage had cut a 20-register weight ingress leaf by distance
+from its buffer, and the farther half then held registers on both sides of
+the buffer:
+
+.. code-block:: text
+
+   net clknet_split_1_far driver clkbuf_split_1_far BUFx12f_ASAP7_75t_SL at (8.8, 76.4) um, 10 registers
+   registers from y 30.2 to 180.4 um
+
+The split now cuts across the net's longer side, and the top was built again
+from its clock tree.

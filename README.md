@@ -46,9 +46,9 @@ fourth pass's top did not reach detailed routing.
 | Die outline | about 2.2 to 1 | 693.58 x 317.52 um, 0.220 mm2 (2.18 to 1) | `scripts/check_outline.tcl`, `runs/third_pass.rst` |
 | Channels between slices, east margin | at most 12 um, 20 um | 10.03 and 10.01 um, 20.02 um | own checks, same |
 | Slice utilization | 52% at start | 53.7% after routing | slice sign-off, `runs/fourth_pass.rst` |
-| Slice setup at SS, routed | 0 | -61.7 ps on 72 hop inputs; inside the slice and scan enable met | slice sign-off, same |
+| Slice setup at SS, routed | 0 | -61.7 ps on 21 hop inputs; -35.8 ps on 51 write-data pins of one SRAM; scan enable met | slice sign-off, same |
 | Slice output setup at SS | 0 | met (BUFx4 port buffers) | same |
-| Slice hold at FF, routed | 0 | -45.4 ps on 239 hop inputs against their budget; inside the slice met | same |
+| Slice hold at FF, routed | 0 | -45.4 ps on 238 hop inputs against their budget; -5.6 ps on one scan input between hop registers | same |
 | Slice routing | no marker | 3 router markers, 1 short; 2 DRC markers of the deck (M4.S.1) at one of them | same |
 | Slice static IR drop | at most 1% | 0.30% (2.1 mV), SRAMs at their full power, estimate | same |
 | Slice power | | 52.9 mW under the workload, estimate | same |
