@@ -284,3 +284,14 @@ area without the SRAMs or slices.
      - 4 (0 router markers)
      - 4,953
      - `fifth_pass.rst`
+   * - fifth pass, top second run (leaf split across the longer side)
+     - top
+     - 80e1f74
+     - GDS, sign-off
+     - -10.2
+     - -10.2
+     - -4.7
+     - 0
+     - 4 (0 router markers)
+     - 4,952
+     - `fifth_pass.rst`

@@ -131,6 +131,32 @@ set of delay cells. The next change is on the clock side: the hop input
 registers at or before the reference, by a tree built for them near the
 west edge rather than from nodes further up.
 
+A third trial (variant `hopclk2`) hung all 562 hop input registers, 30
+leaves of them, on one root buffer beside their column, fed from the tree
+node that brought them 12 ps ahead of the mean at FF. The tree stage met its
+aim, with the mean pulled later afterwards by the SRAM branches and repair:
+
+.. code-block:: text
+
+   [INFO FLW-0997] hop round 2: hop leaves 114.9 ps mean, 119.4 ps latest, aim 117.8 ps at FF, fed from core_clk_regs
+   [INFO FLW-0954] register clock arrival at fast: mean 144.3 ps, 118.9 to 160.5 ps, skew 41.6 ps
+
+Routed (15 router markers) and timed with its own extraction, one corner a
+session, against the rebuilt slice timed the same way:
+
+.. code-block:: text
+
+                    hold at FF, hop inputs     setup at SS, hop inputs    setup at SS, all
+   rebuilt slice    60 endpoints, -33.2 ps     16 endpoints, -56.6 ps     44 endpoints, -56.6 ps
+   hopclk2          369 endpoints, -40.4 ps    79 endpoints, -83.7 ps     540 endpoints, -108.9 ps
+
+With the capture clock earlier, the tree stage's hold repair saw fewer short
+paths and left more hop inputs without delay, which the global-route stage
+does not repair; and setup into the hop registers lost what the clock gained.
+The trial is not in the flow. Moving the clock alone does not close the
+hop: the hold repair of the hop inputs has to follow it, on parasitics near
+extraction's.
+
 Top, first run
 --------------
 
@@ -208,3 +234,53 @@ the buffer:
 
 The split now cuts across the net's longer side, and the top was built again
 from its clock tree.
+
+Top, second run
+---------------
+
+Built again from its clock tree with the new leaf split (four leaf nets cut,
+the weight ingress one over 156.6 um), 6,581 hold buffers at the tree stage
+and 238 at global route, no global-route overflow, and no router marker after
+2,639 s of detailed routing. Sign-off (`signoff run signoff/kericho_wdu.toml
+-j 8 --record`, with the pending list renewed):
+
+.. code-block:: text
+
+   SIGNOFF OPEN kericho_wdu (not signed off): 24 passed; open: drc, slack, clocks, electrical
+   fail setup/func/SS: -0.010172 ns, res_out_ready to u_result_unit.credits[4]$_SDFF_PP1_/D; 1 of 18705 endpoints miss
+   fail hold/func/FF: -0.004745 ns, u_result_unit.result_fifo.g_row[5].row_q[14]$_DFF_P_/QN to u_result_unit.result_fifo.g_entry[8].entry_q[94]$_DFF_P_/D; 49 of 18700 endpoints miss
+   fail slew/func/TT: 70.201 ps (at most 60), u_result_unit.scale_store.read_scales[18]$_DFF_P_/CLK; 2 of 7096 pins over
+   fail slew/func/SS: 11 pins over; worst u_activation_ingress.g_slot[0].data_q[59]$_DFF_P_/D 0.391 ns (at most 0.32)
+
+Port skew now passes (it was 62.8 ps at SS), and the clock slew fell from
+115.8 to 70.2 ps. Routing, LVS, IR drop (1.86%) and power (426.8 mW) are as
+on the first run, and the deck found the same 4 markers inside two slices
+(2,212 s). The slice's sign-off, run again with the renewed pending list,
+stayed SIGNOFF OPEN with 22 passed. The own checks on this layout:
+
+.. code-block:: text
+
+   func   SS  setup WNS -35.8 ps TNS -512.5 ps  hold WNS 23.5 ps  violations 30 setup 0 hold  worst hop setup 322.7 ps (u_slice3 -> u_slice4), hold 49.7 ps (u_slice7 -> top)
+   func   SS  clocks: insertion 610.3 ps (limit 600), skew 102.9 ps (limit 100), tap spread 4.8 ps (limit 20)  FAIL
+   func   FF  setup WNS 205.0 ps TNS 0.0 ps  hold WNS -5.6 ps  violations 0 setup 57 hold  worst hop setup 592.6 ps (u_slice3 -> u_slice4), hold 15.5 ps (u_slice7 -> top)
+   func   FF  clocks: insertion 440.0 ps (limit 600 at SS), skew 79.0 ps (limit 100 at SS), tap spread 4.6 ps (limit 20)  PASS
+   PASS hold_area: flat: 3289.9 of 43864.1 um2 of standard cells, 7.50%, limit under 8%
+   PASS slvt_share: flat: 30419 of 288956 standard cells, 10.53%, limit 28%
+   PASS scan_slice (15 s), PASS scan_top (2,001 s)
+
+Insertion fell from 628.9 to 610.3 ps and the skew across the hierarchy
+from 120.6 to 102.9 ps; both are still over. The flat hold misses at FF are
+the slice's own scan input `chain.beat_data[332]` in each copy, the top's
+result FIFO registers and `wgt_in_data[498]`.
+
+A repair stage on the routed top was written and stopped: after the repair
+(162 cells new, resized or moved; 318 nets to route again) its detailed
+route started over every net with the old wires still in place:
+
+.. code-block:: text
+
+   [INFO FLW-0986] top repair: 162 cells new, resized or moved, 318 nets to route again
+   [INFO DRT-0157] Number of guides:     302522
+       Completing 20% with 383657 violations.
+
+It is not in the flow; the top's last hold and setup misses stay open.

@@ -11,7 +11,7 @@ cycle with two decode lanes per slice.
 
 ![Routed top level from its GDS: the top logic column on the west, eight slices with their SRAMs, and the M8/M9 mesh](runs/top_final.png)
 
-The picture is drawn from the third pass's GDS by `scripts/gds_picture.py`; `runs/slice_final.png` shows the fourth pass's routed slice (`scripts/layout_picture.tcl`).
+The picture is drawn from the fifth pass's GDS by `scripts/gds_picture.py`; `runs/slice_final.png` shows the fifth pass's routed slice (`scripts/layout_picture.tcl`).
 
 The specification is in `doc/plan.rst` (architecture, floorplan, clocking,
 budgets, outline) and `doc/interface.rst` (ports, beat formats, registers,
@@ -33,90 +33,80 @@ that the assertions read, which synthesis removes.
 ## Targets and results
 
 Figures from the named run. Before routing a figure is an estimate; SRAM
-figures rest on the kit's typical-only SRAM views and are estimates too. The
-slice rows come from the fourth pass. The top, flat and own-check rows come
-from the third pass, whose slice had HB3xp67 port buffers, because the
-fourth pass's top did not reach detailed routing.
+figures rest on the kit's typical-only SRAM views and are estimates too. All
+rows come from the fifth pass, a clean rebuild of both levels from the
+committed flow (`runs/fifth_pass.rst`); the top rows from its second top run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput (`LANES` = 2) | 64 MACs a cycle per lane | 128.0 MACs a cycle, 2 lanes | top bench `test=workload` |
 | Slice cells | 52,000 at most (1.5 times at synthesis) | 27,488 synthesized, 25,385 after routing with buffers and ties aside (and 6 SRAMs) | slice sign-off, `runs/fifth_pass.rst` |
-| Top cells (slices aside) | 28,000 at most | 22,072 synthesized | top sign-off, `runs/third_pass.rst` |
-| Die outline | about 2.2 to 1 | 693.58 x 317.52 um, 0.220 mm2 (2.18 to 1) | `scripts/check_outline.tcl`, `runs/third_pass.rst` |
+| Top cells (slices aside) | 28,000 at most | 22,072 synthesized | top sign-off, `runs/fifth_pass.rst` |
+| Die outline | about 2.2 to 1 | 693.58 x 317.52 um, 0.220 mm2 (2.18 to 1) | `scripts/check_outline.tcl`, same |
 | Channels between slices, east margin | at most 12 um, 20 um | 10.03 and 10.01 um, 20.02 um | own checks, same |
-| Slice utilization | 52% at start | 53.7% after routing | slice sign-off, `runs/fourth_pass.rst` |
+| Slice utilization | 52% at start | 54.0% after routing | own checks, same |
 | Slice setup at SS, routed | 0 | -61.7 ps on 21 hop inputs; -35.8 ps on 51 write-data pins of one SRAM; scan enable met | slice sign-off, same |
 | Slice output setup at SS | 0 | met (BUFx4 port buffers) | same |
 | Slice hold at FF, routed | 0 | -45.4 ps on 238 hop inputs against their budget; -5.6 ps on one scan input between hop registers | same |
 | Slice routing | no marker | 3 router markers, 1 short; 2 DRC markers of the deck (M4.S.1) at one of them | same |
 | Slice static IR drop | at most 1% | 0.30% (2.1 mV), SRAMs at their full power, estimate | same |
 | Slice power | | 52.9 mW under the workload, estimate | same |
-| Every neighbour hop, flat, routed | setup and hold met | hold at least 21.9 ps at FF; setup -54.6 ps on the 3-to-4 turn at SS, the others met | own checks, `runs/third_pass.rst` (slice of the third pass) |
-| Flat setup and hold, routed | 0 | setup -54.6 ps at SS (23 endpoints), hold met (+0.8 ps at FF) | same |
-| Eight tap arrivals | within 20 ps at SS | 8.4 ps (8.7 ps at FF), routed | same |
-| Insertion, corner pin to any flip-flop | at most 600 ps | 608.3 ps at SS (a top activation register) | same |
-| Skew across the hierarchy | at most 100 ps | 91.6 ps at SS | same |
-| Hold buffers | under 8% of cell area | 8.82% of the assembly, the slices' HB3xp67 port buffers counted | `scripts/check_cells.tcl`, same |
-| SLVT share | at most 28% of cells | 9.45% of the assembly | same |
-| Top setup and hold, routed | 0 | setup -30 ps at SS on 4 activation inputs; hold met | top sign-off, same |
-| DRC by the sign-off deck | no class beyond a stock block's | slice: none (fourth pass); top: 18 markers inside two slices, the third pass's slice markers | slice sign-off, `runs/fourth_pass.rst`; top sign-off, `runs/third_pass.rst` |
-| Top routing | no marker | no marker | top sign-off, `runs/third_pass.rst` |
+| Every neighbour hop, flat, routed | setup and hold met | met: setup at least 322.7 ps at SS (the 3-to-4 turn), hold at least 15.5 ps at FF | own checks, same |
+| Flat setup and hold, routed | 0 | setup -35.8 ps at SS (30 endpoints, the slice's SRAM write data in every copy); hold -5.6 ps at FF (57 endpoints) | same |
+| Eight tap arrivals | within 20 ps at SS | 4.8 ps (4.6 ps at FF), routed | same |
+| Insertion, corner pin to any flip-flop | at most 600 ps | 610.3 ps at SS (a top weight ingress register) | same |
+| Skew across the hierarchy | at most 100 ps | 102.9 ps at SS | same |
+| Hold buffers | under 8% of cell area | 7.50% of the assembly | `scripts/check_cells.tcl`, same |
+| SLVT share | at most 28% of cells | 10.53% of the assembly | same |
+| Top setup and hold, routed | 0 | setup -10.2 ps at SS on one input (res_out_ready); hold -4.7 ps at FF on 49 endpoints | top sign-off, same |
+| DRC by the sign-off deck | no class beyond a stock block's | slice: 2 markers of M4.S.1; top: 4 of M4.S.1, the slice's marker inside two slices | slice and top sign-off, same |
+| Top routing | no marker | no marker | top sign-off, same |
 | Top static IR drop from the bumps | at most 2% | 1.86%, 16 um bump pads, estimate | same, `runs/top_grid.rst` |
 | Scan chains | every chain shifts | 4 of 4 in the routed slice, 5 of 5 in the routed top with the slices | `scripts/scan_shift.py`, same |
 
 ## What is closed and what is open
 
-The fourth pass rebuilt the slice with BUFx4 port buffers kept through timing
-repair and ran its full `signoff` in both modes at SS, TT and FF: SIGNOFF
-OPEN, 22 passed (`runs/fourth_pass.rst`). The top was rebuilt on the new slice
-views up to its clock tree. Its global-route stage stopped at its end, after
-86 minutes of hold repair, because the antenna step dropped the routes with
-overflow left (now skipped), so the top's sign-off, flat timing and the own
-checks on the assembly were not run again. Their figures are the third pass's
-(`runs/third_pass.rst`), on a slice that still had HB3xp67 port buffers.
-Nothing is signed off. Every miss stands in `signoff/pending` with its figure
-and cause, the top's rows as the third pass measured them.
+The fifth pass rebuilt both levels from the committed flow on a new machine
+and ran the full `signoff` of each in both modes at SS, TT and FF, and the
+project's own checks on the assembly (`runs/fifth_pass.rst`). Nothing is
+signed off: the slice is SIGNOFF OPEN (22 passed) and the top SIGNOFF OPEN
+(24 passed; open: drc, slack, clocks, electrical). Every miss stands in
+`signoff/pending` with its figure and cause.
 
 Closed: the RTL of both levels against the reference model (bench, coverage
 of lines and branches at both levels, mutants, gate-level simulation of both
 levels from random power-up state), the RTL comparison and equivalence of
-both levels, crossings at both levels, the slice's IR drop, power and DRC,
-its output budget and scan enable, the top's IR drop from the bumps, its
-hold, port skew, routing and LVS (third pass), flat hold on every hop, tap
-matching, skew across the hierarchy, SLVT share, the scan chains, and the
-outline.
+both levels, crossings at both levels, the slice's IR drop, power, clock
+tree and output budget, the top's routing, LVS and IR drop from the bumps,
+flat setup and hold on every neighbour hop, tap matching, hold-buffer area,
+SLVT share, the scan chains, and the outline.
 
 Open, in order of weight:
 
-- The top on the new slice: route, sign-off, flat timing and the own checks.
-  The 3-to-4 turn's flat setup miss (-54.6 ps) and the hold-buffer share
-  (8.82%) came from the slice's old HB3xp67 port buffers and are to be
-  measured again. The top's global route now takes M3 out of the east margin
-  (the turn overflowed M5 by 16,604 otherwise) and goes on to detailed
-  routing with 695 overflow at 8 threads. Its hold repair took 86 minutes
-  and 6,830 hold buffers on the new slice views, against 15 minutes on the
-  third pass.
-- The slice's hop inputs miss hold by 30.7 ps at FF on 153 endpoints.
-  `repair_timing` stops on them with over 110 ps of setup slack left, and a
-  scripted pass of delay cells that met them on estimates left 1,081 router
-  markers at the west hop pins.
-- The H-tree's vertical trunk is moved to M7 before detailed routing
-  (`flow/kericho_wdu/trunk_guides.tcl`; a trial routed it 155.4 um on M7 with
-  no marker), but the fourth pass's top was not routed with it, and the 3 to
-  6 um hops across the channel from each column split stay on M5 (design
-  review rows D1 and D7).
-- Insertion of 608.3 ps against 600 ps on a top register (third pass). The
-  top tree now aims 12 ps past the slices instead of 25, which put the top
-  registers at 570.3 ps on the fourth pass's clock-tree estimate.
-- At the top (third pass), HB4xp67 hold buffers on the activation inputs'
-  long wires (setup -30 ps, slew 0.45 ns), and 64 ps of clock slew on 5
-  result FIFO pins. The global route now moves such cells beside their
-  loads, and long leaf nets are split in two, neither yet measured routed.
-- The slice's 19 router markers and 4 LVS shorts, mostly in one cluster
-  beside the bank SRAMs, 60.4 ps of clock slew on 2 pins and 0.337 ns of
-  slew on 4 placement buffers. The routing repair stage is not in the
-  sequence.
+- The slice's hop inputs: setup -61.7 ps at SS on 21 and hold -45.4 ps at FF
+  on 238, against their budgets at the pin. The budgets count from a
+  reference register's clock, so 5% OCV counts in full on both clock paths,
+  and the capture registers at the west edge are clocked after the reference
+  at FF. The tree stage's HB4xp67 cells cost 145 ps at SS against 45 ps at
+  FF, and the global-route stage's setup repair turns some of them into
+  BUFx4 SLVT. Two clock trials and a repair with plain buffers did not close
+  the window (`runs/fifth_pass.rst`). In the assembly every hop meets setup
+  and hold.
+- The slice's SRAM write-data path (`banks.high_pending` to the bank 1 high
+  payload SRAM): -35.8 ps at SS, in the slice and in every copy flat.
+- Insertion of 610.3 ps against 600 ps and skew across the hierarchy of
+  102.9 ps against 100 ps, both at a top weight ingress register; the H-tree
+  takes 361.5 ps to the taps at SS.
+- Top hold at FF -4.7 ps on 49 endpoints (result FIFO) and setup -10.2 ps at
+  SS on `res_out_ready`, after repairs on placement and global-route
+  parasitics only. A repair on the routed top was tried and stopped: its
+  detailed route started over every net (383,657 markers at 20% of the first
+  iteration). The slew of the activation inputs in the column (0.391 ns) and
+  70.2 ps of clock slew at TT on 2 pins stay open.
+- The slice's 3 router markers, one short and 2 DRC markers, and 0.408 ns of
+  slew on 4 pins. The routing repair stage is not in the sequence.
+- The H-tree's 3 to 6 um hops across the channel stay on M5 (design review
+  row D7); the trunk is on M7 (158.5 um).
 
 ## Tools
 
