@@ -15,7 +15,8 @@ not a rebuild. Built from the committed flow, the slice came out differently:
 .. code-block:: text
 
    detailed_route: 10 iterations, 5 violations left, 2,382 s at 8 threads
-   SIGNOFF ... wdu_slice: setup -61.7 ps at SS (72 hop inputs), hold -45.4 ps at FF (239 hop inputs)
+   fail setup/func/SS: -0.061731 ns, chain_in_data[284] to chain.beat_data[284]$_DFF_P_/D; 72 of 17971 endpoints miss
+   fail hold/func/FF: -0.045435 ns, chain_in_data[437] to chain.beat_data[437]$_DFF_P_/D; 239 of 17971 endpoints miss
 
 Routing improved (3 router markers against 19, one short against four).
 Setup misses at SS on 21 hop inputs (worst -61.7 ps) and on 51 write-data
@@ -53,16 +54,15 @@ databases show:
    6_final  hold7390 BUFx4_ASAP7_75t_SL
 
 Those inputs miss hold. The inputs that kept their HB4xp67 miss setup at
-SS, where the cell takes 145 ps against 45 ps at FF. The window needs delay
-cells whose delay changes less from FF to SS than HB4xp67's (a
-BUFx2 chain), kept beside the pin, and repair at global route that may not
-undo them. That change did not fit into this pass.
+SS, where the cell takes 145 ps against 45 ps at FF. Three trials followed;
+none closed the window.
 
 A trial at the tree stage gave each group of hop input registers on one leaf
 a clock buffer of its own, fed from a higher tree node to bring them 12 ps
 ahead of the mean at FF (variant `hopclk`). It made them later, not earlier:
-the higher nodes stand far from the west edge, and each step up the tree
-added wire:
+all 30 new buffers ran their own wire from the west edge to the same few
+higher nodes, which loaded those nodes, and each step up the tree added
+wire:
 
 .. code-block:: text
 
@@ -74,38 +74,6 @@ added wire:
 
 against a skew of 25.8 ps at FF without it. The trial's script is not in the
 flow.
-
-Top hold repair at the clock tree
----------------------------------
-
-On the fourth pass the top's global-route stage spent 86 minutes on hold
-repair. A trial on the tree stage's database (variant `early`, with slice
-views written from the slice's tree-stage database) listed the hold misses
-on placement parasitics at FF: 2,821 endpoints at up to -72.1 ps, 1,177 of
-them the weight ingress registers behind `wgt_in_data`, whose input delay
-counts from a reference register 71 ps earlier at FF with OCV. The same
-repair on placement parasitics took 49 s:
-
-.. code-block:: text
-
-   [INFO RSZ-0046] Found 7149 endpoints with hold violations.
-   [INFO RSZ-0032] Inserted 6794 hold buffers.
-   hold repair took 49 s
-   worst slack min 9.73
-
-The time at global route went into the incremental routes that follow each
-repair, not into the repair. The top's tree stage now repairs hold after
-setup. The trial's global-route stage then took 12.7 minutes in all at 4
-threads (213 more hold buffers in 98 s). In the main run:
-
-.. code-block:: text
-
-   [INFO FLW-0962] top registers at 542.9 ps, aim 586.5 ps (taps 361.5 + slice 213.0 + 12.0) at SS
-   [INFO FLW-0963] 2 delay buffers ahead of the top tap, top registers at 571.9 ps at SS
-   [INFO RSZ-0032] Inserted 6587 hold buffers.
-   Took 51 seconds: repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 100 -hold -verbose
-   Insertion 360.6 to 362.5 ps, spread 1.9 ps (limit 20.0 ps)     (taps, SS, estimate)
-   Total          9617302        535784            5.57%             0 /  0 /  0     (global route)
 
 A second trial (variant `hopbuf`, from the rebuilt slice's tree stage)
 repaired the hop inputs at global route after the other endpoints, with the
@@ -126,10 +94,9 @@ global-route estimates, which understate the lateness of the hop registers'
 clock against extraction (their leaves came out up to 17 ps after the mean
 at FF extracted, against at most 4 ps on the estimates). So with the capture
 registers clocked after the reference, the hop's window at the pin (30 ps at
-FF, 250 ps at SS, both against the reference, OCV in full) does not hold any
-set of delay cells. The next change is on the clock side: the hop input
-registers at or before the reference, by a tree built for them near the
-west edge rather than from nodes further up.
+FF, 250 ps at SS, both against the reference, OCV in full) leaves no room
+for the delay cells that the repair can choose on these estimates. The
+third trial moved the clock instead.
 
 A third trial (variant `hopclk2`) hung all 562 hop input registers, 30
 leaves of them, on one root buffer beside their column, fed from the tree
@@ -156,6 +123,38 @@ does not repair; and setup into the hop registers lost what the clock gained.
 The trial is not in the flow. Moving the clock alone does not close the
 hop: the hold repair of the hop inputs has to follow it, on parasitics near
 extraction's.
+
+Top hold repair at the clock tree
+---------------------------------
+
+On the fourth pass the top's global-route stage spent 86 minutes on hold
+repair. A trial on the tree stage's database (variant `early`, with slice
+views written from the slice's tree-stage database) listed the hold misses
+on placement parasitics at FF: 2,821 endpoints at up to -72.1 ps, 1,177 of
+them the weight ingress registers behind `wgt_in_data`, whose input delay
+counts from a reference register 71 ps earlier at FF with OCV. The same
+repair on placement parasitics took 49 s:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 7149 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 6794 hold buffers.
+   hold repair took 49 s
+   worst slack min 9.73
+
+The time at global route went into the incremental routes that follow each
+repair, not into the repair. The top's tree stage now repairs hold after
+setup. The trial's global-route stage then took 12.7 minutes in all at 4
+threads (213 more hold buffers in 98 s). In the first top run:
+
+.. code-block:: text
+
+   [INFO FLW-0962] top registers at 542.9 ps, aim 586.5 ps (taps 361.5 + slice 213.0 + 12.0) at SS
+   [INFO FLW-0963] 2 delay buffers ahead of the top tap, top registers at 571.9 ps at SS
+   [INFO RSZ-0032] Inserted 6587 hold buffers.
+   Took 51 seconds: repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 100 -hold -verbose
+   Insertion 360.6 to 362.5 ps, spread 1.9 ps (limit 20.0 ps)     (taps, SS, estimate)
+   Total          9617302        535784            5.57%             0 /  0 /  0     (global route)
 
 Top, first run
 --------------
