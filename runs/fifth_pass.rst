@@ -1,5 +1,5 @@
 Fifth pass: a clean rebuild, hold repair at the top's clock tree
-===============================================================
+================================================================
 
 The build folder of the fourth pass was gone, so this pass rebuilt both
 levels from the committed files with `make`. The main flow ran at 8 threads;
