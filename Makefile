@@ -80,7 +80,7 @@ ci:
 	scripts/ci.sh
 
 # Slice clock tree, routing and layout, after placement
-.PHONY: slice-cts slice-grt slice-route slice-final slice-signoff
+.PHONY: slice-cts slice-grt slice-route slice-hop slice-final slice-signoff
 
 # The test-mode input gates the clock ahead of the registers that the port
 # budgets refer to, and the stock metric reports never end on such paths once
@@ -102,9 +102,20 @@ slice-route: slice-cts
 	  --inputs $(SLICE_STAMPS)/cts $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/global_route.tcl \
 	  --run "$(SLICE_ORFS) clean_route && $(SLICE_ORFS) $(SLICE_LATE) do-route"
 
-slice-final: slice-route
+# Hop input delay cells chosen on the extracted routes. The stage reads the
+# router's filled database and writes the one the final stage reads.
+HOP_MARGINS = HOP_HOLD_MARGIN=4 HOP_SETUP_MARGIN=4 HOP_REROUTE_MARGIN=3
+
+slice-hop: slice-route
+	$(STAGE) --stamp $(SLICE_STAMPS)/hop --outputs $(SLICE_RESULTS)/hop_inputs/summary.txt \
+	  --inputs $(SLICE_STAMPS)/route $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/hop_inputs.tcl $(SLICE_FLOW)/hop_table.tcl $(SLICE_FLOW)/hop_extract.tcl \
+	  scripts/hop_choice.py flow/common/route_again.tcl \
+	  --run "$(SLICE_ORFS) $(SLICE_LATE) $(HOP_MARGINS) run RUN_SCRIPT=$(CURDIR)/$(SLICE_FLOW)/hop_inputs.tcl \
+	  RUN_LOG_NAME_STEM=5_4_hop_inputs"
+
+slice-final: slice-hop
 	$(STAGE) --stamp $(SLICE_STAMPS)/final --outputs $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds \
-	  --inputs $(SLICE_STAMPS)/route $(SLICE_FLOW)/config.mk \
+	  --inputs $(SLICE_STAMPS)/hop $(SLICE_FLOW)/config.mk \
 	  --run "$(SLICE_ORFS) clean_finish && $(SLICE_ORFS) $(SLICE_LATE) do-finish && $(SLICE_ORFS) do-gds"
 
 slice-signoff: slice-final

@@ -300,7 +300,20 @@ hold buffer for each SRAM input is budgeted as well. The hop registers stay on
 the balanced tree, because the port registers must lie within 30 ps of their
 mean arrival and the hierarchy within 100 ps of skew. Hop hold is paid by a
 minimum delay of 30 ps from each slice input pin to its register at FF. Each
-slice port has a BUFx4 port buffer, and timing repair keeps it.
+slice port has a port buffer of the BUFx4 footprint, and timing repair keeps
+it.
+
+The window that this leaves at a hop input is narrow. The budgets count from
+a reference register, so 5% OCV applies in full to both clock paths (about
+15 ps at FF and 23 ps at SS), and the capture register must then see between
+about 51 ps at FF and 204 ps at SS from the pin, while a delay cell is three
+times slower at SS than at FF. The delay cells on the hop inputs are
+therefore chosen after routing. The slice is extracted, each corner is timed
+in a session of its own, and the hold cell and port buffer of each input take
+the masters of their own width (BUFx4 or HB4xp67 in any of the three
+thresholds, and likewise for the other widths) that leave the most margin.
+The slice is then routed again from its global routes, and a second round
+that prefers swaps with unchanged pins corrects what the new routes moved.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +327,7 @@ slice port has a BUFx4 port buffer, and timing repair keeps it.
    * - total, against the 600 ps limit
      - 500 ps
    * - ninth tap to a top register
-     - the slices' mean insertion plus 12 ps
+     - the slices' mean insertion less 5 ps
 
 Port timing
 ~~~~~~~~~~~

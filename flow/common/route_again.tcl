@@ -19,10 +19,10 @@ proc violating_nets {report} {
 
 # The router can stop on a pin without an access point on a net that kept its
 # wires (DRT-1231). That net then loses its wires too, and routing starts again.
-proc route_again {report} {
+proc route_again {report {arguments {-droute_end_iter 20 -verbose 1}}} {
   set block [ord::get_db_block]
   for {set attempt 0} {$attempt < 10} {incr attempt} {
-    if {![catch {detailed_route -output_drc $report -droute_end_iter 20 -verbose 1} message]} {
+    if {![catch {detailed_route -output_drc $report {*}$arguments} message]} {
       return
     }
     # The Tcl error carries only the message number; the pin is in the log.

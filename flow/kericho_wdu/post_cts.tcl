@@ -342,11 +342,12 @@ source $::env(KERICHO_SDC)
 set slice_insertion [read_slice_insertion]
 # On the first pass the routed top registers came out 42 to 62 ps earlier
 # than this estimate, and the slice registers 12 ps later than their views'
-# mean. The estimate aims 12 ps past the slices: the third pass aimed 25 ps
-# past them, and its latest top register (an activation ingress register)
-# came out at 608.3 ps from the corner pin at SS, over the 600 ps limit,
-# with the skew across the hierarchy at 91.6 ps of its 100.
-set estimate_bias 12.0
+# mean. The third pass aimed 25 ps past the slices and the fifth 12 ps; the
+# fifth pass's routed top registers then lay at 545 to 610 ps from the corner
+# pin at SS against the slices' 507 to 579 ps (late arrivals), 10 ps over the
+# insertion limit and 3 ps over the skew limit. The aim is now 5 ps ahead of
+# the slices, one delay buffer (about 14 ps) earlier than the fifth pass.
+set estimate_bias -5.0
 set balance_target [expr {[mean $arrivals] + $slice_insertion + $estimate_bias}]
 set balance_cell BUFx4f_ASAP7_75t_SL
 set top_tap [$block findInst clock_tap_top]
