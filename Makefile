@@ -113,10 +113,14 @@ slice-hop: slice-route
 	  --run "$(SLICE_ORFS) $(SLICE_LATE) $(HOP_MARGINS) run RUN_SCRIPT=$(CURDIR)/$(SLICE_FLOW)/hop_inputs.tcl \
 	  RUN_LOG_NAME_STEM=5_4_hop_inputs"
 
+# The final stage's threshold-voltage repair is its own hook, so that adding
+# it left the earlier stages as they were.
 slice-final: slice-hop
 	$(STAGE) --stamp $(SLICE_STAMPS)/final --outputs $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds \
-	  --inputs $(SLICE_STAMPS)/hop $(SLICE_FLOW)/config.mk \
-	  --run "$(SLICE_ORFS) clean_finish && $(SLICE_ORFS) $(SLICE_LATE) do-finish && $(SLICE_ORFS) do-gds"
+	  --inputs $(SLICE_STAMPS)/hop $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/final.tcl \
+	  flow/common/vt_eco.tcl flow/common/vt_swap.tcl flow/common/extract_copy.tcl scripts/vt_swap.py \
+	  --run "$(SLICE_ORFS) clean_finish && $(SLICE_ORFS) $(SLICE_LATE) PRE_FINAL_REPORT_TCL=$(CURDIR)/$(SLICE_FLOW)/final.tcl \
+	  do-finish && $(SLICE_ORFS) do-gds"
 
 slice-signoff: slice-final
 	signoff run signoff/wdu_slice.toml -j 8 --out build/signoff_slice_full

@@ -78,7 +78,7 @@ export ADDITIONAL_GDS = $(SLICE_ABSTRACT)/wdu_slice.gds
 export GDS_ALLOW_EMPTY = fakeram_.*
 
 # Final report
-export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final.tcl
 
 # Clock tree
 # cts.tcl builds the H-tree to the slice taps and hands the tree builder only the nets below

@@ -103,7 +103,8 @@ top-route: top-cts
 
 top-final: top-route
 	$(STAGE) --stamp $(TOP_STAMPS)/final --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds \
-	  --inputs $(TOP_STAMPS)/route $(TOP_FLOW)/config.mk $(TOP_FLOW)/layer_rc.tcl $(SLICE_RESULTS)/6_final.gds \
+	  --inputs $(TOP_STAMPS)/route $(TOP_FLOW)/config.mk $(TOP_FLOW)/final.tcl $(TOP_FLOW)/layer_rc.tcl $(SLICE_RESULTS)/6_final.gds \
+	  $(addprefix $(KERICHO_ROOT)/,flow/common/vt_eco.tcl flow/common/vt_swap.tcl flow/common/extract_copy.tcl scripts/vt_swap.py) \
 	  --run "mkdir -p $(SLICE_ABSTRACT) && cp $(SLICE_RESULTS)/6_final.gds $(SLICE_GDS) && \
 	  $(TOP_ORFS) clean_finish && $(TOP_ORFS) SKIP_REPORT_METRICS=1 do-finish && $(TOP_ORFS) do-gds"
 
