@@ -17,7 +17,11 @@ no register on M5 to M7 with the vertical trunk on M5. Rows D7 to D12 come
 from a review of the fourth pass's changes, again with only the requirements
 and the changed plan: the trunk moved to M7 in the routing guides, long leaf
 nets of the top tree split in two, BUFx4 port buffers in the slice, and a
-scripted pass that adds delay cells to hop inputs short of hold. The last column names the test or run that covers
+scripted pass that adds delay cells to hop inputs short of hold. Rows E1 to
+E7 come from a review of the sixth pass's changes with only the requirements
+and the changed plan: the hop input cells chosen on the extracted slice, the
+top registers aimed 5 ps ahead of the slices, and a threshold-voltage repair
+before the final report of both levels. The last column names the test or run that covers
 the row, or says that it is still open.
 
 Bench runs are runs of the top-level testbench (`tb/kericho_wdu_tb.sv`), named
@@ -429,3 +433,66 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
      - `scripts/check_cells.tcl` counts such cells (`hop_hold_<N>`) with
        the hold cells, though the pass that made them is out of the flow.
      - own check hold_area
+   * - E1
+     - A choice made in one corner's session alone picks cells that break
+       the other corner: for BUFx4_R with HB4xp67_R (66.7 ps at FF, 154.5 ps
+       at SS) the SS session would take both to SL and miss hold at FF by
+       up to 3.9 ps, the FF session both to R and miss setup by about 30 ps.
+     - high
+     - The sessions only write tables. `scripts/hop_choice.py` takes each
+       input's pair of masters from the hold and setup slacks of all three
+       corners together. The plan now says so.
+     - hop stage log (FLW-0996, every corner after the repair); slice
+       sign-off setup and hold at SS, TT and FF
+   * - E2
+     - BUFx4 and HB4xp67 share their outline but not their pins, so a
+       change between them on a routed slice leaves vias on the wrong pin.
+     - medium
+     - Such a swap removes the wires of the cell's nets, and they are routed
+       again. The plan no longer calls the port buffer a fixed BUFx4.
+     - slice routing, DRC and LVS at sign-off
+   * - E3
+     - Routing the whole slice again moves inputs that were not swapped, and
+       the capture clocks with them (about 12 ps a fF at SS on an HB4xp67_R
+       output), so an input with a few ps of margin can fail.
+     - medium
+     - A second round on the new routes measures every input again and
+       swaps what moved. Routing only the changed nets was tried first and
+       left 250 router markers at the west hop pins. Open: a second round
+       that needs other pins routes those nets alone, which is the way that
+       left the markers.
+     - hop stage log after the repair (`runs/sixth_pass.rst`); slice sign-off
+   * - E4
+     - A threshold swap that speeds up a hop input's cells at SS also takes
+       delay out at FF, and the slice is one master for all eight copies.
+     - medium
+     - The slice's threshold repair leaves every path from a hop input
+       alone; the hop stage owns them. The top's repair touches only top
+       cells.
+     - flat timing of every hop at SS and FF
+   * - E5
+     - Nothing bounds the SLVT share in the swap steps: 1,132 cells a slice
+       on the hop inputs alone would be 4.4 points.
+     - medium
+     - The own check of the SLVT share runs on each level and the assembly
+       after both steps. Open: the steps themselves do not stop at a margin.
+     - own check slvt_share
+   * - E6
+     - The plan's ratio of three between SS and FF for a delay cell is high
+       against the kit's tables (2.0 to 2.5 for HB4xp67 at 20 ps of input
+       slew), and the window really depends on each register's offset.
+     - low
+     - The plan now gives two to three (3.2 was read for HB4xp67_R on a
+       slow hop input) and names the register offset.
+     - plan text
+   * - E7
+     - Sound as worked: an HB4xp67 port buffer on an input drives at most
+       about 2.3 fF (71 ps of slew at SS), and the top aim of 5 ps ahead of
+       the slices keeps the top-to-0 hold and 7-to-top setup within their
+       budgets. The aim is set at SS only.
+     - low
+     - HB4xp67 port buffers count as hold buffers (`scripts/check_cells.tcl`
+       counts every HB cell). No HB4xp67 goes on an output.
+     - own checks hold_area, insertion_delay, clock_skew, flat timing at SS
+       and FF
+

@@ -306,14 +306,19 @@ it.
 The window that this leaves at a hop input is narrow. The budgets count from
 a reference register, so 5% OCV applies in full to both clock paths (about
 15 ps at FF and 23 ps at SS), and the capture register must then see between
-about 51 ps at FF and 204 ps at SS from the pin, while a delay cell is three
-times slower at SS than at FF. The delay cells on the hop inputs are
-therefore chosen after routing. The slice is extracted, each corner is timed
-in a session of its own, and the hold cell and port buffer of each input take
-the masters of their own width (BUFx4 or HB4xp67 in any of the three
-thresholds, and likewise for the other widths) that leave the most margin.
-The slice is then routed again from its global routes, and a second round
-that prefers swaps with unchanged pins corrects what the new routes moved.
+about 51 ps at FF and 204 ps at SS from the pin, while a delay cell is two
+to three times slower at SS than at FF. Each capture register's own clock
+offset shifts both ends of its window. The delay cells on the hop inputs are
+therefore chosen after routing. The slice is extracted and each corner is
+timed in a session of its own, as sign-off does. The hold cell and port
+buffer of each input then take the pair of masters of their own width
+(BUFx4 or HB4xp67 in any of the three thresholds, and likewise for the other
+widths) whose hold and setup slacks at SS, TT and FF together leave the most
+margin. BUFx4 and HB4xp67 differ in their pins, so the slice is routed again
+from its global routes, and a second round corrects what the new routes
+moved. That round prefers threshold swaps, which keep the pins, and routes
+the nets of any other swap again on their own. A port buffer that becomes an
+HB4xp67 counts as a hold buffer.
 
 .. list-table::
    :header-rows: 1
