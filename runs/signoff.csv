@@ -23,10 +23,10 @@ wdu_slice,core_area_um2,22212.9
 wdu_slice,die_area_um2,23519.3
 wdu_slice,excepted_endpoints,0
 wdu_slice,exceptions,2
-wdu_slice,hold_slack_ns,-0.045435
+wdu_slice,hold_slack_ns,-0.006779
 wdu_slice,period_ns,1
-wdu_slice,power_mw,52.9237
-wdu_slice,setup_slack_ns,-0.061731
+wdu_slice,power_mw,52.8277
+wdu_slice,setup_slack_ns,-0.009412
 wdu_slice,synth_cells,27488
 wdu_slice,timed_endpoints,31316
-wdu_slice,wire_length_um,420746
+wdu_slice,wire_length_um,420778
