@@ -56,3 +56,82 @@ second round with threshold swaps only (5 cells) closed them:
    [INFO FLW-0996] hop inputs after the repair: fast now: hold 2.5 ps (0 below 0), setup 108.1 ps (0 below 0)
 
 The full route left 17 router markers against the fifth pass's 3.
+
+Threshold-voltage repair
+------------------------
+
+A new step before each level's final report (`flow/common/vt_eco.tcl`,
+`scripts/vt_swap.py`) times the filled, extracted database one corner a
+session in both modes, with the clock-gate views that sign-off uses, and
+swaps cells between the R, L and SL flavours, which share footprint and
+pins. It never touches clock-tree cells, registers or macros, and on the
+slice it leaves every path from a hop input to the hop stage. On the slice
+it made 4 swaps (from its report):
+
+.. code-block:: text
+
+   mode   corner check  worst before     after < 0 before  after
+   func   SS     setup       -55.633    -9.412         27     22
+   func   FF     hold         -6.779    -6.779          2      2
+   round 1: place6675 BUFx10_ASAP7_75t_L -> BUFx10_ASAP7_75t_SL for setup at banks.g_bank[1].payload_high.sram/wd_in[20] (+13.385 ps)
+   round 1: wire10232 BUFx12_ASAP7_75t_R -> BUFx12_ASAP7_75t_SL for setup at banks.g_bank[1].payload_high.sram/wd_in[20] (+16.833 ps)
+
+The SRAM write-data path meets setup now. What is left are 22 scan-enable
+pins of hop registers at SS (-9.4 ps, every buffer on the path SLVT
+already) and 2 scan inputs between neighbouring hop registers at FF
+(-6.8 ps, no cell between the registers). The fifth pass's README row
+"scan enable met" was wrong: its sign-off had 48 such pins at -11.7 ps
+among the 72 setup misses.
+
+Slice sign-off
+--------------
+
+`signoff run signoff/wdu_slice.toml -j 6 --record`, run again after the
+pending list was renewed (the first run failed only on the DRC row, which
+had nothing left under it):
+
+.. code-block:: text
+
+   SIGNOFF OPEN wdu_slice (not signed off): 23 passed; open: routing, lvs, slack, electrical
+   fail setup/func/SS: -0.009412 ns (at least 0), scan_en to chain.beat_data[121]$_DFF_P_/SE; 22 of 17971 endpoints miss
+   fail hold/func/FF: -0.006779 ns (at least 0), chain.beat_data[331]$_DFF_P_/QN to chain.beat_data[332]$_DFF_P_/SI; 2 of 17971 endpoints miss
+   fail slew/func/SS: 7 pins over; worst _39947_/A1 0.407 ns (at most 0.32)
+   fail shorts: 5 shorts: chain_in_data[214] to net7465 to net83 to net96, _00250_ to _00251_, ...
+   PASS  drc          3 of 3 items passed, 796 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Fifth pass
+     - Sixth pass
+   * - setup at SS, hop inputs
+     - -61.7 ps (21)
+     - met (5.3 ps)
+   * - hold at FF, hop inputs
+     - -45.4 ps (238)
+     - met (2.5 ps)
+   * - setup at SS, other
+     - -35.8 ps (SRAM write data), -11.7 ps (48 scan-enable pins)
+     - -9.4 ps (22 scan-enable pins)
+   * - hold at FF, other
+     - -5.6 ps (1 scan input)
+     - -6.8 ps (2 scan inputs)
+   * - router markers, LVS shorts
+     - 3, 1
+     - 17, 5
+   * - DRC of the deck
+     - 2 markers of M4.S.1
+     - clean
+   * - slew over the limit at SS
+     - 4 pins, 0.408 ns
+     - 7 pins, 0.407 ns
+   * - IR drop, power, utilization
+     - 0.30%, 52.9 mW, 54.0%
+     - 0.30%, 52.8 mW, 54.0%
+
+The slew misses and the scan-enable and scan-input misses need cells of
+another size or new buffers. A repair of that kind fits in the hop stage
+ahead of its full detailed route, which now routes every net anyway; it was
+not tried in this pass, because a new slice would have needed a new top
+build as well.

@@ -130,6 +130,8 @@ It calls `make ci` (`scripts/ci.sh`), which runs in about 20 minutes:
 - the four-state Icarus run of the top after reset (`tests/xcheck/run.sh`),
 - the check that each reset synchronizer feeds two plain flip-flops before any
   logic (`tests/reset_stages/check.py`),
+- the hop stage's choice of delay cells on hand-written tables, good and bad
+  (`tests/cases/hop/run.sh`),
 - the slice flow through detailed placement with its scan chains, which stops
   on an unconstrained endpoint, a constraint that matches nothing, an illegal
   macro or an unconnected supply, then the floorplan and scan check
