@@ -295,3 +295,36 @@ area without the SRAMs or slices.
      - 4 (0 router markers)
      - 4,952
      - `fifth_pass.rst`
+   * - hop cells swapped, only their nets routed again (trial in the stage)
+     - slice
+     - 34f539b (earlier form of the hop stage)
+     - ECO routing
+     - not judged
+     - not judged
+     - +3.9 on hop inputs (own tables)
+     - not run
+     - 250 router markers after 20 iterations
+     - not recorded
+     - `sixth_pass.rst`
+   * - sixth pass, slice with the hop stage and the threshold repair
+     - slice
+     - c3e5eec
+     - GDS, sign-off
+     - -9.4
+     - -102.4
+     - -6.8
+     - not recorded
+     - 0 (17 router markers)
+     - 4,864
+     - `sixth_pass.rst`
+   * - sixth pass, top rebuilt on the new slice views
+     - top
+     - c3e5eec
+     - GDS, sign-off
+     - +17.0
+     - 0
+     - +1.3
+     - 0
+     - 0 (0 router markers)
+     - 4,973
+     - `sixth_pass.rst`

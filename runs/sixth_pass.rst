@@ -135,3 +135,100 @@ another size or new buffers. A repair of that kind fits in the hop stage
 ahead of its full detailed route, which now routes every net anyway; it was
 not tried in this pass, because a new slice would have needed a new top
 build as well.
+
+Top, rebuilt on the new slice views
+-----------------------------------
+
+The slice's new views sent the top back to synthesis. Its tree stage now
+aims the top registers 5 ps ahead of the slices (it was 12 ps behind), which
+took one delay buffer ahead of the top tap where the fifth pass had two:
+
+.. code-block:: text
+
+   [INFO FLW-0962] top registers at 545.3 ps, aim 568.8 ps (taps 361.2 + slice 212.6 + -5.0) at SS
+   [INFO FLW-0963] 1 delay buffers ahead of the top tap, top registers at 560.4 ps at SS
+
+Global routing ended with no overflow and detailed routing with no marker
+after 7 iterations (50 min at 8 threads, 12 of them beside the CI run). The
+threshold repair before the final report made one swap, for hold:
+
+.. code-block:: text
+
+   mode   corner check  worst before     after < 0 before  after
+   func   SS     setup        17.003    17.003          0      0
+   func   FF     hold          0.315     1.294          0      0
+   round 1: input197 BUFx4_ASAP7_75t_L -> BUFx4_ASAP7_75t_R for hold at u_activation_ingress.g_slot[0].data_q[239]$_DFF_P_/D (+4.012 ps)
+
+The fifth pass's top misses (hold -4.7 ps on the result FIFO, setup -10.2 ps
+on `res_out_ready`) did not come back on this build.
+
+Own checks on the assembly
+--------------------------
+
+.. code-block:: text
+
+   func   SS  setup WNS -9.8 ps TNS -21.8 ps  hold WNS 12.7 ps  violations 4 setup 0 hold  worst hop setup 369.2 ps (u_slice3 -> u_slice4), hold 60.6 ps (u_slice7 -> top)
+   func   SS  clocks: insertion 589.3 ps (limit 600), skew 85.6 ps (limit 100), tap spread 4.9 ps (limit 20)  PASS
+   func   FF  setup WNS 208.8 ps TNS 0.0 ps  hold WNS -6.8 ps  violations 0 setup 24 hold  worst hop setup 613.0 ps (u_slice3 -> u_slice4), hold 22.2 ps (u_slice7 -> top)
+   PASS hold_area: flat: 3505.8 of 43884.7 um2 of standard cells, 7.99%, limit under 8%
+   PASS slvt_share: flat: 31197 of 289199 standard cells, 10.79%, limit 28%
+
+Insertion and skew pass now (610.3 and 102.9 ps on the fifth pass): the top
+registers lie at 520 to 589 ps from the corner pin at SS against the slices'
+504 to 575 ps. The flat setup misses are the scan hops of chain 1 from each
+slice's lockup latch to the next slice's first scan register in mission mode
+(worst over the 3-to-4 turn); the flat hold misses are inside the slices.
+Hold-buffer area rose from 7.50% to 7.99%, close to its limit, because the
+hop stage made many port buffers HB4xp67 cells, which count as hold buffers.
+
+Top sign-off
+------------
+
+The flow's `make signoff` started the top's sign-off with the fifth pass's
+pending rows, and that run was stopped at once. The rows were renewed from
+the threshold repair's own report and single-corner slew sessions on the
+new layout, and the sign-off was run again
+(`signoff run signoff/kericho_wdu.toml -j 8 --record`):
+
+.. code-block:: text
+
+   SIGNOFF OPEN kericho_wdu (not signed off): 26 passed; open: clocks, electrical
+   fail slew/func/SS: 16 pins over; worst u_activation_ingress.g_slot[0].data_q[64]$_DFF_P_/D 0.3563 ns (at most 0.32)
+   fail slew/func/TT: 76.697 ps (at most 60), u_weight_ingress.g_slot[1].data_q[452]$_DFF_P_/CLK; 2 of 7096 pins over
+   PASS  slack        36 of 36 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed, 2357 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Fifth pass
+     - Sixth pass
+   * - setup at SS, hold at FF
+     - -10.2 ps, -4.7 ps (49)
+     - 17.0 ps, 1.3 ps
+   * - DRC of the deck
+     - 4 markers (the slice's, inside two slices)
+     - clean
+   * - clock slew at TT
+     - 70.2 ps on 2 pins
+     - 76.7 ps on 2 pins
+   * - activation-input slew at SS
+     - 0.391 ns on 11 pins
+     - 0.356 ns on 16 pins
+   * - IR drop from the bumps, power
+     - 1.86%, 426.8 mW
+     - 1.86%, 426.9 mW
+
+What was not done
+-----------------
+
+The slice's scan-enable setup, scan-input hold and slew misses need new
+buffers or larger cells; the threshold repair cannot reach them, and no
+sizing repair ran on the routed slice. The slice's router markers rose from
+3 to 17 with the hop stage's full route; no routing repair followed. The
+top's two long leaf clock pins and its activation-input wires were not
+worked on. The CI dry run ran on commit 71133da; the commits after it change
+only records, the README and pending rows.

@@ -11,7 +11,7 @@ cycle with two decode lanes per slice.
 
 ![Routed top level from its GDS: the top logic column on the west, eight slices with their SRAMs, and the M8/M9 mesh](runs/top_final.png)
 
-The picture is drawn from the fifth pass's GDS by `scripts/gds_picture.py`; `runs/slice_final.png` shows the fifth pass's routed slice (`scripts/layout_picture.tcl`).
+The picture is drawn from the sixth pass's GDS by `scripts/gds_picture.py`, as is `runs/slice_final.png`, the sixth pass's routed slice.
 
 The specification is in `doc/plan.rst` (architecture, floorplan, clocking,
 budgets, outline) and `doc/interface.rst` (ports, beat formats, registers,
@@ -34,77 +34,74 @@ that the assertions read, which synthesis removes.
 
 Figures from the named run. Before routing a figure is an estimate; SRAM
 figures rest on the kit's typical-only SRAM views and are estimates too. All
-rows come from the fifth pass, a clean rebuild of both levels from the
-committed flow (`runs/fifth_pass.rst`); the top rows from its second top run.
+rows come from the sixth pass (`runs/sixth_pass.rst`): the slice built on from
+the fifth pass's committed route stage through the new hop stage, and the top
+rebuilt from synthesis on the new slice views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput (`LANES` = 2) | 64 MACs a cycle per lane | 128.0 MACs a cycle, 2 lanes | top bench `test=workload` |
-| Slice cells | 52,000 at most (1.5 times at synthesis) | 27,488 synthesized, 25,385 after routing with buffers and ties aside (and 6 SRAMs) | slice sign-off, `runs/fifth_pass.rst` |
-| Top cells (slices aside) | 28,000 at most | 22,072 synthesized | top sign-off, `runs/fifth_pass.rst` |
+| Slice cells | 52,000 at most (1.5 times at synthesis) | 27,488 synthesized, 25,385 after routing with buffers and ties aside (and 6 SRAMs) | slice sign-off, `runs/sixth_pass.rst` |
+| Top cells (slices aside) | 28,000 at most | 22,072 synthesized | top sign-off, same |
 | Die outline | about 2.2 to 1 | 693.58 x 317.52 um, 0.220 mm2 (2.18 to 1) | `scripts/check_outline.tcl`, same |
 | Channels between slices, east margin | at most 12 um, 20 um | 10.03 and 10.01 um, 20.02 um | own checks, same |
 | Slice utilization | 52% at start | 54.0% after routing | own checks, same |
-| Slice setup at SS, routed | 0 | -61.7 ps on 21 hop inputs; -35.8 ps on 51 write-data pins of one SRAM; scan enable met | slice sign-off, same |
+| Slice setup at SS, routed | 0 | -9.4 ps on 22 scan-enable pins of hop registers; every hop input met (5.3 ps) | slice sign-off, `runs/sixth_pass.rst` |
 | Slice output setup at SS | 0 | met (BUFx4 port buffers) | same |
-| Slice hold at FF, routed | 0 | -45.4 ps on 238 hop inputs against their budget; -5.6 ps on one scan input between hop registers | same |
-| Slice routing | no marker | 3 router markers, 1 short; 2 DRC markers of the deck (M4.S.1) at one of them | same |
+| Slice hold at FF, routed | 0 | -6.8 ps on 2 scan inputs between hop registers; every hop input met (2.5 ps) | same |
+| Slice routing | no marker | 17 router markers, 5 shorts, most at the west hop registers; the deck's DRC clean | same |
 | Slice static IR drop | at most 1% | 0.30% (2.1 mV), SRAMs at their full power, estimate | same |
-| Slice power | | 52.9 mW under the workload, estimate | same |
-| Every neighbour hop, flat, routed | setup and hold met | met: setup at least 322.7 ps at SS (the 3-to-4 turn), hold at least 15.5 ps at FF | own checks, same |
-| Flat setup and hold, routed | 0 | setup -35.8 ps at SS (30 endpoints, the slice's SRAM write data in every copy); hold -5.6 ps at FF (57 endpoints) | same |
-| Eight tap arrivals | within 20 ps at SS | 4.8 ps (4.6 ps at FF), routed | same |
-| Insertion, corner pin to any flip-flop | at most 600 ps | 610.3 ps at SS (a top weight ingress register) | same |
-| Skew across the hierarchy | at most 100 ps | 102.9 ps at SS | same |
-| Hold buffers | under 8% of cell area | 7.50% of the assembly | `scripts/check_cells.tcl`, same |
-| SLVT share | at most 28% of cells | 10.53% of the assembly | same |
-| Top setup and hold, routed | 0 | setup -10.2 ps at SS on one input (res_out_ready); hold -4.7 ps at FF on 49 endpoints | top sign-off, same |
-| DRC by the sign-off deck | no class beyond a stock block's | slice: 2 markers of M4.S.1; top: 4 of M4.S.1, the slice's marker inside two slices | slice and top sign-off, same |
-| Top routing | no marker | no marker | top sign-off, same |
-| Top static IR drop from the bumps | at most 2% | 1.86%, 16 um bump pads, estimate | same, `runs/top_grid.rst` |
+| Slice power | | 52.8 mW under the workload, estimate | same |
+| Every neighbour hop, flat, routed | setup and hold met | met: setup at least 369.2 ps at SS (the 3-to-4 turn), hold at least 22.2 ps at FF | own checks, same |
+| Flat setup and hold, routed | 0 | setup -9.8 ps at SS in mission mode (4 scan hops of chain 1 between slices); hold -6.8 ps at FF (24 endpoints inside the slices) | same |
+| Eight tap arrivals | within 20 ps at SS | 4.9 ps (4.7 ps at FF), routed | same |
+| Insertion, corner pin to any flip-flop | at most 600 ps | 589.3 ps at SS | same |
+| Skew across the hierarchy | at most 100 ps | 85.6 ps at SS | same |
+| Hold buffers | under 8% of cell area | 7.99% of the assembly | `scripts/check_cells.tcl`, same |
+| SLVT share | at most 28% of cells | 10.79% of the assembly | same |
+| Top setup and hold, routed | 0 | met: setup 17.0 ps at SS, hold 1.3 ps at FF | top sign-off, same |
+| DRC by the sign-off deck | no class beyond a stock block's | slice: clean; top: clean | slice and top sign-off, same |
+| Top routing | no marker | no marker, LVS clean | top sign-off, same |
+| Top static IR drop from the bumps | at most 2% | 1.86% (13.0 mV), 16 um bump pads, estimate | same, `runs/top_grid.rst` |
 | Scan chains | every chain shifts | 4 of 4 in the routed slice, 5 of 5 in the routed top with the slices | `scripts/scan_shift.py`, same |
 
 ## What is closed and what is open
 
-The fifth pass rebuilt both levels from the committed flow on a new machine
-and ran the full `signoff` of each in both modes at SS, TT and FF, and the
-project's own checks on the assembly (`runs/fifth_pass.rst`). Nothing is
-signed off: the slice is SIGNOFF OPEN (22 passed) and the top SIGNOFF OPEN
-(24 passed; open: drc, slack, clocks, electrical). Every miss stands in
-`signoff/pending` with its figure and cause.
+The sixth pass added a stage that sets the delay cells of the slice's hop
+inputs on its extracted routes, and a threshold-voltage repair before the
+final report of both levels, then ran the full `signoff` of each level in
+both modes at SS, TT and FF and the project's own checks on the assembly
+(`runs/sixth_pass.rst`). Nothing is signed off: the slice is SIGNOFF OPEN
+(23 passed; open: routing, lvs, slack, electrical) and the top SIGNOFF OPEN
+(26 passed; open: clocks, electrical).
+Every miss stands in `signoff/pending` with its figure and cause.
 
 Closed: the RTL of both levels against the reference model (bench, coverage
 of lines and branches at both levels, mutants, gate-level simulation of both
 levels from random power-up state), the RTL comparison and equivalence of
-both levels, crossings at both levels, the slice's IR drop, power, clock
-tree and output budget, the top's routing, LVS and IR drop from the bumps,
-flat setup and hold on every neighbour hop, tap matching, hold-buffer area,
-SLVT share, the scan chains, and the outline.
+both levels, crossings at both levels, the slice's hop inputs against their
+budgets, the slice's DRC, IR drop, power, clock tree and output budget, the
+top's setup and hold, routing, LVS and IR drop from the bumps, flat setup and
+hold on every neighbour hop, insertion, skew across the hierarchy, tap
+matching, hold-buffer area (7.99%, close to its limit), SLVT share, the scan
+chains, and the outline.
 
 Open, in order of weight:
 
-- The slice's hop inputs: setup -61.7 ps at SS on 21 and hold -45.4 ps at FF
-  on 238, against their budgets at the pin. The budgets count from a
-  reference register's clock, so 5% OCV counts in full on both clock paths,
-  and the capture registers at the west edge are clocked after the reference
-  at FF. The tree stage's HB4xp67 cells cost 145 ps at SS against 45 ps at
-  FF, and the global-route stage's setup repair turns some of them into
-  BUFx4 SLVT. Two clock trials and a repair with plain buffers did not close
-  the window (`runs/fifth_pass.rst`). In the assembly every hop meets setup
-  and hold.
-- The slice's SRAM write-data path (`banks.high_pending` to the bank 1 high
-  payload SRAM): -35.8 ps at SS, in the slice and in every copy flat.
-- Insertion of 610.3 ps against 600 ps and skew across the hierarchy of
-  102.9 ps against 100 ps, both at a top weight ingress register; the H-tree
-  takes 361.5 ps to the taps at SS.
-- Top hold at FF -4.7 ps on 49 endpoints (result FIFO) and setup -10.2 ps at
-  SS on `res_out_ready`, after repairs on placement and global-route
-  parasitics only. A repair on the routed top was tried and stopped: its
-  detailed route started over every net (383,657 markers at 20% of the first
-  iteration). The slew of the activation inputs in the column (0.391 ns) and
-  70.2 ps of clock slew at TT on 2 pins stay open.
-- The slice's 3 router markers, one short and 2 DRC markers, and 0.408 ns of
-  slew on 4 pins. The routing repair stage is not in the sequence.
+- The slice's scan paths at 1 GHz in mission mode: 22 scan-enable pins of
+  hop registers miss setup by 9.4 ps at SS (every buffer on the path is SLVT
+  already), 2 scan inputs between neighbouring hop registers miss hold by
+  6.8 ps at FF (no cell between them), and flat timing adds 4 scan hops of
+  chain 1 between slices (-9.8 ps at SS, over the 3-to-4 turn). Shift mode
+  meets setup. These need new buffers or cells of another size, which the
+  threshold repair cannot give.
+- The slice's routing after the hop stage's full detailed route: 17 router
+  markers and 5 shorts, 13 of the markers at the west hop registers. The
+  fifth pass's route had 3.
+- Slew: the slice has 7 pins over 0.32 ns at SS (worst 0.407 ns, a BUFx2
+  driving 97 um); the top's activation inputs in the column reach 0.356 ns
+  at SS on 16 pins; 2 clock pins of the top logic reach 76.7 ps at TT
+  against 60 ps.
 - The H-tree's 3 to 6 um hops across the channel stay on M5 (design review
   row D7); the trunk is on M7 (158.5 um).
 
@@ -165,7 +162,8 @@ is kept in `build/signoff_status/`, and the target fails if any part failed.
 
 `build/` holds every result and is rebuilt from the committed files. Each
 flow stage of both levels (synthesis, floorplan, placement, clock tree,
-routing, layout, and the slice views the top is built on) runs again only
+routing, the slice's hop stage, layout with the threshold-voltage repair, and
+the slice views the top is built on) runs again only
 when the content of its inputs changes: `scripts/stage.py` keeps a digest of
 the stage's command, its scripts and the stamp of the stage before under
 `build/stamps/`, and a changed stage runs all those after it again.
