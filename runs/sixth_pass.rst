@@ -1,5 +1,5 @@
 Sixth pass: hop input cells on the extracted slice, threshold-voltage repair
-==========================================================================
+============================================================================
 
 The slice was built on from the fifth pass's committed route stage, whose
 stamp still held: the new hop stage reads that stage's routed database, and
@@ -172,6 +172,7 @@ Own checks on the assembly
    func   FF  setup WNS 208.8 ps TNS 0.0 ps  hold WNS -6.8 ps  violations 0 setup 24 hold  worst hop setup 613.0 ps (u_slice3 -> u_slice4), hold 22.2 ps (u_slice7 -> top)
    PASS hold_area: flat: 3505.8 of 43884.7 um2 of standard cells, 7.99%, limit under 8%
    PASS slvt_share: flat: 31197 of 289199 standard cells, 10.79%, limit 28%
+   PASS scan_slice (26 s), PASS scan_top (1986 s)
 
 Insertion and skew pass now (610.3 and 102.9 ps on the fifth pass): the top
 registers lie at 520 to 589 ps from the corner pin at SS against the slices'
