@@ -104,7 +104,7 @@ slice-route: slice-cts
 
 # Hop input delay cells chosen on the extracted routes. The stage reads the
 # router's filled database and writes the one the final stage reads.
-HOP_MARGINS = HOP_HOLD_MARGIN=4 HOP_SETUP_MARGIN=4 HOP_REROUTE_MARGIN=3
+HOP_MARGINS = HOP_HOLD_MARGIN=4 HOP_SETUP_MARGIN=4 HOP_REROUTE_MARGIN=3 HOP_ROUTE_ITERATIONS=20
 
 slice-hop: slice-route
 	$(STAGE) --stamp $(SLICE_STAMPS)/hop --outputs $(SLICE_RESULTS)/hop_inputs/summary.txt \

@@ -21,7 +21,11 @@ scripted pass that adds delay cells to hop inputs short of hold. Rows E1 to
 E7 come from a review of the sixth pass's changes with only the requirements
 and the changed plan: the hop input cells chosen on the extracted slice, the
 top registers aimed 5 ps ahead of the slices, and a threshold-voltage repair
-before the final report of both levels. The last column names the test or run that covers
+before the final report of both levels. Rows F1 to F9 come from a review of
+the seventh pass's changes in the same way: a repair of the whole slice on
+its extraction in the hop stage, with the scan inputs' hold cells moved to
+their registers, leaf nets of the top tree cut at their widest gaps, and a
+buffer on every top wire over 120 um. The last column names the test or run that covers
 the row, or says that it is still open.
 
 Bench runs are runs of the top-level testbench (`tb/kericho_wdu_tb.sv`), named
@@ -495,4 +499,87 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
        counts every HB cell). No HB4xp67 goes on an output.
      - own checks hold_area, insertion_delay, clock_skew, flat timing at SS
        and FF
+   * - F1
+     - The slice constraints give a scan input 600 ps after the mean edge in
+       mission mode, while the lockup latch and port buffer of the slice
+       before reach its pin at up to 673 ps in the assembly. With the plan's
+       budgets for the 3-to-4 turn (120 ps of wire, 60 ps of skew) the
+       arrival could reach 853 ps. The slice's own timing then does not
+       stand for all eight placements.
+     - high
+     - Open. The hop stage moves each scan input's hold cell to its register,
+       which takes the delay cell off the long wire (flat timing shows what
+       that gained). Scan-out and scan-in budgets that add up, with the wire
+       and the skew, need new slice constraints, and so a slice built again
+       from synthesis.
+     - flat timing at SS in func mode (`runs/seventh_pass.rst`); open
+   * - F2
+     - The scan inputs' hold cells serve a minimum delay of 0 ps against the
+       rising edge, but the lockup latch that drives them launches on the
+       falling edge, which leaves about 455 ps of hold at FF. The cells add
+       up to 95 ps at SS to the path of F1 and count as hold-buffer area.
+     - medium
+     - Open, with F1: a minimum delay counted from the falling edge, with its
+       reason, needs the same new slice constraints.
+     - open
+   * - F3
+     - Nets that the slice repair changes are timed on estimates (no
+       extraction exists for them in that session), and the estimates read
+       long wires low.
+     - medium
+     - The repair runs inside an incremental global route, so the new cells
+       get routes; it changed 56 cells. The threshold repair before the final
+       report and the sign-off time the whole slice on a new extraction.
+     - slice sign-off (`runs/seventh_pass.rst`)
+   * - F4
+     - A hold fix sized in a session with only the FF corner can cost more
+       setup at SS than its margin.
+     - medium
+     - Sound as built: the repair session loads SS and FF together (the
+       flow's two corners), each with the extraction.
+     - slice sign-off setup at SS
+   * - F5
+     - With registers at equal spacing, cutting at the first widest gap
+       peels one register off at a time (41 registers over 200 um gave 23
+       buffers).
+     - medium
+     - Of the gaps within 0.5 um of the widest, the cut takes the one
+       nearest the middle (14 registers 10 um apart give four parts of
+       three or four). Open: gaps that differ by more than 0.5 um
+       can still leave a small part.
+     - tree stage log (FLW-0967)
+   * - F6
+     - Registers on a cut leaf gain a buffer stage, and nothing balances the
+       parts afterwards, while the top's port registers must stay within
+       30 ps of their mean.
+     - medium
+     - Every part hangs one stage below the leaf buffer, as the halves did
+       since the fourth pass, and the top logic's branches are balanced
+       after the cut in the same stage.
+     - top sign-off clocks (port skew), own checks insertion_delay and
+       clock_skew
+   * - F7
+     - The 120 um rule also catches the hop nets of the 3-to-4 turn. A trial
+       put 219 buffers on them, 201 in the east margin.
+     - medium
+     - Nets on slice pins are held during that repair, so only top nets
+       (308 buffers in the trial were on port-buffer wires) get buffers.
+     - top global-route log; top routing at sign-off
+   * - F8
+     - The 120 um limit is not derived, and a 110 um wire of the same kind
+       would still pass unbuffered while its extracted slew is about 1.67
+       times the estimate.
+     - low
+     - Open. The limit comes from the longest activation wires (190 um)
+       and their ratio of extracted to estimated slew. A calibration of the
+       estimate's wire resistance against the extraction was not done.
+     - top sign-off slew; open
+   * - F9
+     - The slice repair can make cells SLVT, and it does not hold the hop
+       input registers, whose size moves their hold window.
+     - low
+     - The own check of the SLVT share runs on each level and the assembly
+       after the repair. Open: the hop registers are not held; on this pass
+       the repair resized 3 cells and cloned 2.
+     - own check slvt_share; hop stage log (FLW-0996)
 

@@ -261,7 +261,9 @@ slice 7's chain exit near the middle, and the activation pins above them. The
 ring, test and reset pins sit on the south edge under the top column, and
 `core_clk` at the southwest corner. Top cells stay inside the column, and the
 channels hold only clock and repair buffers. Each top port has a BUFx4
-buffer beside its pin, which drives the wire into the column. Slices route on
+buffer beside its pin, which drives the wire into the column; a wire longer
+than 120 um gets a buffer along it at global routing, since the estimates
+there read the longest activation wires 40% below their extracted slew. Slices route on
 M1 to M5. The top routes signals up to M7. Its clock nets that drive no
 register route on M5 to M7, since on M6 and M7 alone their via stacks
 overflowed M5 in the column.
@@ -286,8 +288,10 @@ the channel from each column split to its two taps (3 to 6 um) stay on M5 at
 
 The top logic's tree stays inside the 30 um column, where the tree builder's
 clusters stretch along it. A leaf net whose registers span more than 90 um is
-split in two across its longer side, each half with its own buffer at its
-centre, so that the far registers keep their clock slew under the limit.
+cut at the widest gap between its registers along its longer side, and each
+part again until every part spans at most 90 um. Each part gets its own
+buffer at its centre on the leaf net, so that all parts stay one stage below
+the leaf buffer and the far registers keep their clock slew under the limit.
 
 Every clock gate at both levels is the kit's SLVT ICGx4. The tree builder
 delays the ungated registers to match the gated branches, so the gate's own
@@ -319,6 +323,17 @@ from its global routes, and a second round corrects what the new routes
 moved. That round prefers threshold swaps, which keep the pins, and routes
 the nets of any other swap again on their own. A port buffer that becomes an
 HB4xp67 counts as a hold buffer.
+
+Between the first round and the routing, the rest of the slice is repaired on
+the same extraction: slew and capacitance (10% margin), setup (3 ps) and hold
+(2 ps), while the hop inputs' nets and cells are held. Each scan input's hold
+cell moves from its pin to its register first and is held too, so that in
+mission mode the scan hop from a lockup latch, which launches half a cycle
+late, is not slowed by a delay cell driving the long wire. The slice
+constraints give the scan inputs 600 ps after the mean edge in mission mode,
+while the lockup latch and port buffer of the slice before take up to about
+673 ps (the sixth pass's assembly). That budget is to be raised when the
+slice is next built from synthesis.
 
 .. list-table::
    :header-rows: 1

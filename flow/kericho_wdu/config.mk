@@ -60,7 +60,8 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Global route: slew repaired again after the hold repair (global_route.tcl).
+# Global route: wires over 120 um buffered and slew repaired again after the
+# hold repair (global_route.tcl).
 # Detailed routing starts with the H-tree's vertical trunk moved from M5 to
 # M7 in the global routing guides (trunk_guides.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl

@@ -29,6 +29,40 @@ set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 30 -congestion_report_iter_
 # parasitics estimate (EST-0005) after 86 minutes of hold repair.
 set ::env(SKIP_ANTENNA_REPAIR) 1
 
+# Long wires
+# On the sixth pass the activation inputs' wires from their port buffers at
+# the west pins to the ingress registers in the column (up to 190 um from a
+# BUFx4) reached 0.356 ns of slew at SS on 16 pins after routing, against the
+# limit of 0.32 ns, while the global-route estimate of the worst of them read
+# 0.217 ns. A slew margin that catches 0.217 ns would buffer half the top, so
+# the repair on the global routes also breaks every wire longer than 120 um.
+# Nets on slice pins are held for it: in a trial it put 219 buffers on the
+# hop nets of the 3-to-4 turn, 201 of them in the east margin, where those
+# nets already met their slew and their budgets.
+if {[info commands ::stock_repair_design_helper] eq ""} {
+  rename ::repair_design_helper ::stock_repair_design_helper
+  proc ::repair_design_helper {} {
+    ::stock_repair_design_helper
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          lappend held $net
+          $net setDoNotTouch 1
+          break
+        }
+      }
+    }
+    log_cmd repair_design -max_wire_length 120 -verbose
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
+  }
+}
+
 # Hold cells beside their loads
 # On the third pass hold repair put HB4xp67 cells at the start of the
 # activation inputs' long wires into the column (hold4580 drove 18.9 fF over

@@ -121,12 +121,57 @@ puts [format "Tap spread at SS: %.1f ps before trim, %.1f ps after" $before $aft
 # half gets a buffer of its own at its centre, so both halves stay one stage
 # below the leaf buffer. (A trial that gave the far half alone a buffer put it
 # one stage later than the near half, and the branch balancing below then
-# lifted both without end.) The halves are cut across the net's longer side.
-# The fourth and fifth passes cut them by distance from the leaf buffer
-# instead, and on the fifth pass's routed top the farther half of a weight
-# ingress leaf then held registers on both sides of the buffer, 150 um apart:
-# 115.8 ps of clock slew at TT, 62.8 ps of port skew at SS and the latest
-# register of the assembly (628.9 ps from the corner pin at SS).
+# lifted both without end.) The fourth and fifth passes cut them by distance
+# from the leaf buffer, and on the fifth pass's routed top the farther half of
+# a weight ingress leaf then held registers on both sides of the buffer,
+# 150 um apart: 115.8 ps of clock slew at TT, 62.8 ps of port skew at SS and
+# the latest register of the assembly (628.9 ps from the corner pin at SS).
+# The sixth pass cut at the median along the longer side, and a leaf whose
+# registers lay in three clusters (y 30, 90 and 170 um) kept two of the top
+# cluster's registers in the lower half, 138 um from its farthest: 76.7 ps of
+# clock slew at TT. So a net is now cut at the widest gap between its
+# registers along its longer side, and each part again until every part
+# spans at most the same 90 um; every part gets a buffer on the leaf net.
+# Sinks {iterm x y} in parts of at most span um (half-perimeter), each part
+# cut at the widest gap along its longer side
+proc split_at_gaps {sinks span} {
+  set open [list $sinks]
+  set parts {}
+  while {[llength $open]} {
+    set part [lindex $open 0]
+    set open [lrange $open 1 end]
+    set xs [lmap sink $part {lindex $sink 1}]
+    set ys [lmap sink $part {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $part] < 2 || $width + $height <= $span} {
+      lappend parts $part
+      continue
+    }
+    set axis [expr {$height > $width ? 2 : 1}]
+    set ranked [lsort -real -index $axis $part]
+    # Of gaps within 0.5 um of the widest, the one nearest the middle
+    set count [llength $ranked]
+    set gaps {}
+    for {set i 1} {$i < $count} {incr i} {
+      lappend gaps [expr {[lindex $ranked $i $axis] - [lindex $ranked [expr {$i - 1}] $axis]}]
+    }
+    set widest [tcl::mathfunc::max {*}$gaps]
+    set cut 1
+    for {set i 1} {$i < $count} {incr i} {
+      if {[lindex $gaps [expr {$i - 1}]] >= $widest - 0.5 &&
+          abs(2 * $i - $count) < abs(2 * $cut - $count)} {
+        set cut $i
+      }
+    }
+    if {[lindex $gaps [expr {$cut - 1}]] < $widest - 0.5} {
+      set cut [expr {[lsearch -exact $gaps $widest] + 1}]
+    }
+    lappend open [lrange $ranked 0 [expr {$cut - 1}]] [lrange $ranked $cut end]
+  }
+  return $parts
+}
+
 set split_span 90.0
 set split_cell BUFx12f_ASAP7_75t_SL
 set split_buffers {}
@@ -163,31 +208,31 @@ foreach net [$block getNets] {
   if {$width + $height <= $split_span} {
     continue
   }
-  set axis [expr {$height > $width ? 2 : 1}]
-  set ranked [lsort -real -index 0 [lmap sink $sinks {list [lindex $sink $axis] {*}$sink}]]
-  set middle [expr {[llength $ranked] / 2}]
   set master [[ord::get_db] findMaster $split_cell]
-  foreach half [list [lrange $ranked 0 [expr {$middle - 1}]] [lrange $ranked $middle end]] side {low high} {
-    set name clkbuf_split_${split_count}_$side
+  set parts [split_at_gaps $sinks $split_span]
+  set index 0
+  foreach part $parts {
+    set name clkbuf_split_${split_count}_$index
     set buffer [odb::dbInst_create $block $master $name]
-    set half_net [odb::dbNet_create $block clknet_split_${split_count}_$side]
-    $half_net setSigType CLOCK
+    set part_net [odb::dbNet_create $block clknet_split_${split_count}_$index]
+    $part_net setSigType CLOCK
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $half_net
-    foreach sink $half {
-      set iterm [lindex $sink 1]
+    [$buffer findITerm Y] connect $part_net
+    foreach sink $part {
+      set iterm [lindex $sink 0]
       $iterm disconnect
-      $iterm connect $half_net
+      $iterm connect $part_net
     }
-    set x [mean [lmap sink $half {lindex $sink 2}]]
-    set y [mean [lmap sink $half {lindex $sink 3}]]
+    set x [mean [lmap sink $part {lindex $sink 1}]]
+    set y [mean [lmap sink $part {lindex $sink 2}]]
     $buffer setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] \
       [expr {round($y * $dbu - [$master getHeight] / 2)}]
     $buffer setPlacementStatus PLACED
     lappend split_buffers $buffer
+    incr index
   }
-  utl::info FLW 967 [format "%s: %d registers over %.1f um split in two" [$net getName] \
-    [llength $sinks] [expr {$width + $height}]]
+  utl::info FLW 967 [format "%s: %d registers over %.1f um split in %d" [$net getName] \
+    [llength $sinks] [expr {$width + $height}] [llength $parts]]
   incr split_count
 }
 if {[llength $split_buffers]} {

@@ -84,18 +84,163 @@ proc hop_round {stem hold_margin setup_margin reroute_margin} {
   return $nets
 }
 
-# First round on the routed slice, then a full detailed route
+# Sizing repair on the extracted routes
+# The sixth pass's routed slice missed what the flow's repairs had judged on
+# estimates: setup by 9.4 ps at SS on 22 scan-enable pins of hop registers
+# (every buffer SLVT already), hold by 6.8 ps at FF on two scan inputs
+# between neighbouring hop registers (no cell between them), and the slew
+# limit on 7 pins at SS (a BUFx2 driving 97 um). In the assembly the shadow
+# registers of each copy stood within 0.1 ps of hold. Here the slice is
+# timed on the extraction of its routes, and repair_design and repair_timing
+# resize and buffer ahead of the full detailed route, which routes every net
+# anyway. The hop inputs' nets and cells are held (dont_touch): they are the
+# hop choice's, and a repair on them would spend their narrow window.
+#
+# Scan inputs in func mode: in the assembly a slice's lockup latch, which
+# opens half a cycle after the edge, reached the next slice's scan input pin
+# up to 673 ps after the mean edge (sixth pass, chain 1 from slice 3 to 4),
+# against the 600 ps that the slice constraints allow, and four scan hops
+# missed setup by up to 9.8 ps in the flat timing. Inside the slice the scan
+# input's hold cell stood at the pin and drove the wire to its register
+# (HB4xp67, 190 ps at SS into 10 fF). So each scan input's cell moves to its
+# register, where it drives a short wire and the port's driver takes the long
+# one, and the scan inputs are held like the hop inputs during the repair: a
+# first try that aimed repair_timing at 740 ps instead, and then at 690 ps,
+# sped the cells up until the scan inputs of chains 2 and 3 missed hold by 7
+# to 13 ps at FF, which the hold repair could not mend.
+proc hop_repair {stem} {
+  global hop_dir
+  set block [ord::get_db_block]
+  set held {}
+  foreach bterm [$block getBTerms] {
+    if {![string match chain_in_* [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    while {1} {
+      lappend held $net
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] != 1} {
+        break
+      }
+      set inst [[lindex $loads 0] getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master] && ![string match HB* $master]} {
+        break
+      }
+      lappend held $inst
+      set net [[$inst findITerm Y] getNet]
+    }
+  }
+  # Where every cell stands before the repair
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set cell [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match HB* [[$cell getMaster] getName]]} {
+      utl::error FLW 987 "slice repair: [$bterm getName] does not drive one hold cell"
+    }
+    set out [[$cell findITerm Y] getNet]
+    set ends [lmap iterm [$out getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $ends] != 1} {
+      utl::error FLW 988 "slice repair: [$cell getName] drives [llength $ends] pins"
+    }
+    lassign [[lindex $ends 0] getAvgXY] ok x y
+    lassign [$cell getLocation] cx cy
+    utl::info FLW 989 [format "slice repair: %s moves %.1f um to its register" [$cell getName] \
+      [expr {(abs($x - $cx) + abs($y - $cy)) / double($dbu)}]]
+    $cell setLocation $x $y
+    lappend held $net $cell $out
+  }
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+  utl::info FLW 985 "slice repair: [llength $held] nets and cells of the hop and scan inputs held"
+
+  # Parasitics first, so that the SDC's port budgets and loads are timed on them
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $hop_dir/$stem.spef
+  }
+  set ::clock_tree_built 1
+  source $::env(SLICE_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $hop_dir/$stem.spef
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+
+  # The flow's global routing capacity (global_route.tcl), so that the
+  # incremental router finds the same room
+  source $::env(FASTROUTE_TCL)
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10
+  global_route -start_incremental -congestion_iterations 15 -allow_congestion
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 3 -repair_tns 100
+  repair_timing -hold -hold_margin 2 -setup_margin 0
+  report_worst_slack -max
+  report_worst_slack -min
+  # The legalizer leaves dont_touch cells where they are, and the moved scan
+  # input cells must reach a site
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+
+  # Only new and resized cells move
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {PLACED FIRM} || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend locked [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
+    } else {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach entry $locked {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
+  check_placement -verbose
+  global_route -end_incremental -congestion_iterations 15 -allow_congestion
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] ||
+        [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      incr changed
+    }
+  }
+  utl::info FLW 986 "slice repair: $changed cells new, resized or moved"
+}
+
+# First round on the routed slice, the repair, then a full detailed route
 # Routing only the nets with new pins left 250 markers at the crowded west
 # edge after 20 iterations, so every wire goes and the router starts again
-# from the global routes, which still hold.
+# from the global routes, which still hold. On the sixth pass 10 iterations
+# left 17 markers (53, 53, 17 over the last three), so it runs 20 now.
 set block [ord::get_db_block]
 hop_round routed $::env(HOP_HOLD_MARGIN) $::env(HOP_SETUP_MARGIN) $::env(HOP_REROUTE_MARGIN)
+hop_repair routed
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-route_again $::env(REPORTS_DIR)/5_route_drc.rpt [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+route_again $::env(REPORTS_DIR)/5_route_drc.rpt [list -droute_end_iter $::env(HOP_ROUTE_ITERATIONS) -verbose 1]
 
 # Second round on the new routes
 # The new routes move the port wires and the capture clocks again. Masters
