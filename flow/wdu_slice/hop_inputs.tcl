@@ -183,11 +183,21 @@ proc hop_repair {stem} {
   source $::env(FASTROUTE_TCL)
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10
   global_route -start_incremental -congestion_iterations 15 -allow_congestion
+
+  # Nets that the repair makes or changes have no extraction. Without an
+  # estimate the resizer took them as bare wire loads (EST-0027), and a first
+  # run left buffers driving up to 38 fF with 1.0 ns of slew. So placement
+  # estimates stand behind the extraction, which is read again over them.
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $hop_dir/$stem.spef
+  }
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 3 -repair_tns 100
   repair_timing -hold -hold_margin 2 -setup_margin 0
   report_worst_slack -max
   report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -violators
   # The legalizer leaves dont_touch cells where they are, and the moved scan
   # input cells must reach a site
   foreach object $held {
