@@ -328,3 +328,25 @@ area without the SRAMs or slices.
      - 0 (0 router markers)
      - 4,973
      - `sixth_pass.rst`
+   * - seventh pass, slice repaired on its extraction in the hop stage
+     - slice
+     - f131f28
+     - GDS, sign-off
+     - -25.4
+     - not recorded
+     - +2.5
+     - not recorded
+     - 0 (1 router marker)
+     - 4,872
+     - `seventh_pass.rst`
+   * - seventh pass, top rebuilt on the new slice views
+     - top
+     - f131f28
+     - GDS, sign-off of slack, clocks and electrical only
+     - +3.8 (threshold repair's own timing)
+     - not recorded
+     - +1.7 (same)
+     - not recorded
+     - 0 (0 router markers)
+     - not recorded
+     - `seventh_pass.rst`

@@ -34,22 +34,24 @@ that the assertions read, which synthesis removes.
 
 Figures from the named run. Before routing a figure is an estimate; SRAM
 figures rest on the kit's typical-only SRAM views and are estimates too. All
-rows come from the sixth pass (`runs/sixth_pass.rst`): the slice built on from
-the fifth pass's committed route stage through the new hop stage, and the top
-rebuilt from synthesis on the new slice views.
+slice rows come from the seventh pass (`runs/seventh_pass.rst`), whose hop
+stage repairs the whole slice on its extraction. The top and assembly rows
+come from the sixth pass (`runs/sixth_pass.rst`): the seventh pass rebuilt
+the top to GDS on the new slice, but its sign-off and the own checks did not
+run on it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput (`LANES` = 2) | 64 MACs a cycle per lane | 128.0 MACs a cycle, 2 lanes | top bench `test=workload` |
-| Slice cells | 52,000 at most (1.5 times at synthesis) | 27,488 synthesized, 25,385 after routing with buffers and ties aside (and 6 SRAMs) | slice sign-off, `runs/sixth_pass.rst` |
+| Slice cells | 52,000 at most (1.5 times at synthesis) | 27,488 synthesized, 25,385 after routing with buffers and ties aside (and 6 SRAMs) | slice sign-off, `runs/seventh_pass.rst` |
 | Top cells (slices aside) | 28,000 at most | 22,072 synthesized | top sign-off, same |
 | Die outline | about 2.2 to 1 | 693.58 x 317.52 um, 0.220 mm2 (2.18 to 1) | `scripts/check_outline.tcl`, same |
 | Channels between slices, east margin | at most 12 um, 20 um | 10.03 and 10.01 um, 20.02 um | own checks, same |
 | Slice utilization | 52% at start | 54.0% after routing | own checks, same |
-| Slice setup at SS, routed | 0 | -9.4 ps on 22 scan-enable pins of hop registers; every hop input met (5.3 ps) | slice sign-off, `runs/sixth_pass.rst` |
+| Slice setup at SS, routed | 0 | -25.4 ps on 72 scan-enable pins; every hop input met (2.2 ps) | slice sign-off, `runs/seventh_pass.rst` |
 | Slice output setup at SS | 0 | met (BUFx4 port buffers) | same |
-| Slice hold at FF, routed | 0 | -6.8 ps on 2 scan inputs between hop registers; every hop input met (2.5 ps) | same |
-| Slice routing | no marker | 17 router markers, 5 shorts, most at the west hop registers; the deck's DRC clean | same |
+| Slice hold at FF, routed | 0 | met (2.5 ps, on hop inputs) | same |
+| Slice routing | no marker | 1 router marker (M4 spacing at an SRAM pin), LVS clean, the deck's DRC clean | same |
 | Slice static IR drop | at most 1% | 0.30% (2.1 mV), SRAMs at their full power, estimate | same |
 | Slice power | | 52.8 mW under the workload, estimate | same |
 | Every neighbour hop, flat, routed | setup and hold met | met: setup at least 369.2 ps at SS (the 3-to-4 turn), hold at least 22.2 ps at FF | own checks, same |
@@ -67,41 +69,41 @@ rebuilt from synthesis on the new slice views.
 
 ## What is closed and what is open
 
-The sixth pass added a stage that sets the delay cells of the slice's hop
-inputs on its extracted routes, and a threshold-voltage repair before the
-final report of both levels, then ran the full `signoff` of each level in
-both modes at SS, TT and FF and the project's own checks on the assembly
-(`runs/sixth_pass.rst`). Nothing is signed off: the slice is SIGNOFF OPEN
-(23 passed; open: routing, lvs, slack, electrical) and the top SIGNOFF OPEN
-(26 passed; open: clocks, electrical).
+The seventh pass repaired the whole slice on its extraction in the hop
+stage and signed the slice off: SIGNOFF OPEN (24 passed; open: routing,
+slack, electrical), with hold, LVS and DRC now met and 1 router marker left
+(`runs/seventh_pass.rst`). The top was rebuilt to GDS on the new slice
+(routing with no marker), but its sign-off and the own checks did not run on
+it. The top's last full sign-off is the sixth pass's, SIGNOFF OPEN (26
+passed; open: clocks, electrical), on the layout that this pass replaced.
 Every miss stands in `signoff/pending` with its figure and cause.
 
 Closed: the RTL of both levels against the reference model (bench, coverage
 of lines and branches at both levels, mutants, gate-level simulation of both
 levels from random power-up state), the RTL comparison and equivalence of
 both levels, crossings at both levels, the slice's hop inputs against their
-budgets, the slice's DRC, IR drop, power, clock tree and output budget, the
-top's setup and hold, routing, LVS and IR drop from the bumps, flat setup and
+budgets, the slice's hold, LVS and DRC, IR drop, power, clock tree and output budget, and on
+the sixth pass's top and assembly the top's setup and hold, routing, LVS and IR drop from the bumps, flat setup and
 hold on every neighbour hop, insertion, skew across the hierarchy, tap
 matching, hold-buffer area (7.99%, close to its limit), SLVT share, the scan
 chains, and the outline.
 
 Open, in order of weight:
 
-- The slice's scan paths at 1 GHz in mission mode: 22 scan-enable pins of
-  hop registers miss setup by 9.4 ps at SS (every buffer on the path is SLVT
-  already), 2 scan inputs between neighbouring hop registers miss hold by
-  6.8 ps at FF (no cell between them), and flat timing adds 4 scan hops of
-  chain 1 between slices (-9.8 ps at SS, over the 3-to-4 turn). Shift mode
-  meets setup. These need new buffers or cells of another size, which the
-  threshold repair cannot give.
-- The slice's routing after the hop stage's full detailed route: 17 router
-  markers and 5 shorts, 13 of the markers at the west hop registers. The
-  fifth pass's route had 3.
-- Slew: the slice has 7 pins over 0.32 ns at SS (worst 0.407 ns, a BUFx2
-  driving 97 um); the top's activation inputs in the column reach 0.356 ns
-  at SS on 16 pins; 2 clock pins of the top logic reach 76.7 ps at TT
-  against 60 ps.
+- The full sign-off of the seventh pass's top, and the own checks on its
+  assembly, were not run.
+- The slice's scan-enable tree at 1 GHz in mission mode: 72 pins miss setup
+  by up to 25.4 ps at SS. The hop stage's repair met them before its full
+  route, and the new routes undid it. In the sixth pass's assembly 4 scan
+  hops of chain 1 missed setup by 9.8 ps at SS; the scan budget of the slice
+  constraints does not add up (review row F1) and needs a slice built from
+  synthesis.
+- Slew: the slice has 9 pins over 0.32 ns at SS (0.333 ns) and 49 at FF
+  (0.341 ns) on the scan-enable tree. This pass's top, checked only for
+  slack, clocks and electrical, meets setup and hold and its clock slew, and
+  has 1 pin at 0.320 ns of slew at SS and 2 at 0.3202 ns at FF; 6 of its
+  port registers lie 52.5 ps from the mean at SS (limit 50 ps).
+- The slice's last router marker, M4 spacing at a header SRAM pin.
 - The H-tree's 3 to 6 um hops across the channel stay on M5 (design review
   row D7); the trunk is on M7 (158.5 um).
 
