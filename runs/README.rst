@@ -350,3 +350,14 @@ area without the SRAMs or slices.
      - 0 (0 router markers)
      - not recorded
      - `seventh_pass.rst`
+   * - eighth pass, full sign-off of the seventh pass's top
+     - top
+     - ab52e1c
+     - sign-off
+     - +3.8
+     - 0
+     - +1.7
+     - not recorded
+     - 0 (0 router markers)
+     - 4,993
+     - `eighth_pass.rst`

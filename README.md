@@ -11,7 +11,7 @@ cycle with two decode lanes per slice.
 
 ![Routed top level from its GDS: the top logic column on the west, eight slices with their SRAMs, and the M8/M9 mesh](runs/top_final.png)
 
-The picture is drawn from the sixth pass's GDS by `scripts/gds_picture.py`, as is `runs/slice_final.png`, the sixth pass's routed slice.
+The picture is drawn from the seventh pass's GDS by `scripts/gds_picture.py`, as is `runs/slice_final.png`, the seventh pass's routed slice.
 
 The specification is in `doc/plan.rst` (architecture, floorplan, clocking,
 budgets, outline) and `doc/interface.rst` (ports, beat formats, registers,
@@ -36,16 +36,15 @@ Figures from the named run. Before routing a figure is an estimate; SRAM
 figures rest on the kit's typical-only SRAM views and are estimates too. All
 slice rows come from the seventh pass (`runs/seventh_pass.rst`), whose hop
 stage repairs the whole slice on its extraction. The top and assembly rows
-come from the sixth pass (`runs/sixth_pass.rst`): the seventh pass rebuilt
-the top to GDS on the new slice, but its sign-off and the own checks did not
-run on it.
+come from the full sign-off and the own checks that ran on the seventh
+pass's top and slice (`runs/eighth_pass.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput (`LANES` = 2) | 64 MACs a cycle per lane | 128.0 MACs a cycle, 2 lanes | top bench `test=workload` |
 | Slice cells | 52,000 at most (1.5 times at synthesis) | 27,488 synthesized, 25,385 after routing with buffers and ties aside (and 6 SRAMs) | slice sign-off, `runs/seventh_pass.rst` |
-| Top cells (slices aside) | 28,000 at most | 22,072 synthesized | top sign-off, same |
-| Die outline | about 2.2 to 1 | 693.58 x 317.52 um, 0.220 mm2 (2.18 to 1) | `scripts/check_outline.tcl`, same |
+| Top cells (slices aside) | 28,000 at most | 22,072 synthesized | top sign-off, `runs/eighth_pass.rst` |
+| Die outline | about 2.2 to 1 | 693.58 x 317.52 um, 0.220 mm2 (2.18 to 1) | `scripts/check_outline.tcl`, `runs/eighth_pass.rst` |
 | Channels between slices, east margin | at most 12 um, 20 um | 10.03 and 10.01 um, 20.02 um | own checks, same |
 | Slice utilization | 52% at start | 54.0% after routing | own checks, same |
 | Slice setup at SS, routed | 0 | -25.4 ps on 72 scan-enable pins; every hop input met (2.2 ps) | slice sign-off, `runs/seventh_pass.rst` |
@@ -54,55 +53,54 @@ run on it.
 | Slice routing | no marker | 1 router marker (M4 spacing at an SRAM pin), LVS clean, the deck's DRC clean | same |
 | Slice static IR drop | at most 1% | 0.30% (2.1 mV), SRAMs at their full power, estimate | same |
 | Slice power | | 52.8 mW under the workload, estimate | same |
-| Every neighbour hop, flat, routed | setup and hold met | met: setup at least 369.2 ps at SS (the 3-to-4 turn), hold at least 22.2 ps at FF | own checks, same |
-| Flat setup and hold, routed | 0 | setup -9.8 ps at SS in mission mode (4 scan hops of chain 1 between slices); hold -6.8 ps at FF (24 endpoints inside the slices) | same |
+| Every neighbour hop, flat, routed | setup and hold met | met: setup at least 320.3 ps at SS (top to u_slice0), hold at least 30.3 ps at FF | own checks, `runs/eighth_pass.rst` |
+| Flat setup and hold, routed | 0 | met in both modes: setup 3.8 ps at SS, hold 1.7 ps at FF | same |
 | Eight tap arrivals | within 20 ps at SS | 4.9 ps (4.7 ps at FF), routed | same |
-| Insertion, corner pin to any flip-flop | at most 600 ps | 589.3 ps at SS | same |
-| Skew across the hierarchy | at most 100 ps | 85.6 ps at SS | same |
-| Hold buffers | under 8% of cell area | 7.99% of the assembly | `scripts/check_cells.tcl`, same |
-| SLVT share | at most 28% of cells | 10.79% of the assembly | same |
-| Top setup and hold, routed | 0 | met: setup 17.0 ps at SS, hold 1.3 ps at FF | top sign-off, same |
-| DRC by the sign-off deck | no class beyond a stock block's | slice: clean; top: clean | slice and top sign-off, same |
-| Top routing | no marker | no marker, LVS clean | top sign-off, same |
+| Insertion, corner pin to any flip-flop | at most 600 ps | 591.6 ps at SS | same |
+| Skew across the hierarchy | at most 100 ps | 89.8 ps at SS | same |
+| Hold buffers | under 8% of cell area | 7.95% of the assembly | `scripts/check_cells.tcl`, same |
+| SLVT share | at most 28% of cells | 10.78% of the assembly | same |
+| Top setup and hold, routed | 0 | met: setup 3.8 ps at SS, hold 1.7 ps at FF | top sign-off, same |
+| DRC by the sign-off deck | no class beyond a stock block's | slice: clean; top: clean | slice sign-off (`runs/seventh_pass.rst`), top sign-off (`runs/eighth_pass.rst`) |
+| Top routing | no marker | no marker, LVS clean | top sign-off, `runs/eighth_pass.rst` |
 | Top static IR drop from the bumps | at most 2% | 1.86% (13.0 mV), 16 um bump pads, estimate | same, `runs/top_grid.rst` |
-| Scan chains | every chain shifts | 4 of 4 in the routed slice, 5 of 5 in the routed top with the slices | `scripts/scan_shift.py`, same |
+| Top clocks and slew | port skew at most 50 ps, slew at most 0.32 ns | port skew 52.5 ps at SS on 6 of 1758 port registers; slew 0.320 ns at SS on 1 pin, 0.3202 ns at FF on 2 | top sign-off, `runs/eighth_pass.rst` |
+| Scan chains | every chain shifts | 4 of 4 in the routed slice, 5 of 5 in the routed top with the slices | `scripts/scan_shift.py`, `runs/eighth_pass.rst` |
 
 ## What is closed and what is open
 
 The seventh pass repaired the whole slice on its extraction in the hop
 stage and signed the slice off: SIGNOFF OPEN (24 passed; open: routing,
-slack, electrical), with hold, LVS and DRC now met and 1 router marker left
-(`runs/seventh_pass.rst`). The top was rebuilt to GDS on the new slice
-(routing with no marker), but its sign-off and the own checks did not run on
-it. The top's last full sign-off is the sixth pass's, SIGNOFF OPEN (26
-passed; open: clocks, electrical), on the layout that this pass replaced.
-Every miss stands in `signoff/pending` with its figure and cause.
+slack, electrical), with hold, LVS and DRC met and 1 router marker left
+(`runs/seventh_pass.rst`). The top, rebuilt to GDS on that slice, had its
+full sign-off and the own checks afterwards (`runs/eighth_pass.rst`):
+SIGNOFF OPEN (26 passed; open: clocks, electrical), and every own check
+passed. Every miss stands in `signoff/pending` with its figure and cause.
 
 Closed: the RTL of both levels against the reference model (bench, coverage
 of lines and branches at both levels, mutants, gate-level simulation of both
 levels from random power-up state), the RTL comparison and equivalence of
 both levels, crossings at both levels, the slice's hop inputs against their
-budgets, the slice's hold, LVS and DRC, IR drop, power, clock tree and output budget, and on
-the sixth pass's top and assembly the top's setup and hold, routing, LVS and IR drop from the bumps, flat setup and
-hold on every neighbour hop, insertion, skew across the hierarchy, tap
-matching, hold-buffer area (7.99%, close to its limit), SLVT share, the scan
-chains, and the outline.
+budgets, the slice's hold, LVS and DRC, IR drop, power, clock tree and
+output budget; the top's setup and hold, routing, LVS, the deck's DRC and IR
+drop from the bumps; and on the assembly flat setup and hold in both modes
+at both corners, every neighbour hop, insertion, skew across the hierarchy,
+tap matching, hold-buffer area (7.95%, close to its limit), SLVT share, the
+scan chains, and the outline.
 
 Open, in order of weight:
 
-- The full sign-off of the seventh pass's top, and the own checks on its
-  assembly, were not run.
 - The slice's scan-enable tree at 1 GHz in mission mode: 72 pins miss setup
-  by up to 25.4 ps at SS. The hop stage's repair met them before its full
-  route, and the new routes undid it. In the sixth pass's assembly 4 scan
-  hops of chain 1 missed setup by 9.8 ps at SS; the scan budget of the slice
-  constraints does not add up (review row F1) and needs a slice built from
-  synthesis.
+  by up to 25.4 ps at SS against the slice's 500 ps input budget. The hop
+  stage's repair met them before its full route, and the new routes undid
+  it. In the assembly, where the top drives the scan enable, flat timing
+  meets setup. The slice's scan-input budget in its constraints does not
+  match the assembly's arrival (review row F1).
 - Slew: the slice has 9 pins over 0.32 ns at SS (0.333 ns) and 49 at FF
-  (0.341 ns) on the scan-enable tree. This pass's top, checked only for
-  slack, clocks and electrical, meets setup and hold and its clock slew, and
-  has 1 pin at 0.320 ns of slew at SS and 2 at 0.3202 ns at FF; 6 of its
-  port registers lie 52.5 ps from the mean at SS (limit 50 ps).
+  (0.341 ns) on the scan-enable tree; the top has 1 pin at 0.320 ns at SS
+  and 2 at 0.3202 ns at FF.
+- Top port skew: 6 of 1758 port registers lie 52.5 ps from the mean at SS
+  (limit 50 ps).
 - The slice's last router marker, M4 spacing at a header SRAM pin.
 - The H-tree's 3 to 6 um hops across the channel stay on M5 (design review
   row D7); the trunk is on M7 (158.5 um).
