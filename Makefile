@@ -118,7 +118,7 @@ slice-hop: slice-route
 slice-final: slice-hop
 	$(STAGE) --stamp $(SLICE_STAMPS)/final --outputs $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds \
 	  --inputs $(SLICE_STAMPS)/hop $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/final.tcl \
-	  flow/common/slew_eco.tcl flow/common/route_again.tcl flow/common/vt_eco.tcl flow/common/vt_swap.tcl flow/common/extract_copy.tcl scripts/vt_swap.py \
+	  flow/common/vt_eco.tcl flow/common/vt_swap.tcl flow/common/extract_copy.tcl scripts/vt_swap.py \
 	  --run "$(SLICE_ORFS) clean_finish && $(SLICE_ORFS) $(SLICE_LATE) PRE_FINAL_REPORT_TCL=$(CURDIR)/$(SLICE_FLOW)/final.tcl \
 	  do-finish && $(SLICE_ORFS) do-gds"
 

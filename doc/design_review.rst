@@ -25,7 +25,11 @@ before the final report of both levels. Rows F1 to F9 come from a review of
 the seventh pass's changes in the same way: a repair of the whole slice on
 its extraction in the hop stage, with the scan inputs' hold cells moved to
 their registers, leaf nets of the top tree cut at their widest gaps, and a
-buffer on every top wire over 120 um. The last column names the test or run that covers
+buffer on every top wire over 120 um. Rows G1 to G12 come from a review of
+the eighth pass's changes with only the requirements and the changed plan:
+a repair of the routed slice on its extraction in the final stage (tried
+once and taken out), parts of a cut leaf net driven by copies of the leaf
+buffer, and a 20% slew margin in the top's repair at global routing. The last column names the test or run that covers
 the row, or says that it is still open.
 
 Bench runs are runs of the top-level testbench (`tb/kericho_wdu_tb.sv`), named
@@ -582,4 +586,107 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
        after the repair. Open: the hop registers are not held; on this pass
        the repair resized 3 cells and cloned 2.
      - own check slvt_share; hop stage log (FLW-0996)
-
+   * - G1
+     - The plan did not state the 20% slew margin of the top's repair at
+       global routing. A net of 90 to 120 um escapes the length rule, and
+       with the 40% estimate error it passes at just under 0.256 ns and
+       extracts at about 0.43 ns.
+     - medium
+     - The margin is now in the plan. The length rule and the margin were
+       both derived from measured nets, and no calibration of the estimate
+       against the extraction was made.
+     - top sign-off slew (`runs/eighth_pass.rst`)
+   * - G2
+     - The plan did not say which corners the top's repair at global
+       routing loads, and the FF slew (0.3202 ns) was above the SS slew
+       (0.320 ns).
+     - low
+     - Both corners are loaded (the flow's CORNERS are slow and fast); the
+       plan now says so.
+     - top sign-off slew at SS and FF
+   * - G3
+     - Nets on slice pins stay held in that repair, so a failing net that
+       also drives slice pins (the scan enable's fan-out, for example) gets
+       no buffer.
+     - low
+     - Open. The two nets of the seventh pass (driven by place2644 and
+       place2449) end on the top's own cells, and whether they also reach
+       slice pins was not checked. Sign-off's slew check on the rebuilt top
+       decides.
+     - top sign-off slew; open
+   * - G4
+     - Only the hop and scan input chains are held in the slice's final
+       repair, so it can resize the buffers of the output, scan-enable and
+       test-mode ports, against the rule that each slice port keeps a
+       buffer of the BUFx4 footprint.
+     - medium
+     - The final-stage repair was taken out of the flow after its first
+       run (G6, G7). That run changed no port buffer: 11 new buffers and 5
+       threshold swaps, all on the scan-enable tree.
+     - `runs/eighth_pass.rst`
+   * - G5
+     - The final repair times SS and FF in one session, not one corner a
+       session as sign-off does, and names neither the mode nor the source
+       of each corner's parasitics.
+     - medium
+     - Taken out with the repair (G4).
+     - `runs/eighth_pass.rst`
+   * - G6
+     - Nothing is extracted right after the partial reroute, and the repair
+       leaves only 2 ps of setup and 1 ps of hold on placement estimates for
+       the new nets.
+     - medium
+     - Borne out: the repair read +1.2 ps on its estimates, and the threshold
+       repair's extraction after the reroute found -77.1 ps at SS on 94
+       scan-enable pins (-22.9 ps on 32 after its swaps, with slew up to
+       0.349 ns at SS and 0.377 ns at FF). The repair was taken out.
+     - slice final stage (threshold repair report), `signoff run --only
+       slack,electrical,routing` (`runs/eighth_pass.rst`)
+   * - G7
+     - The detailed router can rip up and move the wires of held hop-input
+       nets, since dont_touch holds cells, not wires.
+     - low
+     - Borne out: after the reroute the hop input chain_in_data[359] missed
+       setup by 0.6 ps at SS in shift mode. Taken out with the repair.
+     - `runs/eighth_pass.rst`
+   * - G8
+     - The plan did not say that fillers go before legalization, or whether
+       the hop input registers are held. A resized hop register moves its
+       hold window.
+     - low
+     - Taken out with the repair (G4). Its run changed no hop register.
+     - `runs/eighth_pass.rst`
+   * - G9
+     - The first use's figures (11 cells, 22 nets) need the list behind
+       them, since a buffer that splits one net touches two.
+     - low
+     - The run record lists the 11 new buffers (9 on long wires, one clone
+       and one for slew).
+     - `runs/eighth_pass.rst`
+   * - G10
+     - A copy of the leaf buffer that drives only a few registers arrives
+       earlier than the leaf buffer's own part, and branch balancing does
+       not match the parts of one clock gate to each other.
+     - medium
+     - Accepted: the copies and the leaf buffer share one master and one
+       input net, and a trial on the seventh pass's placement put the
+       latest register of activation slot 0 19.3 ps after the slots' mean
+       (31.3 ps with the extra stage). "First part" and "centre" (the mean
+       of the part's registers) are now defined in the plan.
+     - top sign-off clocks (port skew)
+   * - G11
+     - The plan had no rule for a leaf net driven by a clock gate, and the
+       extra load that the copies put on the leaf buffer's input net is not
+       checked.
+     - medium
+     - Only nets driven by the tree builder's leaf buffers are cut, which
+       the plan now says. The input net's slew is judged by sign-off's
+       clock slew check.
+     - top sign-off clocks (slew)
+   * - G12
+     - The plan gave the port-register limit as 30 ps in two places and
+       50 ps in its budgets.
+     - medium
+     - Sign-off's limit is 50 ps, and the plan now gives 50 ps throughout.
+       Its 570 ps example uses the 30 ps setup uncertainty, which stands.
+     - top and slice sign-off clocks (port skew)

@@ -263,7 +263,9 @@ ring, test and reset pins sit on the south edge under the top column, and
 channels hold only clock and repair buffers. Each top port has a BUFx4
 buffer beside its pin, which drives the wire into the column; a wire longer
 than 120 um gets a buffer along it at global routing, since the estimates
-there read the longest activation wires 40% below their extracted slew. Slices route on
+there read the longest activation wires 40% below their extracted slew. The
+same repair aims a fifth below the slew limit (0.256 ns), with both corners
+loaded, and leaves the nets on slice pins to the hop budgets. Slices route on
 M1 to M5. The top routes signals up to M7. Its clock nets that drive no
 register route on M5 to M7, since on M6 and M7 alone their via stacks
 overflowed M5 in the column.
@@ -289,9 +291,13 @@ the channel from each column split to its two taps (3 to 6 um) stay on M5 at
 The top logic's tree stays inside the 30 um column, where the tree builder's
 clusters stretch along it. A leaf net whose registers span more than 90 um is
 cut at the widest gap between its registers along its longer side, and each
-part again until every part spans at most 90 um. Each part gets its own
-buffer at its centre on the leaf net, so that all parts stay one stage below
-the leaf buffer and the far registers keep their clock slew under the limit.
+part again until every part spans at most 90 um. Only nets driven by the
+tree builder's leaf buffers are cut, never a net driven by a clock gate. The
+leaf buffer keeps one part (the first that the cuts give) and moves to the
+mean of its registers, and every other part gets a copy of the leaf buffer at
+the mean of its own, driven from the leaf buffer's input net. All parts
+then stand at the depth of the other leaves below the same clock gate, and
+the far registers keep their clock slew under the limit.
 
 Every clock gate at both levels is the kit's SLVT ICGx4. The tree builder
 delays the ungated registers to match the gated branches, so the gate's own
@@ -301,8 +307,8 @@ Each slice builds its own tree below its tap. The SRAM clock pins take the
 clock ahead of the registers, because the macros need 50 ps of hold at every
 corner. The lead is set at FF, at least 35 ps there (about 60 ps at SS), and one
 hold buffer for each SRAM input is budgeted as well. The hop registers stay on
-the balanced tree, because the port registers must lie within 30 ps of their
-mean arrival and the hierarchy within 100 ps of skew. Hop hold is paid by a
+the balanced tree, because sign-off holds the port registers within 50 ps of
+their mean arrival and the hierarchy within 100 ps of skew. Hop hold is paid by a
 minimum delay of 30 ps from each slice input pin to its register at FF. Each
 slice port has a port buffer of the BUFx4 footprint, and timing repair keeps
 it.
@@ -353,7 +359,7 @@ Port timing
 ~~~~~~~~~~~
 
 Port delays count from the mean clock arrival at the block's own port
-registers, and those registers stay within 30 ps of that mean. With 500 ps of
+registers, and sign-off holds those registers within 50 ps of that mean. With 500 ps of
 insertion a budget measured from the clock pin would not be met: results would
 have to be valid at 1000 - 400 - 30 = 570 ps after the pin edge, which leaves
 70 ps after a 500 ps clock path. The integration notes therefore state that the

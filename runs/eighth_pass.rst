@@ -62,3 +62,69 @@ flat_setup and flat_hold left `signoff/pending`. The slice's own scan budget
 assembly the hops meet.
 
 The top layout picture `runs/top_final.png` was drawn again from this GDS.
+
+Slice repair after routing, tried and taken out
+-----------------------------------------------
+
+The slice's scan-enable tree missed setup by 25.4 ps at SS on 72 pins after
+the hop stage's full route, and two large buffers at the far end of a 27 um
+net through 74 scan-enable pins saw 0.333 ns of slew. A repair in the final
+stage (commit 5a669b7, `flow/common/slew_eco.tcl`) extracted the routed and
+filled slice on a copy, ran repair_design and repair_timing on that
+extraction with the hop and scan inputs held, legalized the new cells with
+every other cell locked, and routed again only the nets whose cells changed:
+
+.. code-block:: text
+
+   [INFO FLW-1021] slew repair: before
+   worst slack max -26.41
+   [INFO RSZ-0038] Inserted 10 buffers in 22 nets.
+   [INFO RSZ-0049] Cloned 1 instances.
+   [INFO FLW-1023] slew repair: after, on the extraction with estimates for new nets
+   worst slack max 1.17
+   [INFO FLW-1024] slew repair: 11 cells new, resized or moved; 22 nets routed again
+   [INFO DRT-0199]   Number of violations = 740.
+   ...
+   [INFO DRT-0199]   Number of violations = 1.
+
+The 11 new cells were 9 buffers on long scan-enable wires (wire10756 to
+wire10764), one clone (clone10766) and one slew buffer (load_slew10765); no
+port buffer or hop register changed. The router needed 31 minutes at 8
+threads (one stop on a pin without an access point, activations.active[772]
+SE, mended by route_again). The new routes came out far from the estimates:
+the threshold repair's extraction then read -77.1 ps at SS on 94 pins, and
+-22.9 ps on 32 after its 5 swaps. Sign-off's slack, electrical and routing
+checks on that slice (`--only slack,electrical,routing`) gave:
+
+.. code-block:: text
+
+   fail slew/func/SS: 26 pins over; worst decoder.u_header_unit.flag_bank[0]$_DFF_P_/SE 0.3489 ns (at most 0.32)
+   fail slew/func/FF: 29 pins over; worst decoder.u_header_unit.flag_bank[0]$_DFF_P_/SE 0.3768 ns (at most 0.32)
+   fail setup/func/SS: -0.022934 ns (at least 0), scan_en to decoder.u_header_unit.fresh_slot[37]$_DFF_P_/SE; 32 of 17971 endpoints miss
+   fail setup/shift/SS: -0.000643 ns (at least 0), chain_in_data[359] to chain.beat_data[359]$_DFF_P_/D; 1 of 12213 endpoints miss
+   fail rules/Metal_Spacing/M4: 1 ... banks.g_bank[1].header.read_data[0] and inst:banks.g_bank[0].header.sram at 62.004 44.184 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Seventh pass
+     - With the final-stage repair
+   * - setup at SS, func
+     - -25.4 ps (72 pins)
+     - -22.9 ps (32 pins)
+   * - setup at SS, shift
+     - met
+     - -0.6 ps (1 hop input)
+   * - slew over the limit
+     - 0.333 ns at SS (9 pins), 0.341 ns at FF (49)
+     - 0.349 ns at SS (26 pins), 0.377 ns at FF (29)
+   * - router markers
+     - 1
+     - 1
+
+The slew got worse and a hop input lost its setup, because the rerouted
+scan-enable nets, with up to 76 pins each, took longer paths than their
+placement estimates. The repair was taken out again and the final stage
+rebuilt the seventh pass's slice. A repair of this tree needs a buffer tree
+planned for it before routing, not an ECO on the routed slice.

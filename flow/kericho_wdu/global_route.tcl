@@ -38,7 +38,11 @@ set ::env(SKIP_ANTENNA_REPAIR) 1
 # the repair on the global routes also breaks every wire longer than 120 um.
 # Nets on slice pins are held for it: in a trial it put 219 buffers on the
 # hop nets of the 3-to-4 turn, 201 of them in the east margin, where those
-# nets already met their slew and their budgets.
+# nets already met their slew and their budgets. On the seventh pass two
+# fan-out nets of the placement's buffering (a BUFx5 driving 34 loads over
+# 90 um, a BUFx10 driving 76) still reached 0.320 ns at SS and 0.3202 ns at
+# FF after routing, so this repair also aims a fifth below the slew limit,
+# as the slice's repair at global routing does.
 if {[info commands ::stock_repair_design_helper] eq ""} {
   rename ::repair_design_helper ::stock_repair_design_helper
   proc ::repair_design_helper {} {
@@ -56,7 +60,7 @@ if {[info commands ::stock_repair_design_helper] eq ""} {
         }
       }
     }
-    log_cmd repair_design -max_wire_length 120 -verbose
+    log_cmd repair_design -max_wire_length 120 -slew_margin 20 -verbose
     foreach net $held {
       $net setDoNotTouch 0
     }

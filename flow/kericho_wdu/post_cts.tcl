@@ -131,7 +131,14 @@ puts [format "Tap spread at SS: %.1f ps before trim, %.1f ps after" $before $aft
 # cluster's registers in the lower half, 138 um from its farthest: 76.7 ps of
 # clock slew at TT. So a net is now cut at the widest gap between its
 # registers along its longer side, and each part again until every part
-# spans at most the same 90 um; every part gets a buffer on the leaf net.
+# spans at most the same 90 um. On the seventh pass every part got a buffer
+# on the leaf net, one stage below the leaf buffer, while the other leaves of
+# the same clock gate kept one stage less: the 6 port registers of activation
+# slot 0 behind such a buffer lay 52.5 ps from the port registers' mean at SS
+# (limit 50 ps), about 30 ps after the slot's other registers. Now the leaf
+# buffer keeps the first part, moved to its centre, and every other part gets
+# a copy of the leaf buffer on the leaf buffer's own input net, so that all
+# parts stand at the depth of the gate's other leaves.
 # Sinks {iterm x y} in parts of at most span um (half-perimeter), each part
 # cut at the widest gap along its longer side
 proc split_at_gaps {sinks span} {
@@ -173,7 +180,6 @@ proc split_at_gaps {sinks span} {
 }
 
 set split_span 90.0
-set split_cell BUFx12f_ASAP7_75t_SL
 set split_buffers {}
 set split_count 0
 foreach net [$block getNets] {
@@ -208,20 +214,28 @@ foreach net [$block getNets] {
   if {$width + $height <= $split_span} {
     continue
   }
-  set master [[ord::get_db] findMaster $split_cell]
+  set leaf [$driver getInst]
+  set master [$leaf getMaster]
+  set leaf_input [[$leaf findITerm A] getNet]
+  if {$leaf_input eq "NULL"} {
+    utl::error FLW 969 "[$leaf getName] has no input net"
+  }
   set parts [split_at_gaps $sinks $split_span]
   set index 0
   foreach part $parts {
-    set name clkbuf_split_${split_count}_$index
-    set buffer [odb::dbInst_create $block $master $name]
-    set part_net [odb::dbNet_create $block clknet_split_${split_count}_$index]
-    $part_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $part_net
-    foreach sink $part {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $part_net
+    if {$index == 0} {
+      set buffer $leaf
+    } else {
+      set buffer [odb::dbInst_create $block $master clkbuf_split_${split_count}_$index]
+      set part_net [odb::dbNet_create $block clknet_split_${split_count}_$index]
+      $part_net setSigType CLOCK
+      [$buffer findITerm A] connect $leaf_input
+      [$buffer findITerm Y] connect $part_net
+      foreach sink $part {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $part_net
+      }
     }
     set x [mean [lmap sink $part {lindex $sink 1}]]
     set y [mean [lmap sink $part {lindex $sink 2}]]
