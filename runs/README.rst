@@ -361,3 +361,25 @@ area without the SRAMs or slices.
      - 0 (0 router markers)
      - 4,993
      - `eighth_pass.rst`
+   * - eighth pass, slice repaired after routing in the final stage (taken out)
+     - slice
+     - 5a669b7
+     - GDS, sign-off of slack, electrical and routing only
+     - -22.9
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0 (1 router marker)
+     - not recorded
+     - `eighth_pass.rst`
+   * - eighth pass, top from its tree stage (leaf copies, slew margin)
+     - top
+     - fb9427d
+     - GDS, sign-off
+     - +19.9
+     - 0
+     - -3.9
+     - 0
+     - 0 (0 router markers)
+     - 4,994
+     - `eighth_pass.rst`

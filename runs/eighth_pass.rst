@@ -1,5 +1,5 @@
-Eighth pass: sign-off of the seventh pass's top, own checks, slice repair after routing
-=======================================================================================
+Eighth pass: seventh pass's top signed off, slice repair after routing, top rebuilt
+===================================================================================
 
 Sign-off of the seventh pass's top
 ----------------------------------
@@ -128,3 +128,99 @@ scan-enable nets, with up to 76 pins each, took longer paths than their
 placement estimates. The repair was taken out again and the final stage
 rebuilt the seventh pass's slice. A repair of this tree needs a buffer tree
 planned for it before routing, not an ECO on the routed slice.
+
+Top: leaf parts at the depth of their neighbours, slew margin at global routing
+-------------------------------------------------------------------------------
+
+The seventh pass's top missed two limits by little. Its 6 late port
+registers (activation slot 0, 52.5 ps from the mean at SS) sat behind the
+buffer that the leaf cut had put one stage below the leaf buffer, about 30 ps
+after the slot's other registers. Now the leaf buffer keeps one part and a
+copy of it, on its own input net, drives the other, so both parts stand at
+the depth of the slot's other leaves. A trial of the tree stage on the
+seventh pass's placement put the latest slot register 19.3 ps after the
+slots' mean at the stage's estimate, against 31.3 ps with the extra stage.
+The slew misses (0.320 ns at SS, 0.3202 ns at FF) were on two fan-out nets
+of the placement's buffering, and the repair at global routing now aims a
+fifth below the slew limit: it found 10 slew violations and 262 long wires
+and inserted 270 buffers (263 before), and hold repair inserted 249 buffers.
+
+The slice stayed as it was: its final stage, with the trial taken out, gave
+back the same database (the top's slice-view stage found its input
+unchanged). The top ran again from its tree stage at 8 threads (`make
+handoff`). Global routing ended with no overflow, detailed routing with no
+marker (10,925, 1,381, 906, 23, 0). The full sign-off and the own checks then
+ran (`make -j 2 signoff-top signoff-own SIGNOFF_FLAGS=--record` at commit
+fb9427d):
+
+.. code-block:: text
+
+   port_skew/func/SS/core_clk pass 0.040732 ns (at most 0.05), u_activation_ingress.g_slot[0].data_q[123]$_DFF_P_/CLK at 0.5427, mean 0.5019; 0 of 1758 port registers over
+   slew/func/SS pass 0 pins over; worst _30006_/B 0.2968 ns (at most 0.32)
+   slew/func/FF pass 0 pins over; worst _30006_/B 0.3054 ns (at most 0.32)
+   fail hold/func/FF: -0.003907 ns (at least 0), u_result_unit.result_fifo.g_row[2].row_q[8]$_DFF_P_/QN to u_result_unit.result_fifo.g_entry[14].entry_q[40]$_DFF_P_/D; 26 of 18700 endpoints miss, by 0.04951 ns in all
+   PASS  drc          3 of 3 items passed, 2414 s
+   SIGNOFF FAIL kericho_wdu (not signed off): 25 passed; failed: slack, clocks, electrical
+
+The run failed on the pending list as well as on hold: its two rows for port
+skew and slew had nothing left under them. Those rows were removed, a row
+for the hold miss was added, and sign-off's slack, clocks and electrical
+checks ran again (`--only slack,clocks,electrical`): clocks and electrical
+pass, slack is OPEN on the listed hold miss. Routing, LVS, the deck's DRC, IR
+drop (1.86% on VDD, 13 mV at u_slice4) and the other checks pass.
+
+The new miss is hold at FF on 26 register-to-register paths inside the result
+FIFO (24 into entry 14, 2 into entry 10). Entry 14's clock arrives 84 ps after
+row 2's at FF, through a leaf behind a 45.6 fF branch net
+(clkbuf_1_0_0_clknet_clock_tap_top), and the data path is one INVx1 of the
+slowest flavour, so the threshold repair had nothing to swap. The hold repair
+at global routing had left every endpoint at least 10.0 ps on its estimates;
+the routed clocks took about 14 ps of that. The seventh pass's top, with its
+other placement of repair buffers, met hold on the same paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top and assembly
+     - Seventh pass's top
+     - Eighth pass's top
+   * - setup at SS, hold at FF (sign-off)
+     - 3.8 ps, 1.7 ps
+     - 19.9 ps, -3.9 ps (26 endpoints)
+   * - port skew at SS (limit 50 ps)
+     - 52.5 ps (6 registers)
+     - 40.7 ps
+   * - slew at SS and FF (limit 0.32 ns)
+     - 0.320 ns, 0.3202 ns
+     - 0.297 ns, 0.305 ns
+   * - insertion, skew across the hierarchy (own checks)
+     - 591.6 ps, 89.8 ps
+     - 580.8 ps, 79.6 ps
+   * - flat hold at FF
+     - 1.7 ps
+     - -3.9 ps (the same 26 paths)
+   * - hold buffers, SLVT share
+     - 7.95%, 10.78%
+     - 7.95%, 10.78%
+   * - scan shift
+     - 4 of 4 (slice), 5 of 5 (top)
+     - 4 of 4 (slice), 5 of 5 (top)
+
+`own checks: FAILED` on flat_timing alone, for the same 26 hold paths at FF
+in both modes (every neighbour hop meets hold, at least 30.0 ps). The row
+flat_hold came back into `signoff/pending`. The top layout picture
+`runs/top_final.png` was drawn again from this GDS.
+
+What was not done
+-----------------
+
+The hold miss was not repaired. It needs delay cells on the 26 paths, or a
+later launch clock for the result FIFO's rows, on the routed top, and the top's
+detailed route takes about 45 minutes a run. The slice's scan-enable tree
+(setup -25.4 ps at SS, slew 0.333 ns) stays as the seventh pass left it: the
+ECO above made it worse, and a tree planned before routing, or a scan-enable
+budget taken from the assembly's arrival (as row F1 asks for the scan inputs),
+needs the slice built again from placement or synthesis. The slice's
+sign-off was not run again, since its database is the seventh pass's. The
+CI dry run (`.ci/run` on a clean clone, empty home) passed on commit
+fb9427d: 8 passed, 0 failed.

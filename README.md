@@ -11,7 +11,7 @@ cycle with two decode lanes per slice.
 
 ![Routed top level from its GDS: the top logic column on the west, eight slices with their SRAMs, and the M8/M9 mesh](runs/top_final.png)
 
-The picture is drawn from the seventh pass's GDS by `scripts/gds_picture.py`, as is `runs/slice_final.png`, the seventh pass's routed slice.
+The picture is drawn from the eighth pass's GDS by `scripts/gds_picture.py`, as is `runs/slice_final.png`, the seventh pass's routed slice (the eighth pass kept that slice).
 
 The specification is in `doc/plan.rst` (architecture, floorplan, clocking,
 budgets, outline) and `doc/interface.rst` (ports, beat formats, registers,
@@ -36,8 +36,8 @@ Figures from the named run. Before routing a figure is an estimate; SRAM
 figures rest on the kit's typical-only SRAM views and are estimates too. All
 slice rows come from the seventh pass (`runs/seventh_pass.rst`), whose hop
 stage repairs the whole slice on its extraction. The top and assembly rows
-come from the full sign-off and the own checks that ran on the seventh
-pass's top and slice (`runs/eighth_pass.rst`).
+come from the eighth pass's top, rebuilt from its tree stage on that slice,
+and from its full sign-off and the own checks (`runs/eighth_pass.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -53,18 +53,18 @@ pass's top and slice (`runs/eighth_pass.rst`).
 | Slice routing | no marker | 1 router marker (M4 spacing at an SRAM pin), LVS clean, the deck's DRC clean | same |
 | Slice static IR drop | at most 1% | 0.30% (2.1 mV), SRAMs at their full power, estimate | same |
 | Slice power | | 52.8 mW under the workload, estimate | same |
-| Every neighbour hop, flat, routed | setup and hold met | met: setup at least 320.3 ps at SS (top to u_slice0), hold at least 30.3 ps at FF | own checks, `runs/eighth_pass.rst` |
-| Flat setup and hold, routed | 0 | met in both modes: setup 3.8 ps at SS, hold 1.7 ps at FF | same |
+| Every neighbour hop, flat, routed | setup and hold met | met: setup at least 317.2 ps at SS (top to u_slice0), hold at least 30.0 ps at FF | own checks, `runs/eighth_pass.rst` |
+| Flat setup and hold, routed | 0 | setup met (17.3 ps at SS); hold -3.9 ps at FF in both modes on 26 endpoints of the top's result FIFO | same |
 | Eight tap arrivals | within 20 ps at SS | 4.9 ps (4.7 ps at FF), routed | same |
-| Insertion, corner pin to any flip-flop | at most 600 ps | 591.6 ps at SS | same |
-| Skew across the hierarchy | at most 100 ps | 89.8 ps at SS | same |
+| Insertion, corner pin to any flip-flop | at most 600 ps | 580.8 ps at SS | same |
+| Skew across the hierarchy | at most 100 ps | 79.6 ps at SS | same |
 | Hold buffers | under 8% of cell area | 7.95% of the assembly | `scripts/check_cells.tcl`, same |
 | SLVT share | at most 28% of cells | 10.78% of the assembly | same |
-| Top setup and hold, routed | 0 | met: setup 3.8 ps at SS, hold 1.7 ps at FF | top sign-off, same |
+| Top setup and hold, routed | 0 | setup met (19.9 ps at SS); hold -3.9 ps at FF on 26 endpoints inside the result FIFO | top sign-off, same |
 | DRC by the sign-off deck | no class beyond a stock block's | slice: clean; top: clean | slice sign-off (`runs/seventh_pass.rst`), top sign-off (`runs/eighth_pass.rst`) |
 | Top routing | no marker | no marker, LVS clean | top sign-off, `runs/eighth_pass.rst` |
 | Top static IR drop from the bumps | at most 2% | 1.86% (13.0 mV), 16 um bump pads, estimate | same, `runs/top_grid.rst` |
-| Top clocks and slew | port skew at most 50 ps, slew at most 0.32 ns | port skew 52.5 ps at SS on 6 of 1758 port registers; slew 0.320 ns at SS on 1 pin, 0.3202 ns at FF on 2 | top sign-off, `runs/eighth_pass.rst` |
+| Top clocks and slew | port skew at most 50 ps, slew at most 0.32 ns | met: port skew 40.7 ps at SS, slew 0.297 ns at SS and 0.305 ns at FF | top sign-off, `runs/eighth_pass.rst` |
 | Scan chains | every chain shifts | 4 of 4 in the routed slice, 5 of 5 in the routed top with the slices | `scripts/scan_shift.py`, `runs/eighth_pass.rst` |
 
 ## What is closed and what is open
@@ -72,35 +72,35 @@ pass's top and slice (`runs/eighth_pass.rst`).
 The seventh pass repaired the whole slice on its extraction in the hop
 stage and signed the slice off: SIGNOFF OPEN (24 passed; open: routing,
 slack, electrical), with hold, LVS and DRC met and 1 router marker left
-(`runs/seventh_pass.rst`). The top, rebuilt to GDS on that slice, had its
-full sign-off and the own checks afterwards (`runs/eighth_pass.rst`):
-SIGNOFF OPEN (26 passed; open: clocks, electrical), and every own check
-passed. Every miss stands in `signoff/pending` with its figure and cause.
+(`runs/seventh_pass.rst`). The eighth pass kept that slice and rebuilt the
+top from its tree stage: its full sign-off failed on hold and on two pending
+rows that had nothing left under them; with the rows renewed, slack is OPEN
+on one hold miss and clocks and electrical pass (`runs/eighth_pass.rst`).
+Every miss stands in `signoff/pending` with its figure and cause.
 
 Closed: the RTL of both levels against the reference model (bench, coverage
 of lines and branches at both levels, mutants, gate-level simulation of both
 levels from random power-up state), the RTL comparison and equivalence of
 both levels, crossings at both levels, the slice's hop inputs against their
 budgets, the slice's hold, LVS and DRC, IR drop, power, clock tree and
-output budget; the top's setup and hold, routing, LVS, the deck's DRC and IR
-drop from the bumps; and on the assembly flat setup and hold in both modes
+output budget; the top's setup, port skew, slew, routing, LVS, the deck's
+DRC and IR drop from the bumps; and on the assembly flat setup in both modes
 at both corners, every neighbour hop, insertion, skew across the hierarchy,
 tap matching, hold-buffer area (7.95%, close to its limit), SLVT share, the
 scan chains, and the outline.
 
 Open, in order of weight:
 
+- Top hold at FF: 26 register-to-register paths inside the result FIFO
+  miss by up to 3.9 ps (flat timing sees the same paths). Entry 14's clock
+  arrives 84 ps after row 2's, and the data path is one INVx1.
 - The slice's scan-enable tree at 1 GHz in mission mode: 72 pins miss setup
-  by up to 25.4 ps at SS against the slice's 500 ps input budget. The hop
-  stage's repair met them before its full route, and the new routes undid
-  it. In the assembly, where the top drives the scan enable, flat timing
-  meets setup. The slice's scan-input budget in its constraints does not
-  match the assembly's arrival (review row F1).
-- Slew: the slice has 9 pins over 0.32 ns at SS (0.333 ns) and 49 at FF
-  (0.341 ns) on the scan-enable tree; the top has 1 pin at 0.320 ns at SS
-  and 2 at 0.3202 ns at FF.
-- Top port skew: 6 of 1758 port registers lie 52.5 ps from the mean at SS
-  (limit 50 ps).
+  by up to 25.4 ps at SS against the slice's 500 ps input budget, and 9
+  pins at SS (0.333 ns) and 49 at FF (0.341 ns) exceed the slew limit. In the
+  assembly, where the top drives the scan enable, flat timing meets setup. A
+  repair after routing was tried and made it worse (`runs/eighth_pass.rst`).
+  The slice's scan-input budget in its constraints does not match the
+  assembly's arrival (review row F1).
 - The slice's last router marker, M4 spacing at a header SRAM pin.
 - The H-tree's 3 to 6 um hops across the channel stay on M5 (design review
   row D7); the trunk is on M7 (158.5 um).
