@@ -92,6 +92,11 @@ figure = "mac_rate_per_lane"
 value = "bench_macs_per_cycle / bench_lanes"
 min = 64.0
 
+# Outline fixed at RTL freeze: 693.58 x 317.52 um
+[[goal]]
+figure = "die_area_um2"
+max = 220230.0
+
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"

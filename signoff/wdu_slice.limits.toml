@@ -24,6 +24,11 @@ uncertainty_ns = [0.010, 0.030]
 [power]
 macro_mw = { fakeram_256x128 = 3.0, fakeram_256x64 = 1.8 }
 
+# Outline fixed at RTL freeze: 153.36 um square
+[[goal]]
+figure = "die_area_um2"
+max = 23520.0
+
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
