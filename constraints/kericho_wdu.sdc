@@ -28,8 +28,8 @@ if {[llength $typical_only]} {
 
 # Test controls
 if {$mode eq "shift"} {
-  # Scan shift holds the scan enable and the test mode high for the whole load and unload.
-  set_case_analysis 1 [get_ports scan_en]
+  # Shift holds the test mode high for the whole load and unload, which
+  # bypasses the reset synchronizers. The scan enable is timed below.
   set_case_analysis 1 [get_ports test_mode]
 } elseif {![info exists ::env(KERICHO_FLOW)]} {
   # Mission mode holds the scan enable, the test mode and the scan inputs low.
@@ -55,10 +55,12 @@ if {$mode eq "func" && [info exists ::env(KERICHO_FLOW)]} {
   set_input_delay {*}$core -min 0 $core_test
   set_input_delay {*}$ring -max 0 [get_ports {scan_in[4]}]
   set_input_delay {*}$ring -min 0 [get_ports {scan_in[4]}]
-  # Both signed-off modes hold scan_en and test_mode constant, so their own
-  # paths are timed in neither. They are freed here only for the scan paths
-  # behind them.
-  set_false_path -from [get_ports {scan_en test_mode}]
+  # The flow runs at the mission period, while the scan enable's setup is
+  # timed in shift mode on the shift clock. Its hold stays in the flow.
+  set_false_path -setup -from [get_ports scan_en]
+  # Both signed-off modes hold test_mode constant, so its own paths are
+  # timed in neither.
+  set_false_path -from [get_ports test_mode]
 }
 
 # Weight ingress, activations and results
@@ -96,6 +98,11 @@ set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set scan_out_max [expr {$mode eq "shift" ? 2000 : 250}]
 if {$mode eq "shift"} {
+  # The scan enable settles within 0.3 ns of the mean edge. Its tree takes
+  # about 0.5 ns to the ring domain's scan flops, which keeps those paths
+  # within the crossings' bound of one core period.
+  set_input_delay {*}$core -max 300 [get_ports scan_en]
+  set_input_delay {*}$core -min 0 [get_ports scan_en]
   set_input_delay {*}$core -max 2000 $core_scan_in
   set_input_delay {*}$core -min 0 $core_scan_in
   set_input_delay {*}$ring -max 2000 [get_ports {scan_in[4]}]

@@ -44,12 +44,16 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [slice_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [slice_lib_cells */fakeram*]
 
-# Test mode
+# Test controls
+# Mission mode holds both test controls low and shift mode holds test_mode
+# high, as the top does. Nothing in the slice reads test_mode. The layout
+# flow and the slice's timing views leave scan_en free instead, so that hold
+# repair also sees the scan paths and the views keep their arcs.
 if {$mode eq "shift"} {
-  # Scan shift holds the scan enable high, so every flop takes its SI input.
-  set_case_analysis 1 [slice_ports scan_en]
-  # Shift runs with test_mode high, which holds the clock gates open.
   set_case_analysis 1 [slice_ports test_mode]
+} elseif {![info exists ::env(KERICHO_FLOW)]} {
+  set_case_analysis 0 [slice_ports scan_en]
+  set_case_analysis 0 [slice_ports test_mode]
 }
 
 # Port drivers and loads
@@ -73,23 +77,37 @@ set_output_delay {*}$outside -max $hop_max $chain_outputs
 set_output_delay {*}$outside -min [expr {$hold_uncertainty - $hop_output_min}] $chain_outputs
 
 # Test ports
-# The enables switch only between shift and capture, but they are timed as
-# ordinary inputs in func mode so that every SE and SI path is repaired.
-set enables [concat [slice_ports scan_en] [slice_ports test_mode]]
-set_input_delay {*}$outside -max 500 $enables
-set_input_delay {*}$outside -min 0 $enables
+# Shift mode times the scan enable on the shift clock. The top takes it up
+# to 0.5 ns after its mean edge, and its scan-enable tree reaches the slices
+# within 1.5 ns at SS, so a slice gets 2 ns. The minimum stays 0, which also
+# covers slice 0 next to the top's port. In the flow the enable gets the
+# whole cycle, because it switches only between shift and capture.
+if {$mode eq "shift"} {
+  set_input_delay {*}$outside -max 2000 [slice_ports scan_en]
+  set_input_delay {*}$outside -min 0 [slice_ports scan_en]
+} elseif {[info exists ::env(KERICHO_FLOW)]} {
+  set enables [concat [slice_ports scan_en] [slice_ports test_mode]]
+  set_input_delay {*}$outside -max 0 $enables
+  set_input_delay {*}$outside -min 0 $enables
+}
 
+# Scan data in shift mode leaves a slice through a lockup latch that opens
+# at the falling edge, 5 ns, and reached the next slice 173 ps later at SS.
+# With 120 ps of wire and 60 ps of skew for the 3-to-4 turn, scan inputs get
+# 5.5 ns, and scan outputs must leave by 5.32 ns. Slice 0 takes its scan
+# inputs from the top's ports, which arrive earlier, so the minimum stays 0.
 set scan_inputs [slice_ports scan_in*]
 set scan_outputs [slice_ports scan_out*]
 if {$mode eq "shift"} {
-  set_input_delay {*}$outside -max 2000 $scan_inputs
+  set_input_delay {*}$outside -max 5500 $scan_inputs
   set_input_delay {*}$outside -min 0 $scan_inputs
-  set_output_delay {*}$outside -max 2000 $scan_outputs
+  set_output_delay {*}$outside -max 4680 $scan_outputs
   set_output_delay {*}$outside -min 0 $scan_outputs
 } else {
-  # Scan data leaves a slice through a lockup latch that opens half a cycle
-  # after the edge, so it reaches the next slice up to 600 ps after the mean
-  # edge; the output side keeps 250 ps for the wire and the neighbour's skew.
+  # Mission mode blocks the scan inputs at the held enable. In the flow the
+  # latch opens half a cycle after the edge, so scan data reaches the next
+  # slice up to 600 ps after the mean edge, and the output side keeps 250 ps
+  # for the wire and the neighbour's skew.
   set_input_delay {*}$outside -max 600 $scan_inputs
   set_input_delay {*}$outside -min 0 $scan_inputs
   set_output_delay {*}$outside -max 250 $scan_outputs

@@ -64,15 +64,12 @@ name = "core_clk"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# Mission mode holds both test controls low, and shift mode holds test_mode
+# high and times scan_en within the top's budget and tree
 [[timing.port]]
 name = "scan_en"
-input_ns = [0.0, 0.5]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]
-name = "test_mode"
-input_ns = [0.0, 0.5]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -87,7 +84,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 5.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -101,7 +98,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.0, 2.0]
+output_ns = [0.0, 4.68]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -55,6 +55,8 @@ module kericho_wdu_tb;
   logic         ring_out_ready = 1'b1;
   logic [47:0]  ring_out_data;
   logic [4:0]   scan_out;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
 
   kericho_wdu dut (
     .core_clk     (core_clk),
@@ -81,8 +83,8 @@ module kericho_wdu_tb;
     .ring_out_valid(ring_out_valid),
     .ring_out_ready(ring_out_ready),
     .ring_out_data(ring_out_data),
-    .scan_en      (1'b0),
-    .test_mode    (1'b0),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .scan_in      (5'b0),
     .scan_out     (scan_out)
   );
@@ -122,6 +124,11 @@ module kericho_wdu_tb;
     if (errors <= MAX_ERRORS)
       $display("ERROR at %0t ns: %s", $realtime, text);
   endfunction
+
+  // Every functional run keeps the test controls low, as mission mode does
+  always @(posedge core_clk)
+    if (dut.scan_en !== 1'b0 || dut.test_mode !== 1'b0)
+      fail($sformatf("scan_en %b and test_mode %b must be low in a functional run", dut.scan_en, dut.test_mode));
 
   initial begin
     #(WATCHDOG_NS);

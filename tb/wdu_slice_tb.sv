@@ -48,6 +48,8 @@ module wdu_slice_tb;
   logic         chain_out_psum_error;
   logic [31:0]  chain_out_psum;
   logic [3:0]   scan_out;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
 
   wdu_slice dut (
     .core_clk            (core_clk),
@@ -71,8 +73,8 @@ module wdu_slice_tb;
     .chain_out_psum_valid(chain_out_psum_valid),
     .chain_out_psum_error(chain_out_psum_error),
     .chain_out_psum      (chain_out_psum),
-    .scan_en             (1'b0),
-    .test_mode           (1'b0),
+    .scan_en             (scan_en),
+    .test_mode           (test_mode),
     .scan_in             (4'b0),
     .scan_out            (scan_out)
   );
@@ -97,6 +99,11 @@ module wdu_slice_tb;
     if (errors <= MAX_ERRORS)
       $display("ERROR at %0t ns: %s", $realtime, text);
   endfunction
+
+  // Every functional run keeps the test controls low, as mission mode does
+  always @(posedge core_clk)
+    if (dut.scan_en !== 1'b0 || dut.test_mode !== 1'b0)
+      fail($sformatf("scan_en %b and test_mode %b must be low in a functional run", dut.scan_en, dut.test_mode));
 
   initial begin
     #(20.0 * SLOTS * period);

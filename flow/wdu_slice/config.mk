@@ -11,6 +11,8 @@ export DESIGN_NICKNAME = wdu_slice
 export VERILOG_FILES = $(addprefix $(SLICE_ROOT)/,$(shell python3 -c \
   "import json; print(' '.join(json.load(open('$(SLICE_ROOT)/designs/wdu_slice.json'))['files']))"))
 export SDC_FILE = $(SLICE_ROOT)/constraints/wdu_slice.sdc
+# The SDC leaves the test controls free for the flow's repairs
+export KERICHO_FLOW = 1
 export SYNTH_HDL_FRONTEND = slang
 
 # SRAM macros
