@@ -55,7 +55,7 @@ slice-steps:
 slice-place: slice-floorplan
 	$(STAGE) --stamp $(SLICE_STAMPS)/place --outputs $(SLICE_RESULTS)/3_place.odb \
 	  --inputs $(SLICE_STAMPS)/floorplan $(SLICE_FLOW)/config.mk $(addprefix $(SLICE_FLOW)/,hop_registers.tcl \
-	  scan_stitch.tcl) flow/common/scan_chains.tcl \
+	  scan_stitch.tcl) flow/common/scan_chains.tcl flow/common/scan_enable_tree.tcl \
 	  --run "$(SLICE_ORFS) clean_place && $(SLICE_ORFS) do-place"
 
 slice-check: slice-place

@@ -107,4 +107,13 @@ add_lockup $block scan_lockup_4 DLLx1_ASAP7_75t_L [[$block findBTerm ring_clk] g
 add_port_buffer $block scan_out_buffer_4 BUFx4_ASAP7_75t_L $out_net
 utl::info FLW 936 "scan chain 4: [llength $ordered] ring flops"
 
+# Scan-enable tree, over the top's scan flops and the eight slice pins
+source $::env(KERICHO_ROOT)/flow/common/scan_enable_tree.tcl
+build_scan_enable_tree scan_en {
+  {BUFx6f_ASAP7_75t_L 24 24}
+  {BUFx12f_ASAP7_75t_L 8 60}
+  {BUFx16f_ASAP7_75t_L 8 120}
+  {BUFx16f_ASAP7_75t_L 4 240}
+}
+
 global_connect

@@ -34,4 +34,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Scan-enable tree
+source $::env(SLICE_ROOT)/flow/common/scan_enable_tree.tcl
+build_scan_enable_tree scan_en {
+  {BUFx6f_ASAP7_75t_L 24 24}
+  {BUFx12f_ASAP7_75t_L 8 60}
+  {BUFx16f_ASAP7_75t_L 8 120}
+}
+
 global_connect

@@ -77,7 +77,11 @@ proc sram_plan {block} {
   set channel_west [expr {$east + $width}]
   set stack [{*}$snap [expr {$channel_west + $header_channel}]]
   lappend places [list [lindex $header 0] $stack $y0 R0]
-  lappend places [list [lindex $header 1] $stack [expr {$y0 + [$header_master getHeight]}] R0]
+  # The upper header's lowest pin lies 48 nm above its edge, and the router's
+  # access to it broke M4 spacing to the lower header when the two abutted.
+  # Six M4 tracks between them keep the pins on track and clear that rule.
+  set header_gap [expr {round(0.288 * $dbu)}]
+  lappend places [list [lindex $header 1] $stack [expr {$y0 + [$header_master getHeight] + $header_gap}] R0]
   lappend channels [list header $channel_west $y0 $stack $top $header_nets $header_channel]
 
   # Bank 1 pair
