@@ -255,6 +255,104 @@ if {[llength $split_buffers]} {
 }
 utl::info FLW 968 "$split_count long leaf nets split"
 
+# Clock gates that exchange data
+# The result FIFO's rows load its entries through a single inverter, so their
+# registers must share as much of the clock path as possible. The tree builder
+# splits the top's clock gates into two branches by position alone, and on the
+# eighth pass six FIFO gates hung from the branch that also serves the weight
+# and scale gates 150 um away. Routed, that branch came out about 20 ps later
+# against the other one than estimated. Every gate of a listed group is
+# therefore moved to the nearest leaf buffer of the branch that drives most of
+# the group.
+set shared_gate_groups {u_result_unit.result_fifo.g_*}
+
+proc clock_driver {inst pin_name} {
+  set input [$inst findITerm $pin_name]
+  if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+    return NULL
+  }
+  return [[[$input getNet] getFirstOutput] getInst]
+}
+
+proc clock_loads {inst} {
+  set loads {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return $loads
+}
+
+foreach pattern $shared_gate_groups {
+  set branches {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || ![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set leaf [clock_driver $inst CLK]
+    if {$leaf eq "NULL" || ![string match clkbuf_leaf_* [$leaf getName]]} {
+      utl::error FLW 970 "clock gate [$inst getName] is not driven by a leaf buffer of the tree builder"
+    }
+    dict lappend branches [clock_driver $leaf A] $inst
+  }
+  if {![dict size $branches]} {
+    utl::error FLW 970 "no clock gate matches $pattern"
+  }
+
+  set branch NULL
+  set most 0
+  dict for {candidate gates} $branches {
+    if {[llength $gates] > $most} {
+      set branch $candidate
+      set most [llength $gates]
+    }
+  }
+  set leaves {}
+  foreach inst [clock_loads $branch] {
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+      lappend leaves $inst
+    }
+  }
+  if {![llength $leaves]} {
+    utl::error FLW 970 "[$branch getName] drives no leaf buffer"
+  }
+
+  set moved 0
+  dict for {other gates} $branches {
+    if {$other eq $branch} {
+      continue
+    }
+    foreach gate $gates {
+      lassign [$gate getLocation] gate_x gate_y
+      set nearest NULL
+      set nearest_distance inf
+      foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$distance < $nearest_distance} {
+          set nearest $leaf
+          set nearest_distance $distance
+        }
+      }
+      set old_leaf [clock_driver $gate CLK]
+      set clock [$gate findITerm CLK]
+      $clock disconnect
+      $clock connect [[$nearest findITerm Y] getNet]
+      incr moved
+      utl::info FLW 958 [format "%s moved from %s to %s (%.1f um)" [$gate getName] [$old_leaf getName] \
+        [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
+      if {![llength [clock_loads $old_leaf]]} {
+        set old_net [[$old_leaf findITerm Y] getNet]
+        odb::dbInst_destroy $old_leaf
+        odb::dbNet_destroy $old_net
+      }
+    }
+  }
+  utl::info FLW 958 [format "%s: %d clock gates under %s, %d moved there" $pattern \
+    [expr {$most + $moved}] [$branch getName] $moved]
+}
+
 # Branches of the top logic
 # The tree builder balances neither the clock gates' branches against the
 # ungated registers nor against each other. On the routed top of the first
@@ -373,6 +471,60 @@ dict for {key times} [register_groups] {
 }
 utl::info FLW 966 [format "%d branch delay buffers, group means %.1f to %.1f ps at SS" \
   [llength $branch_buffers] [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+
+# Shared groups, closer
+# The branch tolerance above leaves a FIFO row up to 18 ps ahead of the
+# entries it loads, which hold at FF cannot afford. Within a listed group
+# every gate more than half a step below the group's latest mean takes an
+# SLVT delay buffer (about 16 ps at SS). The target is fixed before the first
+# round, so that a lifted gate cannot raise it.
+set shared_tolerance 7.0
+set shared_cell BUFx4f_ASAP7_75t_SL
+set shared_rounds 3
+set shared_count 0
+
+proc shared_means {pattern} {
+  set means {}
+  dict for {key times} [register_groups] {
+    lassign $key kind inst
+    if {$kind eq "gate" && [string match $pattern [$inst getName]]} {
+      dict set means $inst [mean $times]
+    }
+  }
+  return $means
+}
+
+foreach pattern $shared_gate_groups {
+  set means [shared_means $pattern]
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set before [expr {$target - [tcl::mathfunc::min {*}[dict values $means]]}]
+  set shared_buffers {}
+  for {set round 0} {$round < $shared_rounds} {incr round} {
+    set added {}
+    dict for {inst time} $means {
+      if {$time < $target - $shared_tolerance} {
+        lappend added [insert_ahead $block $inst CLK $shared_cell clock_shared_delay_$shared_count]
+        incr shared_count
+      }
+    }
+    if {![llength $added]} {
+      break
+    }
+    lappend shared_buffers {*}$added
+    global_connect
+    legalize_held $added
+    estimate_parasitics -placement
+    set means [shared_means $pattern]
+  }
+  foreach buffer $shared_buffers {
+    $buffer setDoNotTouch 1
+    [[$buffer findITerm Y] getNet] setDoNotTouch 1
+  }
+  set values [dict values $means]
+  utl::info FLW 959 [format "%s: %d delay buffers, gate means %.1f to %.1f ps at SS (spread %.1f ps, %.1f before)" \
+    $pattern [llength $shared_buffers] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+    [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] $before]
+}
 
 # Top logic against the slices
 # The top registers meet slices 0 and 7 at the chain ends and count in the

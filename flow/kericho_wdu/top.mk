@@ -35,7 +35,7 @@ top-abstract:
 	$(STAGE) --stamp $(TOP_STAMPS)/slice_views --outputs $(SLICE_VIEWS) \
 	  --inputs $(SLICE_DB) $(KERICHO_ROOT)/constraints/wdu_slice.sdc $(KERICHO_ROOT)/flow/common/abstract.tcl \
 	  --run "cd $(KERICHO_ROOT) && for corner in slow typical fast; do \
-	  ABSTRACT_DB=$(SLICE_DB) ABSTRACT_SDC=$(KERICHO_ROOT)/constraints/wdu_slice.sdc ABSTRACT_CELL=wdu_slice \
+	  KERICHO_FLOW=1 ABSTRACT_DB=$(SLICE_DB) ABSTRACT_SDC=$(KERICHO_ROOT)/constraints/wdu_slice.sdc ABSTRACT_CELL=wdu_slice \
 	  ABSTRACT_CORNER=\$$corner ABSTRACT_DIR=$(SLICE_ABSTRACT) \
 	  ABSTRACT_LIBS='$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib' \
 	  openroad -exit -no_init -threads 4 $(KERICHO_ROOT)/flow/common/abstract.tcl || exit 1; done"
@@ -64,7 +64,7 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(STAGE) --stamp $(TOP_STAMPS)/place --outputs $(TOP_RESULTS)/3_place.odb \
 	  --inputs $(TOP_STAMPS)/floorplan $(TOP_FLOW)/config.mk $(addprefix $(TOP_FLOW)/,global_place.tcl port_buffers.tcl scan_stitch.tcl place_report.tcl \
-	  place_image.py) $(KERICHO_ROOT)/flow/common/scan_chains.tcl \
+	  place_image.py) $(KERICHO_ROOT)/flow/common/scan_chains.tcl $(KERICHO_ROOT)/flow/common/scan_enable_tree.tcl \
 	  --run "$(TOP_ORFS) clean_place && $(TOP_ORFS) do-place && \
 	  $(PYTHON_EXE) $(TOP_FLOW)/place_image.py $(TOP_RESULTS)/3_place.def \
 	  $(TOP_WORK)/kericho_wdu_placed.png $(addprefix --lef ,$(TOP_IMAGE_LEFS))"
@@ -101,9 +101,22 @@ top-route: top-cts
 	  --inputs $(TOP_STAMPS)/cts $(TOP_FLOW)/config.mk $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/trunk_guides.tcl \
 	  --run "$(TOP_ORFS) clean_route && $(TOP_ORFS) SKIP_REPORT_METRICS=1 do-route"
 
-top-final: top-route
+# Delay cells at the hold misses that the routed clocks leave. The stage
+# reads the router's filled database and writes the one the final stage reads.
+.PHONY: top-hold-eco
+top-hold-eco: top-route
+	$(STAGE) --stamp $(TOP_STAMPS)/hold_eco \
+	  --outputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/hold_eco/report.txt \
+	  --inputs $(TOP_STAMPS)/route $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_FLOW)/config.mk \
+	  $(KERICHO_ROOT)/constraints/kericho_wdu.sdc $(TOP_FLOW)/hold_eco.tcl $(TOP_FLOW)/hold_eco_table.tcl \
+	  $(addprefix $(KERICHO_ROOT)/,scripts/hold_eco.py scripts/vt_swap.py flow/common/vt_swap.tcl \
+	  flow/common/route_again.tcl flow/common/extract_copy.tcl) \
+	  --run "$(TOP_ORFS) SKIP_REPORT_METRICS=1 HOLD_ECO_SLICE_VIEWS=$(SLICE_ABSTRACT) \
+	  run RUN_SCRIPT=$(TOP_FLOW)/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_hold_eco"
+
+top-final: top-hold-eco
 	$(STAGE) --stamp $(TOP_STAMPS)/final --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds \
-	  --inputs $(TOP_STAMPS)/route $(TOP_FLOW)/config.mk $(TOP_FLOW)/final.tcl $(TOP_FLOW)/layer_rc.tcl $(SLICE_RESULTS)/6_final.gds \
+	  --inputs $(TOP_STAMPS)/hold_eco $(TOP_FLOW)/config.mk $(TOP_FLOW)/final.tcl $(TOP_FLOW)/layer_rc.tcl $(SLICE_RESULTS)/6_final.gds \
 	  $(addprefix $(KERICHO_ROOT)/,flow/common/vt_eco.tcl flow/common/vt_swap.tcl flow/common/extract_copy.tcl scripts/vt_swap.py) \
 	  --run "mkdir -p $(SLICE_ABSTRACT) && cp $(SLICE_RESULTS)/6_final.gds $(SLICE_GDS) && \
 	  $(TOP_ORFS) clean_finish && $(TOP_ORFS) SKIP_REPORT_METRICS=1 do-finish && $(TOP_ORFS) do-gds"

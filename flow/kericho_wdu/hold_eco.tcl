@@ -1,0 +1,202 @@
+# Hold ECO on the routed top
+#
+# The routed clocks can take a few ps of the hold that the repair at global
+# routing left on its estimates, on paths where no cell can change flavour
+# (one INVx1 of the slowest flavour between two result FIFO registers). So
+# the filled database is extracted on a copy, timed one corner and mode a
+# session as sign-off does, and a delay cell goes in at each endpoint below
+# the margin. Only the new cells are legalised and only their nets are
+# routed again; then the layout is extracted and timed once more, and the
+# stage stops on any miss or router marker.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(KERICHO_ROOT)/flow/common/route_again.tcl
+source $::env(KERICHO_ROOT)/flow/kericho_wdu/hold_eco_table.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+
+set root $::env(KERICHO_ROOT)
+set dir $::env(RESULTS_DIR)/hold_eco
+file delete -force $dir
+file mkdir $dir
+# Margins in ps, for the new wires, which are chosen on estimates
+set hold_margin 3.0
+set setup_margin 3.0
+set route_iterations 20
+# Both checks read one copy of the constraints, taken as the stage starts
+file copy -force $root/constraints/kericho_wdu.sdc $dir/kericho_wdu.sdc
+set helper [list python3 $root/scripts/hold_eco.py --slice-views $::env(HOLD_ECO_SLICE_VIEWS) --sdc $dir/kericho_wdu.sdc \
+  --hold-margin $hold_margin --setup-margin $setup_margin --jobs $::env(NUM_CORES) --threads 1]
+set times {}
+
+proc hold_eco_extract {dir stem} {
+  write_db $dir/$stem.odb
+  exec env EXTRACT_DB=$dir/$stem.odb EXTRACT_SPEF=$dir/$stem.spef openroad -exit -no_init -no_splash \
+    -threads $::env(NUM_CORES) $::env(KERICHO_ROOT)/flow/common/extract_copy.tcl > $dir/${stem}_extract.log 2>&1
+}
+
+proc hold_eco_time {name start} {
+  global times
+  dict set times $name [expr {([clock milliseconds] - $start) / 60000.0}]
+  utl::info FLW 1041 [format "hold ECO: %s took %.1f min" $name [dict get $times $name]]
+}
+
+# Extraction and the choice of cells
+# Extraction drops the router's patches from the database it runs on, so it
+# works on a copy.
+set start [clock milliseconds]
+hold_eco_extract $dir routed
+hold_eco_time "extraction before" $start
+
+set start [clock milliseconds]
+if {[catch {exec {*}$helper choose --odb $dir/routed.odb --spef $dir/routed.spef --out $dir \
+             > $dir/choose.log 2>@1} message]} {
+  utl::error FLW 1042 "hold ECO: the choice failed ($message), see $dir/choose.log"
+}
+hold_eco_time "sessions before and choice" $start
+set choices {}
+if {[file exists $dir/choices.txt]} {
+  set file [open $dir/choices.txt]
+  foreach line [split [string trim [read $file]] \n] {
+    if {$line ne ""} {
+      lappend choices [split $line \t]
+    }
+  }
+  close $file
+}
+utl::info FLW 1043 "hold ECO: [llength $choices] delay cells chosen, see $dir/choice.txt"
+
+set block [ord::get_db_block]
+set drc_report $::env(REPORTS_DIR)/5_4_hold_eco_drc.rpt
+file delete -force $drc_report
+if {[llength $choices]} {
+  # Insertion
+  set start [clock milliseconds]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  remove_fillers
+  source $::env(FASTROUTE_TCL)
+  # The routing stage's capacity (global_route.tcl)
+  set_global_routing_layer_adjustment M3 0.15
+  set_global_routing_layer_adjustment M5 0.15
+  set_global_routing_layer_adjustment M7 0.15
+  global_route -start_incremental
+
+  set nets {}
+  set added {}
+  foreach choice $choices {
+    lassign $choice pin_name master name
+    if {[$block findInst $name] ne "NULL"} {
+      utl::error FLW 1044 "hold ECO: an instance $name is there already"
+    }
+    set pin [get_pins $pin_name]
+    set driven [[sta::sta_to_db_pin $pin] getNet]
+    set inst [$block findInst [hold_eco_insert $pin $master $name]]
+    set output [[$inst findITerm Y] getNet]
+    # The resizer appends a number to the names it is given
+    $inst rename $name
+    if {[$block findNet ${name}_net] eq "NULL"} {
+      $output rename ${name}_net
+    }
+    lappend added $inst
+    foreach net [list $driven $output] {
+      dict set nets [$net getName] $net
+    }
+  }
+  global_connect
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        utl::error FLW 1045 "hold ECO: [$inst getName] [[$iterm getMTerm] getName] has no supply net"
+      }
+    }
+  }
+
+  # Only the new cells move: everything else is locked around the legaliser
+  # and gets its own status back after it.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {$inst in $added || [$inst getPlacementStatus] ni {PLACED FIRM}} {
+      continue
+    }
+    lappend held [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach entry $held {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
+  check_placement -verbose
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      incr moved
+    }
+  }
+  if {$moved} {
+    utl::error FLW 1046 "hold ECO: legalisation moved or changed $moved cells of the routed layout"
+  }
+  foreach inst $added {
+    lassign [$inst getLocation] x y
+    utl::info FLW 1047 [format "hold ECO: %s %s at %.3f %.3f um" [$inst getName] [[$inst getMaster] getName] \
+      [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+  }
+  hold_eco_time "insertion and legalisation" $start
+
+  # Incremental route of the changed nets
+  set start [clock milliseconds]
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 1048 "hold ECO: [dict size $nets] nets routed again"
+  global_route -end_incremental -allow_congestion
+  hold_eco_time "global route" $start
+
+  set start [clock milliseconds]
+  route_again $drc_report [list -droute_end_iter $route_iterations -verbose 1]
+  hold_eco_time "detailed route" $start
+
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+} else {
+  set file [open $drc_report w]
+  close $file
+}
+
+# The check on the new routes
+set start [clock milliseconds]
+hold_eco_extract $dir rerouted
+hold_eco_time "extraction after" $start
+set start [clock milliseconds]
+set status [catch {exec {*}$helper verdict --odb $dir/rerouted.odb --spef $dir/rerouted.spef --out $dir \
+                     --before $dir/before/measure.json --drc $drc_report --report $dir/check.txt \
+                     {*}[expr {[llength $choices] ? [list --choices $dir/choices.txt] : {}}] \
+                     > $dir/check.log 2>@1} message]
+hold_eco_time "sessions after" $start
+
+set file [open $dir/report.txt w]
+foreach name {choice.txt check.txt} {
+  if {[file exists $dir/$name]} {
+    set stream [open $dir/$name]
+    puts $file [read $stream]
+    close $stream
+  }
+}
+puts $file "Stage run time:"
+dict for {name minutes} $times {
+  puts $file [format "  %-28s %6.1f min" $name $minutes]
+}
+close $file
+if {$status} {
+  utl::error FLW 1049 "hold ECO: the check after the reroute failed ($message), see $dir/report.txt"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
+utl::info FLW 1050 "hold ECO: passed, see $dir/report.txt"
