@@ -29,7 +29,13 @@ buffer on every top wire over 120 um. Rows G1 to G12 come from a review of
 the eighth pass's changes with only the requirements and the changed plan:
 a repair of the routed slice on its extraction in the final stage (tried
 once and taken out), parts of a cut leaf net driven by copies of the leaf
-buffer, and a 20% slew margin in the top's repair at global routing. The last column names the test or run that covers
+buffer, and a 20% slew margin in the top's repair at global routing. Rows H1
+to H10 come from a review of the ninth pass's changes with only the
+requirements and the changed plan: the test controls held low in mission
+mode and the scan enable timed in shift mode at both levels, scan-enable
+trees built by location, the upper header SRAM set 0.288 um apart, the
+result FIFO's clock gates on one branch, and a hold ECO stage on the routed
+top. The last column names the test or run that covers
 the row, or says that it is still open.
 
 Bench runs are runs of the top-level testbench (`tb/kericho_wdu_tb.sv`), named
@@ -690,3 +696,96 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
      - Sign-off's limit is 50 ps, and the plan now gives 50 ps throughout.
        Its 570 ps example uses the 30 ps setup uncertainty, which stands.
      - top and slice sign-off clocks (port skew)
+   * - H1
+     - The scan enable reaches the ring domain's scan flip-flops, and shift
+       mode bounds those paths only by the crossings' maximum delay, so its
+       change between shift and capture is checked against no `ring_clk`
+       edge.
+     - high
+     - Open. Timing the enable against `ring_clk` as well makes its paths into
+       the core domain crossings of their own, which the one-period bound
+       then fails (0.3 ns of budget and about 0.9 ns of tree to slices 3 and
+       4). The integration notes ask for the enable to settle within 0.3 ns
+       of the core edge, and a tester must keep `ring_clk` quiet while it
+       changes.
+     - open
+   * - H2
+     - The plan gave the slice's scan ports no constraints for mission mode,
+       where the lockup latches still drive the scan outputs.
+     - high
+     - The constraints have them: in mission mode the scan inputs get 600 ps
+       and the scan outputs must leave by 720 ps after the mean edge (250 ps
+       of output budget), which the latch opening at 500 ps meets. The plan
+       now says so. Sign-off's mission mode holds `scan_en` low, so only the
+       flow times the scan inputs there.
+     - slice sign-off sdc and constrained checks; flat timing in func mode
+   * - H3
+     - The flows' mission mode gives the scan enable the whole cycle, which
+       the top cannot meet with about 0.9 ns of tree to the slices.
+     - medium
+     - The top's flow constraints take the enable's setup out of mission
+       mode (a false path for setup only, with its reason), so repair does
+       not work on it. The slice's flow gives it the whole cycle, which its
+       four levels of tree meet by far. The plan now says so.
+     - top flow logs; flat timing in shift mode
+   * - H4
+     - The top's bisection tree leaves its upper nets long, since the slice
+       pins stand 163 um apart: the root net can span the die, with a slew
+       of about 1 ns unbuffered.
+     - medium
+     - Partly sound: the repair at placement buffers those nets (a trial on
+       the eighth pass's placement put 55 buffers on 52 long nets and took
+       the enable to the farthest slice in about 0.93 ns at SS). The upper
+       levels are therefore repeated by repair, not by the tree. Open: a
+       spine with its own repeaters was not built.
+     - top placement log; top sign-off slew; flat timing in shift mode
+   * - H5
+     - The 0.3 ns budget counts from the mean edge, and the crossings' bound
+       would count from the clock pin.
+     - medium
+     - The crossings' maximum delay ignores clock latency, so the bound
+       counts from the mean edge as the budget does: 0.3 ns and about
+       0.5 ns of tree leave 0.2 ns of the 1 ns.
+     - flat timing and top sign-off in shift mode
+   * - H6
+     - The FIFO gates' trim adds one 16 ps step to any gate more than 7 ps
+       behind, so it can overshoot, and it trims estimates at SS while the
+       eighth pass's miss came from routed delays at FF.
+     - low
+     - Sound in part: the trim runs against a target fixed before its first
+       round, so it stops. A trial at global routing put the row-to-entry
+       hold at FF at 29.2 ps (10.3 ps before). What routing leaves is the
+       hold ECO stage's.
+     - top tree stage log (FLW-0959); top sign-off hold at FF
+   * - H7
+     - The hold ECO stage had no stated scope, and could add cells on hop
+       nets in the channels or on clock nets, outside the hold-buffer count.
+     - low
+     - The stage works only on the top's failing hold endpoints in its own
+       sign-off sessions. Its delay cells are HB cells, which the hold-buffer
+       check counts.
+     - hold ECO stage report; own check hold_area
+   * - H8
+     - Minimum delays were not stated for the scan enable in shift mode, nor
+       the top's scan and reset port budgets, and slice 0's minimum of 0 is
+       counted from its own mean edge.
+     - low
+     - The constraints set every minimum explicitly (0 for the scan enable at
+       both levels, 0 for the scan ports, and a bound of one core period on
+       the resets). Slice 0's scan inputs keep their hold cells for the few
+       ps between the two mean edges.
+     - sign-off sdc check at both levels; flat timing at FF
+   * - H9
+     - The header stack is now 86.29 um tall with its halo, and 0.288 um is
+       no multiple of the 0.27 um row.
+     - low
+     - Rows stop at the macros' 2 um halo, so no row or rail stands in the
+       gap. The logic band keeps its pin band, which starts at 92.5 um.
+     - slice floorplan check in CI; slice DRC and routing at sign-off
+   * - H10
+     - A 0.3 ns budget for the scan enable asks the chip for a retiming
+       flip-flop beside each front end, which the integration notes did not
+       say.
+     - low
+     - The integration notes now state the 0.3 ns window. Open with H1.
+     - open

@@ -13,7 +13,8 @@ result pins are on the west edge (M4 and M6), and the ring, test, reset and
 clock pins on the south edge under the top column, with `core_clk` at the
 southwest corner. Signals route up to M7 inside the block. M8 and M9 carry the
 power mesh, which the package feeds through bumps on a 50 um grid for each
-rail. The outline is fixed at RTL freeze, which has not been declared yet.
+rail. The outline was fixed at the RTL freeze (commit e72aa4d), and sign-off
+holds the block to it (at most 220,230 um2, and 23,520 um2 for the slice).
 
 Clocks and port timing
 ----------------------
@@ -56,8 +57,12 @@ Scan
 
 Five chains: chains 0 to 3 on `core_clk` run through all eight slices in
 chain order and then through the top logic, and chain 4 holds the `ring_clk`
-flip-flops. `scan_en` and `test_mode` are held at 1 during shift and at 0 in
-mission mode. Chain `c` (0 to 3) enters slice 0 straight from `scan_in[c]`,
+flip-flops. `test_mode` is held at 1 for the whole scan test and at 0 in
+mission mode. `scan_en` is held at 0 in mission mode. In scan test it is
+high for the shift cycles and low for capture, and each change must settle
+at the pin within 0.3 ns after the mean clock edge of our registers, because
+its paths into the `ring_clk` flip-flops are crossings that the sign-off
+bounds at one core period. Chain `c` (0 to 3) enters slice 0 straight from `scan_in[c]`,
 holds 1,437 or 1,438 flip-flops in each slice and then about 1,746 of the
 top's flip-flops, about 13,250 in all, and leaves through an output buffer
 at `scan_out[c]`. Chain 4 holds the 95 ring flip-flops and ends in a lockup

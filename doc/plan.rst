@@ -166,8 +166,20 @@ leaves reset 15 cycles after slice 0. The top stretches a core reset to at least
 the reset bit comes back from slice 7, so no stale row sum is taken and no port
 opens while a slice is still in reset.
 
-Two modes are signed off. `func` is mission mode. `shift` is scan shift at
-100 MHz on both clocks, with `scan_en` and `test_mode` held at 1. Every
+Two modes are signed off. `func` is mission mode, with `scan_en` and
+`test_mode` held at 0. `shift` is scan shift at 100 MHz on both clocks, with
+`test_mode` held at 1 and `scan_en` timed as an input on the shift clock, so
+that its own change between shift and capture is timed. The top takes
+`scan_en` up to 0.3 ns after its mean edge. It also reaches the ring domain's
+scan flip-flops, and those paths are crossings bounded by one core period,
+of which the top's scan-enable tree takes about 0.5 ns. Each slice takes
+`scan_en` up to 2 ns after its own mean edge, which covers the top's budget
+and its tree across the die (about 0.9 ns to the farthest slice at SS on
+placement estimates). The layout flows leave `scan_en` free in their
+mission-mode constraints with a minimum of 0, so that hold repair also sees
+the scan paths. The slice's flow gives the enable the whole cycle for setup,
+and the top's flow takes its setup out of mission mode, because its tree
+takes about 0.9 ns to the farthest slices. Every
 flip-flop is a scan flip-flop except the reset synchronizers, whose
 asynchronous reset has no scan twin in ASAP7 and which `test_mode` bypasses.
 Clock gates carry their test enable. Each slice has four chains on `core_clk`
@@ -206,7 +218,9 @@ are M3 (36 nm pitch) and M5 (48 nm), 1/0.036 + 1/0.048 = 48.6 tracks per
 micron. With 65% of them usable next to the macros' obstructions, 534 nets
 need 16.9 um, which we round to 17.28 um on the 0.432 um placement grid. The
 two header macros are stacked (bank 0 below bank 1) with their own channel of
-278 nets, 9.07 um. M4 and M2 do not limit the channels, because the macro pins
+278 nets, 9.07 um. The upper header stands 0.288 um (six M4 tracks) above the
+lower one, because its lowest pin lies 48 nm above its edge, and when the two
+abutted the router's access to that pin broke M4 spacing to the lower macro. M4 and M2 do not limit the channels, because the macro pins
 are six M4 tracks apart. From west to east the macro row holds the bank 0
 payload pair, the header channel and stack, a 21.7 um gap, and the bank 1
 payload pair against the east edge. The row is 86 um tall with halos, and the
@@ -303,6 +317,20 @@ Every clock gate at both levels is the kit's SLVT ICGx4. The tree builder
 delays the ungated registers to match the gated branches, so the gate's own
 delay sets the insertion of the whole tree.
 
+The tree builder splits the top's 30 clock gates into two branches by
+position alone. The result FIFO has a gate for each row and each entry, and
+a row loads its entries through a single inverter, so a row and its entries
+must share as much of their clock path as they can. In the eighth pass six
+of the 22 FIFO gates hung from the branch that also serves the weight and
+scale gates 150 um away, whose long net came out about 20 ps later against
+the other branch when routed than its estimate, and entry 14 was clocked
+84 ps after row 2 at FF. Every FIFO gate is therefore moved to the nearest
+leaf buffer of the branch that drives most of them, and after the branch
+balancing any FIFO gate more than 7 ps below the group's latest mean gets an
+SLVT delay buffer of about 16 ps at SS. What hold is left after routing is
+fixed on the routed top by a hold ECO stage, which chooses delay cells on
+the extraction of each corner and routes only the changed nets again.
+
 Each slice builds its own tree below its tap. The SRAM clock pins take the
 clock ahead of the registers, because the macros need 50 ps of hold at every
 corner. The lead is set at FF, at least 35 ps there (about 60 ps at SS), and one
@@ -333,13 +361,31 @@ HB4xp67 counts as a hold buffer.
 Between the first round and the routing, the rest of the slice is repaired on
 the same extraction: slew and capacitance (10% margin), setup (3 ps) and hold
 (2 ps), while the hop inputs' nets and cells are held. Each scan input's hold
-cell moves from its pin to its register first and is held too, so that in
-mission mode the scan hop from a lockup latch, which launches half a cycle
-late, is not slowed by a delay cell driving the long wire. The slice
-constraints give the scan inputs 600 ps after the mean edge in mission mode,
-while the lockup latch and port buffer of the slice before take up to about
-673 ps (the sixth pass's assembly). That budget is to be raised when the
-slice is next built from synthesis.
+cell moves from its pin to its register first and is held too, so that the
+scan hop from a lockup latch, which launches half a cycle late, is not slowed
+by a delay cell driving the long wire. In mission mode sign-off holds the
+enable low, which blocks the scan inputs. The flow, which leaves the enable
+free, gives them 600 ps after the mean edge, and the scan outputs, which
+leave the latch after it opens at 500 ps, 250 ps of output budget. In shift
+mode the lockup latch of the slice before opens at
+the falling edge (5 ns) and reached the next slice 173 ps later at SS, so
+with the 3-to-4 turn's 120 ps of wire and 60 ps of skew a slice takes its
+scan inputs up to 5.5 ns after its mean edge and must drive its scan outputs
+by 5.32 ns. Slice 0 takes its scan inputs from the top's ports, so the
+minimum stays 0 and the scan inputs keep their hold cells.
+
+The scan enable of a slice reaches 5,758 pins. Its buffer tree is built by
+location right after global placement, before any repair. Recursive bisection
+splits the pins into groups of at most 24 within 24 um, each driven by a
+BUFx6f at its centre, then groups of at most 8 buffers within 60 um
+(BUFx12f) and within 120 um (BUFx16f), up to one buffer at the port: 293
+buffers in four levels. The group sizes bound the load and the wire of every
+net, so the enable's slew is set by the tree (97 ps at SS on the placement
+estimate) and not by a repair after routing, whose extracted slew had gone
+over the 0.32 ns limit. The top builds its tree the same way over its own
+scan flip-flops and the eight slice pins, with the last buffer beside the
+port buffer. The slice pins stand 163 um apart, so the upper nets of that
+tree span the die, and the repair at placement puts repeaters on them.
 
 .. list-table::
    :header-rows: 1

@@ -129,6 +129,8 @@ It calls `make ci` (`scripts/ci.sh`), which runs in about 20 minutes:
   logic (`tests/reset_stages/check.py`),
 - the hop stage's choice of delay cells on hand-written tables, good and bad
   (`tests/cases/hop/run.sh`),
+- the check that ends the top's hold ECO stage, on hand-written slack figures
+  and router reports (`tests/cases/hold_eco/run.sh`),
 - the slice flow through detailed placement with its scan chains, which stops
   on an unconstrained endpoint, a constraint that matches nothing, an illegal
   macro or an unconnected supply, then the floorplan and scan check
@@ -162,8 +164,8 @@ is kept in `build/signoff_status/`, and the target fails if any part failed.
 
 `build/` holds every result and is rebuilt from the committed files. Each
 flow stage of both levels (synthesis, floorplan, placement, clock tree,
-routing, the slice's hop stage, layout with the threshold-voltage repair, and
-the slice views the top is built on) runs again only
+routing, the slice's hop stage, the top's hold ECO stage, layout with the
+threshold-voltage repair, and the slice views the top is built on) runs again only
 when the content of its inputs changes: `scripts/stage.py` keeps a digest of
 the stage's command, its scripts and the stamp of the stage before under
 `build/stamps/`, and a changed stage runs all those after it again.
