@@ -102,8 +102,8 @@ module wdu_slice_tb;
 
   // Every functional run keeps the test controls low, as mission mode does
   always @(posedge core_clk)
-    if (dut.scan_en !== 1'b0 || dut.test_mode !== 1'b0)
-      fail($sformatf("scan_en %b and test_mode %b must be low in a functional run", dut.scan_en, dut.test_mode));
+    if (scan_en !== 1'b0 || test_mode !== 1'b0)
+      fail($sformatf("scan_en %b and test_mode %b must be low in a functional run", scan_en, test_mode));
 
   initial begin
     #(20.0 * SLOTS * period);
