@@ -78,17 +78,20 @@ set_output_delay {*}$outside -min [expr {$hold_uncertainty - $hop_output_min}] $
 
 # Test ports
 # Shift mode times the scan enable on the shift clock. The top takes it up
-# to 0.5 ns after its mean edge, and its scan-enable tree reaches the slices
-# within 1.5 ns at SS, so a slice gets 2 ns. The minimum stays 0, which also
-# covers slice 0 next to the top's port. In the flow the enable gets the
-# whole cycle, because it switches only between shift and capture.
+# to 0.3 ns after its mean edge, and its scan-enable tree reaches the slices
+# within 1.5 ns at SS, so a slice gets 2 ns. The top's port buffer and tree
+# take at least about 0.2 ns at FF, so the minimum is 0.1 ns: with 0 the
+# slice's hold repair put 262 more delay cells on the enable's pins, most of
+# them among the hop registers. In the flow the enable gets the whole cycle
+# for setup, because it switches only between shift and capture.
 if {$mode eq "shift"} {
   set_input_delay {*}$outside -max 2000 [slice_ports scan_en]
-  set_input_delay {*}$outside -min 0 [slice_ports scan_en]
+  set_input_delay {*}$outside -min 100 [slice_ports scan_en]
 } elseif {[info exists ::env(KERICHO_FLOW)]} {
-  set enables [concat [slice_ports scan_en] [slice_ports test_mode]]
-  set_input_delay {*}$outside -max 0 $enables
-  set_input_delay {*}$outside -min 0 $enables
+  set_input_delay {*}$outside -max 0 [slice_ports scan_en]
+  set_input_delay {*}$outside -min 100 [slice_ports scan_en]
+  set_input_delay {*}$outside -max 0 [slice_ports test_mode]
+  set_input_delay {*}$outside -min 0 [slice_ports test_mode]
 }
 
 # Scan data in shift mode leaves a slice through a lockup latch that opens

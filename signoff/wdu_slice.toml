@@ -69,7 +69,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.1, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
