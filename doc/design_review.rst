@@ -771,8 +771,8 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
        counted from its own mean edge.
      - low
      - The constraints set every minimum explicitly (0 for the scan enable at
-       both levels, 0 for the scan ports, and a bound of one core period on
-       the resets). Slice 0's scan inputs keep their hold cells for the few
+       the top and 0.1 ns at the slice, 0 for the scan ports, and a bound of
+       one core period on the resets). Slice 0's scan inputs keep their hold cells for the few
        ps between the two mean edges.
      - sign-off sdc check at both levels; flat timing at FF
    * - H9

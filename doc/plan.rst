@@ -173,11 +173,14 @@ that its own change between shift and capture is timed. The top takes
 `scan_en` up to 0.3 ns after its mean edge. It also reaches the ring domain's
 scan flip-flops, and those paths are crossings bounded by one core period,
 of which the top's scan-enable tree takes about 0.5 ns. Each slice takes
-`scan_en` up to 2 ns after its own mean edge, which covers the top's budget
-and its tree across the die (about 0.9 ns to the farthest slice at SS on
-placement estimates). The layout flows leave `scan_en` free in their
-mission-mode constraints with a minimum of 0, so that hold repair also sees
-the scan paths. The slice's flow gives the enable the whole cycle for setup,
+`scan_en` from 0.1 to 2 ns after its own mean edge. The maximum covers the
+top's budget and its tree across the die (about 0.9 ns to the farthest slice
+at SS on placement estimates), and the minimum leaves out the top's port
+buffer and tree (about 0.2 ns at FF). With a minimum of 0 the slice's hold
+repair put 262 delay cells on the enable's pins, most of them among the hop
+registers, where global routing then overflowed. The layout flows leave
+`scan_en` free in their mission-mode constraints, with the same minimum,
+so that hold repair also sees the scan paths. The slice's flow gives the enable the whole cycle for setup,
 and the top's flow takes its setup out of mission mode, because its tree
 takes about 0.9 ns to the farthest slices. Every
 flip-flop is a scan flip-flop except the reset synchronizers, whose
