@@ -132,6 +132,15 @@ proc hop_repair {stem} {
       set net [[$inst findITerm Y] getNet]
     }
   }
+  # The flow's global routing capacity (global_route.tcl), so that the
+  # incremental router finds the same room. It starts before the scan input
+  # cells move, so that their nets are routed again: started after the
+  # moves, the first setup repair that timed through them stopped on their
+  # old routes (GRT-0703).
+  source $::env(FASTROUTE_TCL)
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10
+  global_route -start_incremental -congestion_iterations 15 -allow_congestion
+
   # Where every cell stands before the repair
   set before {}
   foreach inst [$block getInsts] {
@@ -177,12 +186,6 @@ proc hop_repair {stem} {
   }
   report_worst_slack -max
   report_worst_slack -min
-
-  # The flow's global routing capacity (global_route.tcl), so that the
-  # incremental router finds the same room
-  source $::env(FASTROUTE_TCL)
-  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10
-  global_route -start_incremental -congestion_iterations 15 -allow_congestion
 
   # Nets that the repair makes or changes have no extraction. Without an
   # estimate the resizer took them as bare wire loads (EST-0027), and a first
