@@ -196,7 +196,13 @@ proc hop_repair {stem} {
     read_spef -corner $corner $hop_dir/$stem.spef
   }
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 3 -repair_tns 100
+  # Removing a buffer here stopped the incremental router on a pin that its
+  # routes no longer reached (GRT-0703, ninth pass), so buffers stay, as they
+  # do at global routing. A repair that still stops leaves the setup misses
+  # to the final stage's threshold repair and is reported.
+  if {[catch {repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_buffer_removal} message]} {
+    utl::warn FLW 1030 "slice repair: setup repair stopped ($message)"
+  }
   repair_timing -hold -hold_margin 2 -setup_margin 0
   report_worst_slack -max
   report_worst_slack -min
