@@ -4,10 +4,12 @@
 # could not run.
 set -uo pipefail
 cd "$(dirname "$0")/.."
-out=build/own_checks
+out=${OWN_CHECKS_OUT:-build/own_checks}
 rm -rf "$out"
 mkdir -p "$out"
-slice=build/wdu_slice/results/asap7/wdu_slice/base
+# Another slice layout (OWN_CHECKS_SLICE, a folder with its 6_final files) can
+# stand in, for an assembly built on an earlier slice
+slice=${OWN_CHECKS_SLICE:-build/wdu_slice/results/asap7/wdu_slice/base}
 top=build/kericho_wdu/results/asap7/kericho_wdu/base
 failed=0
 
@@ -30,7 +32,7 @@ check cells env TOP_DB=$top/6_final.odb SLICE_DB=$slice/6_final.odb \
 check outline env TOP_DB=$top/6_final.odb SLICE_DB=$slice/6_final.odb \
   TOP_CONFIG=flow/kericho_wdu/config.mk SLICE_CONFIG=flow/wdu_slice/config.mk \
   openroad -exit -no_init -no_splash scripts/check_outline.tcl
-check flat_timing scripts/flat_timing.sh --out "$out/flat"
+check flat_timing scripts/flat_timing.sh --slice-db $slice/6_final.odb --out "$out/flat"
 
 # Scan shift through every chain of the routed netlists
 for level in slice top; do
