@@ -744,9 +744,14 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
        would count from the clock pin.
      - medium
      - The crossings' maximum delay ignores clock latency, so the bound
-       counts from the mean edge as the budget does: 0.3 ns and about
-       0.5 ns of tree leave 0.2 ns of the 1 ns.
-     - flat timing and top sign-off in shift mode
+       counts from the mean edge as the budget does. The tree's share was
+       misjudged, though: on the routed ninth-pass top the balanced tree
+       took about 0.97 ns at SS to the ring domain's flip-flops, and the
+       bound missed by 323 ps on 95 of them in shift mode. The ring
+       flip-flops now get a branch of their own, one buffer from the port
+       buffer (113 ps at SS on a placement trial). Open until a top is built
+       with it.
+     - hold ECO stage report of the ninth pass (`runs/ninth_pass.rst`); open
    * - H6
      - The FIFO gates' trim adds one 16 ps step to any gate more than 7 ps
        behind, so it can overshoot, and it trims estimates at SS while the
