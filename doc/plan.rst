@@ -171,8 +171,9 @@ Two modes are signed off. `func` is mission mode, with `scan_en` and
 `test_mode` held at 1 and `scan_en` timed as an input on the shift clock, so
 that its own change between shift and capture is timed. The top takes
 `scan_en` up to 0.3 ns after its mean edge. It also reaches the ring domain's
-scan flip-flops, and those paths are crossings bounded by one core period,
-of which the top's scan-enable tree takes about 0.5 ns. Each slice takes
+scan flip-flops, and those paths are crossings bounded by one core period.
+The balanced tree took about 0.97 ns to them at SS when routed, so the ring
+flip-flops get a branch of their own, one buffer from the port buffer. Each slice takes
 `scan_en` from 0.1 to 2 ns after its own mean edge. The maximum covers the
 top's budget and its tree across the die (about 0.9 ns to the farthest slice
 at SS on placement estimates), and the minimum leaves out the top's port
