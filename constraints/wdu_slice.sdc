@@ -80,10 +80,9 @@ set_output_delay {*}$outside -min [expr {$hold_uncertainty - $hop_output_min}] $
 # Shift mode times the scan enable on the shift clock. The top takes it up
 # to 0.3 ns after its mean edge, and its scan-enable tree reaches the slices
 # within 1.5 ns at SS, so a slice gets 2 ns. The top's port buffer and tree
-# take at least about 0.2 ns at FF, so the minimum is 0.1 ns: with 0 the
-# slice's hold repair put 262 more delay cells on the enable's pins, most of
-# them among the hop registers. In the flow the enable gets the whole cycle
-# for setup, because it switches only between shift and capture.
+# take at least about 0.2 ns at FF, so the minimum is 0.1 ns. In the flow
+# the enable gets the whole cycle for setup, because it switches only
+# between shift and capture.
 if {$mode eq "shift"} {
   set_input_delay {*}$outside -max 2000 [slice_ports scan_en]
   set_input_delay {*}$outside -min 100 [slice_ports scan_en]

@@ -160,11 +160,11 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
    * - R14
      - The top's 2% share of IR drop looks tight for the SRAM power density.
      - open
-     - Grid sized from the first power estimate; bumps modelled as sources.
-     - slice IR from its own pins: 0.29% (`runs/slice_route.rst`); the top's
-       IR from the bumps on a copy with the H-tree buffers' supply pins
-       joined: 7.59% on VDD and 4.71% on VSS, against 2%, so the finding held
-       and the top grid must be sized again (`runs/top_route.rst`)
+     - Grid sized again: an M8 and M9 mesh fed from 16 um bump pads on a
+       50 um grid. The top's IR drop from the bumps is 1.86% (13.0 mV) on
+       VDD against 2%, and the slice's 0.30% from its own pins.
+     - top sign-off ir (`runs/eighth_pass.rst`, `runs/top_grid.rst`); slice
+       sign-off ir (`runs/ninth_pass.rst`)
    * - S1
      - Nothing marks a tile complete. A tile at width 4 sends 64 payload beats
        per slice, so counting 128 never starts a pass, and counting headers
@@ -181,8 +181,7 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
      - medium
      - The top's IR run draws each slice's full power at its M5 pins, and a
        slice without a power figure fails the run.
-     - the slice's power (52.4 mW from its own sign-off run) is set as its
-       draw at the top; the top's IR run with it reads 7.59% (open, see R14)
+     - the top's IR run with 52.4 mW a slice reads 1.86% (`runs/eighth_pass.rst`)
    * - S3
      - A core reset during a ring access to a core register can stall the ring
        or repeat a control write after the reset.
@@ -300,10 +299,10 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
        routed against the 600 ps insertion limit, and the slices' own latest
        register is near 636 ps.
      - high
-     - The aim past the slices was cut from 50 to 25 ps. Insertion still
-       needs a faster H-tree or slice tree (the H-tree rule is now 0.16 um
-       wide on M6 and M7).
-     - flat clocks check (insertion) on the routed assembly; open
+     - The aim past the slices was cut from 50 to 25 ps, and later passes
+       brought the latest flip-flop to 568.5 ps at SS (ninth pass).
+     - flat clocks check (insertion) on the routed assembly
+       (`runs/ninth_pass.rst`)
    * - C2
      - The top tap's delay buffers were marked do-not-touch before
        `global_connect`, so their supply pins stayed on no net (ODB-0383).
@@ -401,12 +400,11 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
        (3 to 6 um) stay on M5, while the requirements put the tree's upper
        levels on M6 and M7.
      - high
-     - Not yet made. The guide rewrite can take them to M7 as well: a trial
-       on the third pass's global routing moved all 13 runs and routed with
-       no marker, with three of the four column nets 4.6 um on M7 and the
-       fourth (`clknet_clock_column_2`) taken to M2 and M3 by the router
-       (`runs/fourth_pass.rst`). Open in the README.
-     - by-layer wire report of the H-tree nets; open
+     - Not made. The by-layer report (`scripts/htree_layers.tcl`, eighth
+       pass's top) gives 17.6 um of M5 over the hops from the column splits
+       to the taps (1.78 to 2.35 um a run), besides 980.4 um on M6 and
+       155.2 um on M7. Open in the README.
+     - by-layer wire report of the H-tree nets (`runs/ninth_pass.rst`); open
    * - D8
      - The trunk is moved after global routing, so the router never counted
        it on M7, and any later incremental global route would build its
@@ -517,21 +515,23 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
        arrival could reach 853 ps. The slice's own timing then does not
        stand for all eight placements.
      - high
-     - Open. The hop stage moves each scan input's hold cell to its register,
-       which takes the delay cell off the long wire (flat timing shows what
-       that gained). Scan-out and scan-in budgets that add up, with the wire
-       and the skew, need new slice constraints, and so a slice built again
-       from synthesis.
-     - flat timing at SS in func mode (`runs/seventh_pass.rst`); open
+     - The slice's shift-mode budgets now add up with the lockup latch that
+       opens at the falling edge: scan inputs up to 5.5 ns and scan outputs
+       by 5.32 ns after the mean edge, with the 3-to-4 turn's 120 ps of wire
+       and 60 ps of skew. Mission mode holds the enable low, so the scan hop
+       is not timed there at sign-off.
+     - slice sign-off sdc and slack in shift mode; flat timing in shift mode
+       (`runs/ninth_pass.rst`)
    * - F2
      - The scan inputs' hold cells serve a minimum delay of 0 ps against the
        rising edge, but the lockup latch that drives them launches on the
        falling edge, which leaves about 455 ps of hold at FF. The cells add
        up to 95 ps at SS to the path of F1 and count as hold-buffer area.
      - medium
-     - Open, with F1: a minimum delay counted from the falling edge, with its
-       reason, needs the same new slice constraints.
-     - open
+     - Kept as it is: slice 0 takes its scan inputs straight from the top's
+       ports, so a minimum of 0 against the rising edge holds in one of the
+       eight placements, and the slice's constraints must serve all eight.
+     - flat timing at FF (`runs/ninth_pass.rst`)
    * - F3
      - Nets that the slice repair changes are timed on estimates (no
        extraction exists for them in that session), and the estimates read
@@ -615,11 +615,9 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
        also drives slice pins (the scan enable's fan-out, for example) gets
        no buffer.
      - low
-     - Open. The two nets of the seventh pass (driven by place2644 and
-       place2449) end on the top's own cells, and whether they also reach
-       slice pins was not checked. Sign-off's slew check on the rebuilt top
-       decides.
-     - top sign-off slew; open
+     - The ninth pass's top passes sign-off's electrical check, so no net on
+       slice pins was left over the slew limit.
+     - top sign-off electrical (`runs/ninth_pass.rst`)
    * - G4
      - Only the hop and scan input chains are held in the slice's final
        repair, so it can resize the buffers of the output, scan-enable and

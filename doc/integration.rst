@@ -25,16 +25,17 @@ from unrelated sources.
 
 Port delays count from the mean clock arrival at the block's own port
 registers, not from the clock pin, because the insertion delay inside the
-block (about 500 ps at SS by plan) is half the period. Inputs may arrive up
+block is half the period: on the ninth pass's routed top the latest
+flip-flop is 568.5 ps from `core_clk` at SS, and the top's registers sit at a
+mean of 501.9 ps (flat timing and sign-off's clocks check,
+`runs/ninth_pass.rst`). Inputs may arrive up
 to 450 ps (weights) or 400 ps (activations) after that mean edge, and results
 are valid until 400 ps before the next one. A neighbouring block therefore
 has to clock its registers on these ports with the same latency as ours, at
 every corner, or the budgets do not hold. The hand-off SDC will state that
 latency for each corner as the neighbours' clock latency, measured after the
-block's clock tree. On the routed and extracted top, the top's registers sit
-at a mean of 510.5 ps at SS (441 to 553 ps), 418.8 ps at TT and 371.5 ps at FF
-from `core_clk`; `make` writes these figures beside the top's Liberty views
-(`kericho_wdu_CORNER.insertion`).
+block's clock tree. `make` writes the mean of each corner beside the top's
+Liberty views (`kericho_wdu_CORNER.insertion`).
 
 Resets
 ------

@@ -177,9 +177,7 @@ flip-flops get a branch of their own, one buffer from the port buffer. Each slic
 `scan_en` from 0.1 to 2 ns after its own mean edge. The maximum covers the
 top's budget and its tree across the die (about 0.9 ns to the farthest slice
 at SS on placement estimates), and the minimum leaves out the top's port
-buffer and tree (about 0.2 ns at FF). With a minimum of 0 the slice's hold
-repair put 262 delay cells on the enable's pins, most of them among the hop
-registers, where global routing then overflowed. The layout flows leave
+buffer and tree (about 0.2 ns at FF). The layout flows leave
 `scan_en` free in their mission-mode constraints, with the same minimum,
 so that hold repair also sees the scan paths. The slice's flow gives the enable the whole cycle for setup,
 and the top's flow takes its setup out of mission mode, because its tree

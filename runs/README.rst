@@ -383,3 +383,36 @@ area without the SRAMs or slices.
      - 0 (0 router markers)
      - 4,994
      - `eighth_pass.rst`
+   * - ninth pass, slice with scan-enable tree and header gap, hop stage stopped (GRT-0703)
+     - slice
+     - 8b38603
+     - hop stage
+     - -97.2 (on its extraction)
+     - -1420.2
+     - -0.3
+     - 102
+     - 5 router markers before the hop stage
+     - not recorded
+     - `ninth_pass.rst`
+   * - ninth pass, slice, hop stage repair keeping buffers
+     - slice
+     - 9d66e2d
+     - GDS, sign-off
+     - -21.4
+     - -54.3
+     - +2.2
+     - 102
+     - 0 (0 router markers)
+     - 4,925
+     - `ninth_pass.rst`
+   * - ninth pass, top on the seventh pass's slice (FIFO gates, scan-enable tree), hold ECO stopped
+     - top
+     - 8b38603
+     - GDS, sign-off of slack, clocks and electrical only
+     - -241.4 (shift mode; mission mode +2.7)
+     - -22330.4
+     - -2.0
+     - 0
+     - 0 router markers; deck not run
+     - not recorded
+     - `ninth_pass.rst`

@@ -83,8 +83,9 @@ Counting the nets whose M2 or M4 guides pass that column gave 1,645 against
 HB4xp67 nets and 30 more BUFx2 nets. The cause is not settled. A minimum of
 0 on the enable was suspected first, but raising it to 0.1 ns changed no
 figure of the build (3,782 hold endpoints and 2,930 hold buffers at the tree
-stage both times); the minimum stays, because the top delivers the enable
-later than that.
+stage both times), so the reason given in that commit was wrong. The minimum
+stays, because the top delivers the enable later than that, and the
+constraints' comment was corrected after the build.
 
 The hop stage then stopped twice in its repair on the extraction:
 
@@ -121,9 +122,103 @@ beside the east pin band, where chain_out_data[353]'s register drives 18.3
 fF on a net 6 um across: the routes detour round the congestion that global
 routing left there. Both are in `signoff/pending` with their figures.
 
-SLICE_QUICK
+With the pending rows renewed, `--only slack,electrical,routing` gave routing
+PASS and slack and electrical OPEN.
 
-RESULTS_TOP
+Top
+---
+
+The top was built from its slice views on the seventh pass's slice (its
+database and GDS, rebuilt byte for byte in the eighth pass), because the
+new slice came too late for it: `make top-final NUM_CORES=6
+SLICE_RESULTS=<the seventh pass's slice>`, with the files of commit 8b38603. The result FIFO's gates moved onto one
+branch and were trimmed:
+
+.. code-block:: text
+
+   [INFO FLW-0958] u_result_unit.result_fifo.g_*: 22 clock gates under clkbuf_1_1_0_clknet_clock_tap_top, 6 moved there
+   [INFO FLW-0959] u_result_unit.result_fifo.g_*: 16 delay buffers, gate means 538.8 to 549.2 ps at SS (spread 10.5 ps, 17.9 before)
+   [INFO RSZ-0032] Inserted 5429 hold buffers.        (tree stage; 5,368 in the eighth pass)
+   [INFO RSZ-0032] Inserted 170 hold buffers.         (global routing; 249 in the eighth pass)
+
+Global routing had no overflow and detailed routing ended with no marker.
+The hold ECO stage then timed the routed top one corner and mode a session:
+
+.. code-block:: text
+
+   mode   corner check      worst   < 0 < margin
+   func   SS     setup      2.660     0        1
+   func   FF     hold      -1.997     1        1
+   shift  SS     setup   -323.417    95       95
+   shift  FF     hold      -1.997     1        1
+   Cells chosen (1):
+   u_activation_ingress.g_slot[0].data_q[130]$_DFF_P_/SI   HB1xp67_ASAP7_75t_R   -2.0 -> 26.9
+
+No result FIFO path was below the margin. The one cell went in, but the
+detailed route of its two nets ran over the whole die: 149 markers after
+the first iteration and 143 after the second, then DRT-1231 on a FIFO scan
+pin and a restart. After 57 minutes the stage was stopped, and the final
+stage ran on the routed database without it (the stage's own figures above
+are before the cell). The shift-mode misses are the scan enable's paths into
+the 95 ring-domain flip-flops, where the crossings' one-period bound holds
+the 0.3 ns budget and the balanced tree took about 0.95 ns. A branch of
+their own from the port buffer is committed after this build (113 ps at SS
+on a placement trial); it is not built yet.
+
+Sign-off's slack, clocks and electrical checks on that top
+(`signoff run signoff/kericho_wdu.toml -j 8 --only
+slack,clocks,electrical,goals --out build/signoff_quick_top`):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       16 of 16 items passed
+   FAIL  slack        32 of 36 items passed
+   fail setup/shift/SS: -0.24137 ns (at least 0), scan_en to u_register_ring.ring_stop.ring_out_data[46]$_DFFE_PP_/SE; 95 of 25837 endpoints miss
+   fail setup/shift/TT: -0.059937 ns (at least 0), scan_en to u_register_ring.ring_stop.ring_out_data[37]$_DFFE_PP_/SE; 95 of 25837 endpoints miss
+   fail hold/func/FF: -0.001997 ns (at least 0), u_activation_ingress.held[0]$_SDFF_PP0_/QN to u_activation_ingress.g_slot[0].data_q[130]$_DFF_P_/SI; 1 of 18700 endpoints miss
+   ERROR goals: no figure die_area_um2 (a run of these checks alone measures no area)
+
+Port skew is 28.2 ps (40.7 in the eighth pass), the top's clock skew 48.0 ps
+and its mean latency 501.9 ps. The goals need a whole run. The pending rows
+were renewed with these figures, and the full sign-off of this top was not
+run.
+
+Flat timing of this assembly (`scripts/flat_timing.sh --slice-db <the
+seventh pass's slice> --out build/own_checks9/flat`):
+
+.. code-block:: text
+
+   func   SS  setup WNS 17.3 ps   hold WNS 20.2 ps  worst hop setup 351.6 ps, hold 57.3 ps             PASS
+   func   SS  clocks: insertion 568.5 ps (limit 600), skew 73.2 ps (limit 100), tap spread 4.8 ps      PASS
+   func   FF  setup WNS 221.7 ps  hold WNS -2.0 ps (1 endpoint)  worst hop hold 17.5 ps (u_slice7 -> top)  FAIL
+   shift  SS  setup WNS -241.4 ps (95 endpoints)  hold WNS 20.2 ps                                   FAIL
+   shift  FF  setup WNS 30.8 ps   hold WNS -2.0 ps (1 endpoint)                                       FAIL
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Eighth pass
+     - Ninth pass
+   * - top hold at FF (sign-off)
+     - -3.9 ps, 26 FIFO endpoints
+     - -2.0 ps, 1 scan endpoint
+   * - top setup at SS, mission mode
+     - 19.9 ps
+     - 2.7 ps (hold ECO stage's measurement)
+   * - shift mode setup at SS
+     - not timed (enable held)
+     - -241.4 ps, 95 ring enable pins
+   * - port skew, clock slew
+     - 40.7 ps, met
+     - 28.2 ps, met
+   * - insertion, skew across the hierarchy, taps
+     - 580.8, 79.6, 4.9 ps
+     - 568.5, 73.2, 4.8 ps
+   * - flat setup at SS, mission mode
+     - 17.3 ps
+     - 17.3 ps
 
 Hold-cell area by class
 -----------------------
@@ -176,4 +271,16 @@ cells) sits on the weight and activation inputs.
 What ran and what did not
 -------------------------
 
-NOT_RUN
+The top was not built on the new slice, and no top was built with the ring
+branch. The top's full sign-off (DRC, LVS, IR, goals, record) and the own
+checks other than flat timing (cell shares, outline, scan shift) did not run
+on this top, so its hold-buffer and SLVT shares are not measured; the hold
+cells of the new slice after its tree stage were 2,930 (6.20% of its cells,
+against 5.96% to 6.35% in earlier passes). The hold ECO stage's check after
+the reroute never ran on a real layout, only on the hand-written cases in CI.
+The design review of this pass's changes (rows H1 to H10) came from a fresh
+reading of the requirements and the changed plan. The H-tree's column hops
+stay on M5: `scripts/htree_layers.tcl` on the eighth pass's top gave 17.6 um
+of M5 over the hops from the column splits to the taps (1.78 to 2.35 um a
+run), besides the trunks on M6 (980.4 um) and M7 (155.2 um), so review row
+D7 stays open.

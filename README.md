@@ -9,9 +9,9 @@ decode slice (`wdu_slice`, six SRAM macros each) and the top logic
 (`kericho_wdu`) on ASAP7 at 1.0 GHz, and sustains 128 multiply-accumulates a
 cycle with two decode lanes per slice.
 
-![Routed top level from its GDS: the top logic column on the west, eight slices with their SRAMs, and the M8/M9 mesh](runs/top_final.png)
+![Routed top level from its GDS: the top logic column on the west, eight slices with their SRAMs, the channels and the H-tree on M6 and M7](runs/top_final.png)
 
-The picture is drawn from the eighth pass's GDS by `scripts/gds_picture.py`, as is `runs/slice_final.png`, the seventh pass's routed slice (the eighth pass kept that slice).
+The picture is drawn from the ninth pass's top GDS by `scripts/gds_picture.py`, as is `runs/slice_final.png`, the ninth pass's routed slice (SRAMs, pin channels, logic band and hop pin bands).
 
 The specification is in `doc/plan.rst` (architecture, floorplan, clocking,
 budgets, outline) and `doc/interface.rst` (ports, beat formats, registers,
@@ -33,11 +33,13 @@ that the assertions read, which synthesis removes.
 ## Targets and results
 
 Figures from the named run. Before routing a figure is an estimate; SRAM
-figures rest on the kit's typical-only SRAM views and are estimates too. All
-slice rows come from the seventh pass (`runs/seventh_pass.rst`), whose hop
-stage repairs the whole slice on its extraction. The top and assembly rows
-come from the eighth pass's top, rebuilt from its tree stage on that slice,
-and from its full sign-off and the own checks (`runs/eighth_pass.rst`).
+figures rest on the kit's typical-only SRAM views and are estimates too. The
+slice rows come from the ninth pass's slice and its full sign-off. The top
+and assembly rows come from the ninth pass's top, built on the seventh
+pass's slice, from sign-off's slack, clocks and electrical checks and from
+flat timing; the top's full sign-off and the other own checks did not run
+on it, and rows that only they measure still name the eighth pass
+(`runs/ninth_pass.rst`, `runs/eighth_pass.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -47,63 +49,69 @@ and from its full sign-off and the own checks (`runs/eighth_pass.rst`).
 | Die outline | about 2.2 to 1 | 693.58 x 317.52 um, 0.220 mm2 (2.18 to 1) | `scripts/check_outline.tcl`, `runs/eighth_pass.rst` |
 | Channels between slices, east margin | at most 12 um, 20 um | 10.03 and 10.01 um, 20.02 um | own checks, same |
 | Slice utilization | 52% at start | 54.0% after routing | own checks, same |
-| Slice setup at SS, routed | 0 | -25.4 ps on 72 scan-enable pins; every hop input met (2.2 ps) | slice sign-off, `runs/seventh_pass.rst` |
-| Slice output setup at SS | 0 | met (BUFx4 port buffers) | same |
-| Slice hold at FF, routed | 0 | met (2.5 ps, on hop inputs) | same |
-| Slice routing | no marker | 1 router marker (M4 spacing at an SRAM pin), LVS clean, the deck's DRC clean | same |
-| Slice static IR drop | at most 1% | 0.30% (2.1 mV), SRAMs at their full power, estimate | same |
-| Slice power | | 52.8 mW under the workload, estimate | same |
-| Every neighbour hop, flat, routed | setup and hold met | met: setup at least 317.2 ps at SS (top to u_slice0), hold at least 30.0 ps at FF | own checks, `runs/eighth_pass.rst` |
-| Flat setup and hold, routed | 0 | setup met (17.3 ps at SS); hold -3.9 ps at FF in both modes on 26 endpoints of the top's result FIFO | same |
-| Eight tap arrivals | within 20 ps at SS | 4.9 ps (4.7 ps at FF), routed | same |
-| Insertion, corner pin to any flip-flop | at most 600 ps | 580.8 ps at SS | same |
-| Skew across the hierarchy | at most 100 ps | 79.6 ps at SS | same |
-| Hold buffers | under 8% of cell area | 7.95% of the assembly | `scripts/check_cells.tcl`, same |
-| SLVT share | at most 28% of cells | 10.78% of the assembly | same |
-| Top setup and hold, routed | 0 | setup met (19.9 ps at SS); hold -3.9 ps at FF on 26 endpoints inside the result FIFO | top sign-off, same |
-| DRC by the sign-off deck | no class beyond a stock block's | slice: clean; top: clean | slice sign-off (`runs/seventh_pass.rst`), top sign-off (`runs/eighth_pass.rst`) |
+| Slice setup at SS, routed | 0 | -21.4 ps on 4 of 566 outputs (east pin band); every register path and hop input met | slice sign-off, `runs/ninth_pass.rst` |
+| Slice hold at FF, routed | 0 | met (2.2 ps) | same |
+| Slice routing | no marker | no marker, LVS clean, the deck's DRC clean | same |
+| Slice slew | at most 0.32 ns | 0.4388 ns at SS on 27 data pins beside the east pin band; scan-enable tree met | same |
+| Slice outline goal | at most 23,520 um2 | 23,519 um2, met | same |
+| Slice power | | 53.1 mW under the workload, estimate | same |
+| Every neighbour hop, flat, routed | setup and hold met | met: setup at least 351.6 ps at SS, hold at least 17.5 ps at FF (u_slice7 to top) | flat timing, `runs/ninth_pass.rst` |
+| Flat setup and hold, routed | 0 | mission mode: setup 17.3 ps at SS, hold -2.0 ps at FF on 1 scan endpoint; shift mode: setup -241.4 ps at SS on the 95 ring-domain enable pins | same |
+| Eight tap arrivals | within 20 ps at SS | 4.8 ps (4.7 ps at FF), routed | same |
+| Insertion, corner pin to any flip-flop | at most 600 ps | 568.5 ps at SS | same |
+| Skew across the hierarchy | at most 100 ps | 73.2 ps at SS | same |
+| Hold buffers | under 8% of cell area | 7.95% of the eighth pass's assembly (scan paths 4.11 points, hop inputs 1.49); not measured on the ninth | `scripts/check_cells.tcl`, `scripts/hold_classes.tcl`, `runs/eighth_pass.rst`, `runs/ninth_pass.rst` |
+| SLVT share | at most 28% of cells | 10.78% of the eighth pass's assembly; not measured on the ninth | `runs/eighth_pass.rst` |
+| Top setup and hold, routed | 0 | mission mode setup met; shift mode setup -241.4 ps at SS on 95 ring-domain enable pins; hold -2.0 ps at FF on 1 scan endpoint (the result FIFO's misses are gone) | top sign-off, slack only, `runs/ninth_pass.rst` |
+| DRC by the sign-off deck | no class beyond a stock block's | slice: clean (ninth pass); top: clean (eighth pass, not run on the ninth) | slice sign-off (`runs/ninth_pass.rst`), top sign-off (`runs/eighth_pass.rst`) |
 | Top routing | no marker | no marker, LVS clean | top sign-off, `runs/eighth_pass.rst` |
 | Top static IR drop from the bumps | at most 2% | 1.86% (13.0 mV), 16 um bump pads, estimate | same, `runs/top_grid.rst` |
-| Top clocks and slew | port skew at most 50 ps, slew at most 0.32 ns | met: port skew 40.7 ps at SS, slew 0.297 ns at SS and 0.305 ns at FF | top sign-off, `runs/eighth_pass.rst` |
+| Top clocks and slew | port skew at most 50 ps, slew at most 0.32 ns | met: port skew 28.2 ps at SS, clocks and electrical pass | top sign-off, clocks and electrical only, `runs/ninth_pass.rst` |
 | Scan chains | every chain shifts | 4 of 4 in the routed slice, 5 of 5 in the routed top with the slices | `scripts/scan_shift.py`, `runs/eighth_pass.rst` |
 
 ## What is closed and what is open
 
-The seventh pass repaired the whole slice on its extraction in the hop
-stage and signed the slice off: SIGNOFF OPEN (24 passed; open: routing,
-slack, electrical), with hold, LVS and DRC met and 1 router marker left
-(`runs/seventh_pass.rst`). The eighth pass kept that slice and rebuilt the
-top from its tree stage: its full sign-off failed on hold and on two pending
-rows that had nothing left under them; with the rows renewed, slack is OPEN
-on one hold miss and clocks and electrical pass (`runs/eighth_pass.rst`).
-Every miss stands in `signoff/pending` with its figure and cause.
+The ninth pass made the two levels' test constraints agree (mission mode
+holds `scan_en` and `test_mode` low, shift mode times `scan_en` on the shift
+clock), built the scan enable's buffer trees by location at both levels,
+set the upper header SRAM apart, put the result FIFO's clock gates on one
+branch and added a hold ECO stage to the top (`runs/ninth_pass.rst`). The
+slice was built again and signed off: SIGNOFF FAIL, 25 passed, failing only
+on a pending row with nothing left under it (routing is now clean) and on
+its open output setup; with the rows renewed, slack and electrical are OPEN
+and routing passes. The top was built on the seventh pass's slice, because
+the new slice came too late, and only its slack, clocks and electrical checks
+and flat timing ran. Every miss stands in `signoff/pending` with its figure.
 
-Closed: the RTL of both levels against the reference model (bench, coverage
-of lines and branches at both levels, mutants, gate-level simulation of both
-levels from random power-up state), the RTL comparison and equivalence of
-both levels, crossings at both levels, the slice's hop inputs against their
-budgets, the slice's hold, LVS and DRC, IR drop, power, clock tree and
-output budget; the top's setup, port skew, slew, routing, LVS, the deck's
-DRC and IR drop from the bumps; and on the assembly flat setup in both modes
-at both corners, every neighbour hop, insertion, skew across the hierarchy,
-tap matching, hold-buffer area (7.95%, close to its limit), SLVT share, the
-scan chains, and the outline.
+Closed: the RTL of both levels against the reference model, the RTL
+comparison and equivalence, crossings, the slice's hold, routing, LVS, DRC,
+IR drop, clocks and outline goal, and its scan-enable slew and setup (the 72
+misses are gone with mission mode holding the enable); the top's clocks
+(port skew 28.2 ps), electrical, the result FIFO's hold, and on the assembly
+flat setup in mission mode, every neighbour hop, insertion (568.5 ps), skew
+across the hierarchy (73.2 ps) and tap matching.
 
 Open, in order of weight:
 
-- Top hold at FF: 26 register-to-register paths inside the result FIFO
-  miss by up to 3.9 ps (flat timing sees the same paths). Entry 14's clock
-  arrives 84 ps after row 2's, and the data path is one INVx1.
-- The slice's scan-enable tree at 1 GHz in mission mode: 72 pins miss setup
-  by up to 25.4 ps at SS against the slice's 500 ps input budget, and 9
-  pins at SS (0.333 ns) and 49 at FF (0.341 ns) exceed the slew limit. In the
-  assembly, where the top drives the scan enable, flat timing meets setup. A
-  repair after routing was tried and made it worse (`runs/eighth_pass.rst`).
-  The slice's scan-input budget in its constraints does not match the
-  assembly's arrival (review row F1).
-- The slice's last router marker, M4 spacing at a header SRAM pin.
-- The H-tree's 3 to 6 um hops across the channel stay on M5 (design review
-  row D7); the trunk is on M7 (158.5 um).
+- Shift mode at the top: the scan enable's paths into the 95 ring-domain
+  flip-flops are crossings bounded at one core period, and the balanced
+  tree took about 0.95 ns to them, so they miss by 241.4 ps at SS. A branch
+  of their own from the port buffer is committed (113 ps at SS on a
+  placement trial) and not yet built.
+- The slice's east pin band: global routing now overflows there (102, M2
+  and M4), and the detoured routes leave 4 outputs 21.4 ps short at SS and
+  27 data pins at 0.4388 ns of slew. The cause is not settled.
+- Top hold at FF: 1 scan endpoint at -2.0 ps. The hold ECO stage chose its
+  cell, but its detailed route runs over the whole die and was stopped after
+  57 minutes.
+- Not yet run: the top built on the new slice, its full sign-off, and the
+  own checks other than flat timing on this assembly (hold-buffer and SLVT
+  shares, outline, scan shift).
+- Hold-cell area: 7.95% of the eighth pass's assembly, of which scan paths
+  take 4.11 points; about 750 um2 could come back where cells leave more
+  than 10 ps of hold, not done yet.
+- The H-tree's hops from the column splits to the taps stay on M5 (17.6 um
+  in all, 1.78 to 2.35 um a run, `scripts/htree_layers.tcl`), review row D7.
 
 ## Tools
 
