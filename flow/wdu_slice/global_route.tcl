@@ -29,11 +29,47 @@ set ::env(SLEW_MARGIN) 20
 # spent their setup budget (-39 ps). Their hold is set aside by a false path
 # for this pass alone and taken off again before the stage writes its SDC;
 # it is in no constraint file.
+#
+# The hop output registers' own nets are held from buffering during the setup
+# repair. Each drives the output inverter towards its port and the scan input of
+# the next register in the chain. On the ninth pass the repair strung chains of
+# up to 38 BUFx2 (rebuffer*) on that scan-input side, 229 in 15 chains, all in
+# the east hop register column, where global routing then overflowed (102, on
+# M2 and M4) and the data nets beside it detoured. Resizing stays allowed, and
+# the hold repair that follows may buffer them again.
 set ::env(SETUP_SLACK_MARGIN) 20
+proc ::hop_output_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match {chain.chain_out_*} [$inst getName]]} {
+      continue
+    }
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  if {[llength $nets] == 0} {
+    utl::error FLW 1051 "global route: no hop output register nets"
+  }
+  return $nets
+}
 if {[info commands ::stock_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::stock_repair_timing_helper
   proc ::repair_timing_helper {args} {
+    set held [::hop_output_nets]
+    foreach net $held {
+      $net setDoNotTouch 1
+    }
+    utl::info FLW 1052 "global route: [llength $held] hop output register nets held from setup buffering"
     ::stock_repair_timing_helper -setup {*}$args
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
     set hop_inputs [get_ports chain_in_*]
     if {[llength $hop_inputs] == 0} {
       utl::error FLW 974 "global route: no hop input ports chain_in_*"
