@@ -140,6 +140,10 @@ for name in "${sessions[@]}"; do
   [ "$status" = 0 ] || failed=1
 done
 
+# Worst hop into and out of each slice instance
+python3 "$root/scripts/instance_table.py" "$out" --out "$out/instance_table.rst" > "$out/instance_table.log" 2>&1 || failed=1
+tail -n 1 "$out/instance_table.log" | tee -a "$summary"
+
 echo
 cat "$summary"
 if [ "$failed" != 0 ]; then
