@@ -5,8 +5,9 @@
 # the taps that runs over more than 20 um moves to M7, two gcells wider
 # on each side so that the router can step past the M7 supply straps. M5 and
 # M6 guides at its two end gcells carry the via stacks between M5 and M7.
-# The short M5 runs (3 to 6 um) where a column split crosses the channel to
-# its taps stay.
+# The short M5 runs (about 2.7 um) where a column split crosses the channel
+# to its taps move to M7 the same way, because the router takes M5 there
+# only as the lowest layer of the clock range.
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -40,8 +41,10 @@ foreach net [$block getNets] {
     set box [$guide getBox]
     set entry [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
       [$guide isCongested] [$guide isConnectedToTerm]]
-    set long [expr {[$box yMax] - [$box yMin] > 20.0 * [$block getDbUnitsPerMicron]}]
-    if {[[$guide getLayer] getName] eq "M5" && $long} {
+    set length [expr {[$box yMax] - [$box yMin]}]
+    set long [expr {$length > 20.0 * [$block getDbUnitsPerMicron]}]
+    set hop [expr {[string match clknet_clock_column_* [$net getName]] && $length > 2 * $gcell}]
+    if {[[$guide getLayer] getName] eq "M5" && ($long || $hop)} {
       lappend runs $entry
     } else {
       lappend kept $entry
@@ -61,13 +64,21 @@ foreach net [$block getNets] {
     set m5 [dict get $layers M5]
     set m6 [dict get $layers M6]
     set m7 [dict get $layers M7]
-    # via stacks at both ends
-    foreach {e0 e1} [list $y0 [expr {$y0 + $gcell}] [expr {$y1 - $gcell}] $y1] {
-      odb::dbGuide_create $net $m5 $m6 [odb::new_Rect $x0 $e0 $x1 $e1] 0
-      odb::dbGuide_create $net $m6 $m7 [odb::new_Rect $x0 $e0 $x1 $e1] 0
-    }
     set wx0 [expr {max([$die xMin], $x0 - 2 * $gcell)}]
     set wx1 [expr {min([$die xMax], $x1 + 2 * $gcell)}]
+    # via stacks at both ends
+    # A column hop can lie under an M7 supply strap (column 3 does), so its
+    # M6 end guides are as wide as its M7 guide, to step along M6 to a free
+    # M7 track.
+    set hop [string match clknet_clock_column_* [$net getName]]
+    foreach {e0 e1} [list $y0 [expr {$y0 + $gcell}] [expr {$y1 - $gcell}] $y1] {
+      odb::dbGuide_create $net $m5 $m6 [odb::new_Rect $x0 $e0 $x1 $e1] 0
+      if {$hop} {
+        odb::dbGuide_create $net $m6 $m7 [odb::new_Rect $wx0 $e0 $wx1 $e1] 0
+      } else {
+        odb::dbGuide_create $net $m6 $m7 [odb::new_Rect $x0 $e0 $x1 $e1] 0
+      }
+    }
     odb::dbGuide_create $net $m7 $m7 [odb::new_Rect $wx0 $y0 $wx1 $y1] 0
     incr moved
     set moved_length [expr {$moved_length + ($y1 - $y0) / double([$block getDbUnitsPerMicron])}]
