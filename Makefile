@@ -160,6 +160,11 @@ handoff-views: top-views
 	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/kericho_wdu.v
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/kericho_wdu.spef
 	cp constraints/kericho_wdu.sdc $(TOP_VIEWS)/kericho_wdu.sdc
+	# The kit ships LEF and Liberty for its fakeram SRAMs but no layout, so
+	# their cells are referenced and empty in every GDS of the flow.
+	$(PYTHON_EXE) scripts/check_merged_gds.py $(TOP_VIEWS)/kericho_wdu.gds \
+	  --no-layout fakeram_256x128 --no-layout fakeram_256x64 > $(TOP_VIEWS)/merged_gds_check.txt || \
+	  { cat $(TOP_VIEWS)/merged_gds_check.txt; exit 1; }
 	@echo "hand-off views in $(HANDOFF)"
 
 # The top's own abstract, one corner a session, with the slices by their views
