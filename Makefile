@@ -165,6 +165,14 @@ handoff-views: top-views
 	$(PYTHON_EXE) scripts/check_merged_gds.py $(TOP_VIEWS)/kericho_wdu.gds \
 	  --no-layout fakeram_256x128 --no-layout fakeram_256x64 > $(TOP_VIEWS)/merged_gds_check.txt || \
 	  { cat $(TOP_VIEWS)/merged_gds_check.txt; exit 1; }
+	# Flat timing of the assembly, full reports and the worst path of each class
+	scripts/flat_timing.sh --out $(HANDOFF)/flat_timing > $(HANDOFF)/flat_timing.log 2>&1 || true
+	for session in func_slow func_fast shift_slow shift_fast; do \
+	  test -s $(HANDOFF)/flat_timing/$$session/classes.txt || \
+	  { echo "hand-off: flat timing session $$session wrote no path classes, see $(HANDOFF)/flat_timing.log"; exit 1; }; \
+	done
+	python3 scripts/flat_excerpts.py $(HANDOFF)/flat_timing --run "commit $$(git rev-parse --short HEAD)" \
+	  --out $(HANDOFF)/flat_excerpts.rst
 	@echo "hand-off views in $(HANDOFF)"
 
 # The top's own abstract, one corner a session, with the slices by their views

@@ -482,6 +482,9 @@ foreach {name direction} {inputs -from outputs -to} {
   }
 }
 
+# Worst path of each class
+source [file dirname [file normalize [info script]]]/path_classes.tcl
+
 # Clock figures of the hierarchy, in mission mode
 set clock_summary ""
 if {$mode eq "func"} {
