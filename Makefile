@@ -165,6 +165,8 @@ handoff-views: top-views
 	$(PYTHON_EXE) scripts/check_merged_gds.py $(TOP_VIEWS)/kericho_wdu.gds \
 	  --no-layout fakeram_256x128 --no-layout fakeram_256x64 > $(TOP_VIEWS)/merged_gds_check.txt || \
 	  { cat $(TOP_VIEWS)/merged_gds_check.txt; exit 1; }
+	PIN_DB=$(TOP_RESULTS)/6_final.odb PIN_OUT=$(TOP_VIEWS)/pins.rst \
+	  openroad -exit -no_init -no_splash scripts/pin_table.tcl
 	# Flat timing of the assembly, full reports and the worst path of each class
 	scripts/flat_timing.sh --out $(HANDOFF)/flat_timing > $(HANDOFF)/flat_timing.log 2>&1 || true
 	for session in func_slow func_fast shift_slow shift_fast; do \
