@@ -300,9 +300,12 @@ their clock path with slices 0 and 7. The horizontal levels run on M6 and the
 vertical trunk in the column on M7, all at five times the minimum width (0.16
 um on M6 and M7). The global router keeps the trunk on M5 whenever M5 is in
 the clock layer range, so its M5 guide is moved to M7 (with M5 and M6 guides at
-both ends for the via stacks) before detailed routing. The short hops across
-the channel from each column split to its two taps (3 to 6 um) stay on M5 at
-0.12 um.
+both ends for the via stacks) before detailed routing. The hops across the
+channel from each column split to its two taps (about 2.7 um each way) get
+the same treatment and run on M7, with M6 end guides as wide as the M7 guide
+so that the via stack can step aside where an M7 supply strap lies over the
+split (column 3). Only the taps' nets to the slices' M5 clock pins stay on
+M5.
 
 The top logic's tree stays inside the 30 um column, where the tree builder's
 clusters stretch along it. A leaf net whose registers span more than 90 um is
@@ -331,7 +334,11 @@ leaf buffer of the branch that drives most of them, and after the branch
 balancing any FIFO gate more than 7 ps below the group's latest mean gets an
 SLVT delay buffer of about 16 ps at SS. What hold is left after routing is
 fixed on the routed top by a hold ECO stage, which chooses delay cells on
-the extraction of each corner and routes only the changed nets again.
+the extraction of each corner and routes only the changed nets again. It
+routes them in a scratch session in which every other net is held as
+special wiring, because a plain detailed route after the edit reworks the
+whole die (more than 57 minutes for two nets on the ninth pass), and a check
+then compares the wiring of every other net with the routed database.
 
 Each slice builds its own tree below its tap. The SRAM clock pins take the
 clock ahead of the registers, because the macros need 50 ps of hold at every

@@ -6,11 +6,13 @@
 # the filled database is extracted on a copy, timed one corner and mode a
 # session as sign-off does, and a delay cell goes in at each endpoint below
 # the margin. Only the new cells are legalised and only their nets are
-# routed again; then the layout is extracted and timed once more, and the
+# routed again, in a scratch session where every other net is held as
+# special wiring, since a detailed route of the whole top takes most of an
+# hour however small the change; then the layout is extracted and timed once more, and the
 # stage stops on any miss or router marker.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(KERICHO_ROOT)/flow/common/route_again.tcl
+source $::env(KERICHO_ROOT)/flow/common/route_changed_nets.tcl
 source $::env(KERICHO_ROOT)/flow/kericho_wdu/hold_eco_table.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 
@@ -159,11 +161,19 @@ if {[llength $choices]} {
   hold_eco_time "global route" $start
 
   set start [clock milliseconds]
-  route_again $drc_report [list -droute_end_iter $route_iterations -verbose 1]
+  route_changed_nets [dict values $nets] $drc_report $route_iterations
   hold_eco_time "detailed route" $start
 
   filler_placement $::env(FILL_CELLS)
   check_placement
+
+  # Wiring of every other net as it was
+  write_db $dir/held_after.odb
+  if {[catch {exec $::env(OPENROAD_EXE) -python -exit $root/scripts/check_held_wires.py \
+         $::env(RESULTS_DIR)/5_3_fillcell.odb $dir/held_after.odb {*}[dict keys $nets] \
+         > $dir/held_wires.log 2>@1} message]} {
+    utl::error FLW 1053 "hold ECO: wiring outside the changed nets moved, or a changed net is open ($message), see $dir/held_wires.log"
+  }
 } else {
   set file [open $drc_report w]
   close $file
