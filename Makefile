@@ -159,7 +159,6 @@ handoff-views: top-views
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/kericho_wdu.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/kericho_wdu.v
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/kericho_wdu.spef
-	cp constraints/kericho_wdu.sdc $(TOP_VIEWS)/kericho_wdu.sdc
 	# The kit ships LEF and Liberty for its fakeram SRAMs but no layout, so
 	# their cells are referenced and empty in every GDS of the flow.
 	$(PYTHON_EXE) scripts/check_merged_gds.py $(TOP_VIEWS)/kericho_wdu.gds \
@@ -175,6 +174,11 @@ handoff-views: top-views
 	done
 	python3 scripts/flat_excerpts.py $(HANDOFF)/flat_timing --run "commit $$(git rev-parse --short HEAD)" \
 	  --out $(HANDOFF)/flat_excerpts.rst
+	# The front end's constraints for the chip, with the clock latency that a neighbour must match
+	# at each corner, checked port by port against the sign-off constraints
+	scripts/handoff_sdc.sh --handoff $(TOP_VIEWS) --out $(HANDOFF)/handoff_sdc \
+	  --top-netlist $(HANDOFF)/flat_timing/netlist/kericho_wdu.v --slice-netlist $(HANDOFF)/flat_timing/netlist/wdu_slice.v \
+	  > $(HANDOFF)/handoff_sdc.log 2>&1 || { tail -n 20 $(HANDOFF)/handoff_sdc.log; exit 1; }
 	@echo "hand-off views in $(HANDOFF)"
 
 # The top's own abstract, one corner a session, with the slices by their views
