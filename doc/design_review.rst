@@ -35,7 +35,11 @@ requirements and the changed plan: the test controls held low in mission
 mode and the scan enable timed in shift mode at both levels, scan-enable
 trees built by location, the upper header SRAM set 0.288 um apart, the
 result FIFO's clock gates on one branch, and a hold ECO stage on the routed
-top. The last column names the test or run that covers
+top. Rows I1 to I15 come from a review of the tenth pass's changes in the
+same way: the column splits' hops to their taps moved to M7, the hold ECO's
+changed nets routed alone with every other net held as special wiring, and
+the hop output registers' nets held from buffering in the slice's setup
+repair at global routing. The last column names the test or run that covers
 the row, or says that it is still open.
 
 Bench runs are runs of the top-level testbench (`tb/kericho_wdu_tb.sv`), named
@@ -792,3 +796,125 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
      - low
      - The integration notes now state the 0.3 ns window. Open with H1.
      - open
+   * - I1
+     - The step past an M7 supply strap is described for column 3 alone.
+       Another strap pitch or offset, or a moved slice origin, puts a
+       different hop under a strap, and a one-gcell M7 guide over it leaves no
+       legal track.
+     - medium
+     - Every moved hop gets an M7 guide two gcells wider on each side (2.85 um
+       in all against a 0.544 um strap), and M6 end guides as wide, whatever
+       column it is in; the plan names column 3 only as the case seen.
+     - by-layer wire report of the H-tree nets and the top's router markers
+       (`runs/tenth_pass.rst`)
+   * - I2
+     - No M5 guide is stated at the tap end of a hop, so the via stack from M6
+       down to the tap input could find a gap on M5.
+     - low
+     - The end gcells keep their M5 guides as the trunk's do
+       (`trunk_guides.tcl` writes M5 and M6 guides at both ends of each moved
+       run).
+     - the guide script's own log (FLW-0992) and the top's router markers
+   * - I3
+     - Nothing checks the routed hops: their layers and the tap arrivals exist
+       only after detailed routing.
+     - low
+     - `scripts/htree_layers.tcl` reports the layers of every H-tree net on
+       the routed top, and flat timing gives the eight tap arrivals at SS and
+       FF.
+     - `runs/tenth_pass.rst`
+   * - I4
+     - The width of the tap nets on M5 is not stated, and a wide rule there
+       would meet the `scan_en` and `test_mode` pins beside each slice clock
+       pin.
+     - low
+     - The tap nets carry no non-default rule (only the nets above the taps
+       get the H-tree rule), and the slice's test pins stand 20 M5 tracks
+       (0.96 um) from its clock pin.
+     - top routing and DRC in sign-off
+   * - I5
+     - The held-wiring check compares wires, not connectivity: a net losing a
+       sink to the new cell, a legalisation shift or a master swap would keep
+       identical wires that no longer meet their pins.
+     - high
+     - The driven net and the new cell's output net are the changed nets, and
+       the check proves each joins all its pins; the stage stops if
+       legalisation moves or changes any existing cell (FLW-1046), and it
+       swaps no master. Opens and shorts on the result are left to sign-off's
+       routing, DRC and LVS.
+     - hold ECO stage on the ninth top (`runs/tenth_pass.rst`); sign-off
+       routing, DRC and LVS
+   * - I6
+     - If the scratch database became the routed top, almost every net would
+       stay special wiring, and antenna checks and extraction would see two
+       nets.
+     - medium
+     - Only the changed nets' new wires are copied back into the stage's own
+       session, which writes the routed database; the scratch session is
+       discarded.
+     - held-wiring check (36,795 nets compared, none special that was not
+       before)
+   * - I7
+     - The scratch router may miss the main route's layer range, rules and
+       blockages, so a new net could take M8 or M9 or sit at minimum spacing
+       to a wide clock wire.
+     - medium
+     - The scratch session takes the flow's MIN_ROUTING_LAYER and
+       MAX_ROUTING_LAYER and stops on a changed net with a non-default rule;
+       held clock wires are obstacles with their real widths.
+     - hold ECO stage log; sign-off DRC
+   * - I8
+     - Fillers under the new cells, their supply connections and the refill
+       are not mentioned.
+     - low
+     - The stage removes the fillers, connects the new cells' supplies (it
+       stops on one left unconnected, FLW-1045), refills and checks placement.
+     - hold ECO stage on the ninth top
+   * - I9
+     - The cells are chosen on the extraction before the edit, and the
+       rerouted nets move the slacks.
+     - low
+     - The stage extracts and times both corners and modes again after the
+       reroute and stops on any new miss or any miss left at a treated
+       endpoint.
+     - hold ECO check (`tests/cases/hold_eco/run.sh`; ninth top: -2.0 ps to
+       3.97 ps)
+   * - I10
+     - Holding the hop output nets hides the symptom; the output path's own
+       slack is not given.
+     - medium
+     - The output path is reported at global routing (-2.8 ps at SS on
+       chain_out_data[285] with the hold, before the hop stage's repair on the
+       extraction) and at sign-off.
+     - slice global-route log and sign-off output_setup
+       (`runs/tenth_pass.rst`)
+   * - I11
+     - The later setup repair on the extraction does not hold the hop output
+       nets, so the chains can come back there.
+     - medium
+     - The rebuffer cells of the final slice are counted.
+     - `runs/tenth_pass.rst`
+   * - I12
+     - If the hold blocked slew repair, or a scan successor lay far away, an
+       unbuffered wire would sit on the output path.
+     - low
+     - The hold covers only the setup repair; slew repair runs before it, and
+       the chains are stitched by location along the column.
+     - sign-off electrical (slew) on the slice
+   * - I13
+     - Resizing is the only setup lever left on these nets, and upsizing moves
+       the output earlier at FF against the output minimum.
+     - low
+     - Both corners are read in the slice's sign-off (output setup and hold).
+     - slice sign-off slack
+   * - I14
+     - The scan-input hold that the chains hid must now come from delay cells
+       in the crowded column.
+     - low
+     - The hold cells are counted by class in the own checks.
+     - `scripts/check_cells.tcl`, `scripts/hold_classes.tcl`
+   * - I15
+     - The change is not in the plan.
+     - low
+     - The plan's routing paragraph names it.
+     - this row

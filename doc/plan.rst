@@ -281,8 +281,11 @@ buffer beside its pin, which drives the wire into the column; a wire longer
 than 120 um gets a buffer along it at global routing, since the estimates
 there read the longest activation wires 40% below their extracted slew. The
 same repair aims a fifth below the slew limit (0.256 ns), with both corners
-loaded, and leaves the nets on slice pins to the hop budgets. Slices route on
-M1 to M5. The top routes signals up to M7. Its clock nets that drive no
+loaded, and leaves the nets on slice pins to the hop budgets. In the slice's
+setup repair at global routing, the nets of the hop output registers are held
+from buffering (resizing stays free), because each also feeds the scan input
+of the next register and the repair strung chains of up to 38 buffers on that
+side. Slices route on M1 to M5. The top routes signals up to M7. Its clock nets that drive no
 register route on M5 to M7, since on M6 and M7 alone their via stacks
 overflowed M5 in the column.
 
