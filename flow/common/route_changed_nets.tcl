@@ -6,7 +6,7 @@
 # changed nets there and hands their wires back to be copied in here.
 set ::route_changed_nets_script [file normalize [info script]]
 
-proc route_changed_nets {nets report {iterations 20}} {
+proc route_changed_nets {nets report {iterations 20} {dir ""}} {
   foreach variable {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
     if {![info exists ::env($variable)]} {
       error "route_changed_nets: $variable is not set"
@@ -30,7 +30,9 @@ proc route_changed_nets {nets report {iterations 20}} {
   if {![llength $names]} {
     error "route_changed_nets: no nets given"
   }
-  set dir [file rootname $report]_scratch
+  if {$dir eq ""} {
+    set dir [file rootname $report]_scratch
+  }
   file delete -force $dir
   file mkdir $dir
   file delete -force $report

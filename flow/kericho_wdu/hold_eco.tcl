@@ -161,7 +161,9 @@ if {[llength $choices]} {
   hold_eco_time "global route" $start
 
   set start [clock milliseconds]
-  route_changed_nets [dict values $nets] $drc_report $route_iterations
+  # The scratch folder stays out of the reports folder, whose files the
+  # flow's clean targets remove with rm -f.
+  route_changed_nets [dict values $nets] $drc_report $route_iterations $dir/route_scratch
   hold_eco_time "detailed route" $start
 
   filler_placement $::env(FILL_CELLS)
