@@ -18,15 +18,15 @@ kericho_wdu,synth_cells,22072
 kericho_wdu,timed_endpoints,37793
 kericho_wdu,wire_length_um,303760
 wdu_slice,bench_cycles,4160
-wdu_slice,cell_area_um2,4925.02
+wdu_slice,cell_area_um2,4907.31
 wdu_slice,core_area_um2,22212.9
 wdu_slice,die_area_um2,23519.3
 wdu_slice,excepted_endpoints,0
 wdu_slice,exceptions,3
-wdu_slice,hold_slack_ns,0.002176
+wdu_slice,hold_slack_ns,0.001094
 wdu_slice,period_ns,1
-wdu_slice,power_mw,53.0663
-wdu_slice,setup_slack_ns,-0.021401
+wdu_slice,power_mw,52.9958
+wdu_slice,setup_slack_ns,0.001182
 wdu_slice,synth_cells,27488
 wdu_slice,timed_endpoints,31316
-wdu_slice,wire_length_um,425061
+wdu_slice,wire_length_um,422706
