@@ -126,9 +126,10 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
        153.36 um square with an 86 um macro row, channels of 17.28 and
        9.07 um sized by track count, and a 63 um logic band.
      - floorplan check in CI (`scripts/check_floorplan.tcl`); slice placed at
-       52.7% with WNS 0 at SS (`runs/slice_place.rst`); global route left 308
-       overflow and detailed routing 40 markers beside the hop input pins
-       (`runs/slice_route.rst`), still open
+       52.7% with WNS 0 at SS (`runs/slice_place.rst`); the tenth pass's
+       slice routes with no marker and meets setup and hold, while global
+       routing still overflows by 102 in one gcell column beside the east pin
+       band (`runs/tenth_pass.rst`), open
    * - R10
      - Hop register clock offsets of plus and minus 40 ps break hold inside the
        slice on about 530 bits.
@@ -137,9 +138,10 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
        input pin to its register at FF.
      - flat timing of the routed assembly: every hop meets hold at FF (worst
        43 ps) and setup at SS (worst 253 ps), after the budget went to 250 ps
-       a side (`runs/flat_timing.rst`, `runs/slice_hop_hold.rst`); hold
-       buffers 7.2% of the assembly; skew across the hierarchy 122 ps at SS,
-       over the 100 ps limit and still open
+       a side (`runs/flat_timing.rst`, `runs/slice_hop_hold.rst`); on the
+       tenth pass every hop meets hold at FF (worst 20.8 ps) and setup at SS
+       (worst 366.7 ps), hold buffers are 7.86% of the assembly and the skew
+       across the hierarchy 82.2 ps at SS (`runs/tenth_pass.rst`)
    * - R11
      - The 3-to-4 turn does not fit a 10 um margin, since its 562 nets nest.
      - medium
@@ -185,7 +187,7 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
      - medium
      - The top's IR run draws each slice's full power at its M5 pins, and a
        slice without a power figure fails the run.
-     - the top's IR run with 52.4 mW a slice reads 1.86% (`runs/eighth_pass.rst`)
+     - the top's IR run with 53.0 mW a slice (`runs/tenth_pass.rst`)
    * - S3
      - A core reset during a ring access to a core register can stall the ring
        or repeat a control write after the reset.
@@ -215,9 +217,14 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
      - Port delays count from the mean arrival at the port registers; the
        neighbours' required latency goes into the integration notes and the
        hand-off SDC.
-     - flat timing of the routed assembly times every external port against
-       the top's mean: inputs meet setup, two activation inputs miss hold by
-       1.1 ps at SS and 11.7 ps at FF (`runs/flat_timing.rst`), open
+     - flat timing of the tenth pass's assembly meets every external port in
+       both modes at SS and FF (worst activation input hold 3.8 ps at FF);
+       the hand-off SDC states the latency for SS, TT and FF (core_clk 505.9,
+       410.4 and 360.6 ps) and agrees with the sign-off constraints within
+       0.36 ps on every port (`runs/tenth_pass.rst`). Weakness left: outputs
+       are timed against the reference register's late arrival for setup and
+       its early one for hold, which is easier than a neighbour's own
+       variation by about 73 ps at SS
    * - B1
      - The chain ends at the top logic have no budget, and nothing ties the
        top registers' clock to the slice mean. A top tree 60 ps shorter than
@@ -404,11 +411,14 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
        (3 to 6 um) stay on M5, while the requirements put the tree's upper
        levels on M6 and M7.
      - high
-     - Not made. The by-layer report (`scripts/htree_layers.tcl`, eighth
-       pass's top) gives 17.6 um of M5 over the hops from the column splits
-       to the taps (1.78 to 2.35 um a run), besides 980.4 um on M6 and
-       155.2 um on M7. Open in the README.
-     - by-layer wire report of the H-tree nets (`runs/ninth_pass.rst`); open
+     - The hops' M5 guides move to M7 before detailed routing, as the
+       trunk's do, with wide M6 end guides to step past an M7 strap
+       (`trunk_guides.tcl`). Before, the by-layer report gave 17.6 um of M5
+       on these hops (eighth pass). Open in the README for column 2.
+     - by-layer wire report of the H-tree nets on the tenth pass: columns 0, 1
+       and 3 cross on M7 with 0.6 um of M5 left in via stacks, and column 2
+       was routed on M2 and M3 (6.2 um) off its guides (`runs/tenth_pass.rst`);
+       open for column 2
    * - D8
      - The trunk is moved after global routing, so the router never counted
        it on M7, and any later incremental global route would build its
@@ -587,7 +597,8 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
      - Open. The limit comes from the longest activation wires (190 um)
        and their ratio of extracted to estimated slew. A calibration of the
        estimate's wire resistance against the extraction was not done.
-     - top sign-off slew; open
+     - top sign-off electrical, which passes on the tenth pass
+       (`runs/tenth_pass.rst`)
    * - F9
      - The slice repair can make cells SLVT, and it does not hold the hop
        input registers, whose size moves their hold window.

@@ -1,20 +1,49 @@
 Kericho-WDU integration notes
 =============================
 
-These notes are for the team that places sixteen Kericho-WDU front ends on
-the die. The ports, beat formats and registers are in the interface
-specification, and the sizes and budgets in the plan.
+Kericho-WDU is a hard block of 693.58 x 317.52 um (0.220 mm2), placed sixteen
+times on the die. Inside it eight copies of the hardened decode slice sit in
+two rows east of a 30 um column of top logic, and an H-tree from the
+southwest corner clocks them. These notes are for the team that places the
+sixteen front ends. The ports, beat formats and registers are in the
+interface specification, and the sizes and budgets in the plan. Each figure
+names the run that measured it.
 
 Outline and pins
 ----------------
 
-The front end is a hard block of 693.58 x 317.52 um. Weight, activation and
-result pins are on the west edge (M4 and M6), and the ring, test, reset and
-clock pins on the south edge under the top column, with `core_clk` at the
-southwest corner. Signals route up to M7 inside the block. M8 and M9 carry the
-power mesh, which the package feeds through bumps on a 50 um grid for each
-rail. The outline was fixed at the RTL freeze (commit e72aa4d), and sign-off
-holds the block to it (at most 220,230 um2, and 23,520 um2 for the slice).
+The outline was fixed at the RTL freeze (commit e72aa4d), and sign-off holds
+the block to it: at most 220,230 um2, and 23,520 um2 for each slice. Weight,
+activation and result pins are on the west edge, split between M4 and M6.
+Ring, test, reset and clock pins are on the south edge under the top column,
+with `core_clk` at the southwest corner. Signals route up to M7 inside the
+block, and M8 and M9 carry only the power mesh. The table below is written
+by `scripts/pin_table.tcl` from the routed top, and `make` writes the same
+table beside the views; positions are along the edge from the die's
+southwest corner.
+
+.. include:: pins_kericho_wdu.rst
+
+Power
+-----
+
+Each slice has M1 and M2 followpin rails and M5 straps, and its supply pins
+are those straps. The top adds M6 and M7 straps over the slices and the main
+mesh on M8 and M9 (2.0 um straps every 6.4 um for each rail). The package is
+modelled as 16 um bump pads on a 50 um grid for each rail, each feeding every
+M9 strap of its rail beneath it. The chip's bump plan must give the block at
+least that pitch.
+
+The 3% static IR budget of each rail is split between the two levels, 1%
+inside a slice from its M5 pins and 2% in the top from the bumps to the
+slice pins. The slice's full sign-off of the tenth pass measured 0.29% on
+VDD and 0.30% on VSS (2.1 mV) inside the slice. The top's share is
+1.88% on VDD (13.2 mV) and 1.87% on VSS in the top's full sign-off of the tenth pass,
+so the block takes about 2.2% of the 3% on each rail. The block draws 431.5 mW
+at TT under the sustained workload (about 0.62 A on each rail at 0.7 V), of which each slice takes 53.0 mW
+with its six SRAMs active. These power and IR figures are estimates: the
+activity comes from a simulation without cell delays, and the SRAMs' power is
+what their typical-only views state.
 
 Clocks and port timing
 ----------------------
@@ -23,19 +52,60 @@ Clocks and port timing
 `ring_clk` at 100 MHz in both. The two clocks are asynchronous and may come
 from unrelated sources.
 
-Port delays count from the mean clock arrival at the block's own port
-registers, not from the clock pin, because the insertion delay inside the
-block is half the period: on the ninth pass's routed top the latest
-flip-flop is 568.5 ps from `core_clk` at SS, and the top's registers sit at a
-mean of 501.9 ps (flat timing and sign-off's clocks check,
-`runs/ninth_pass.rst`). Inputs may arrive up
-to 450 ps (weights) or 400 ps (activations) after that mean edge, and results
-are valid until 400 ps before the next one. A neighbouring block therefore
-has to clock its registers on these ports with the same latency as ours, at
-every corner, or the budgets do not hold. The hand-off SDC will state that
-latency for each corner as the neighbours' clock latency, measured after the
-block's clock tree. `make` writes the mean of each corner beside the top's
-Liberty views (`kericho_wdu_CORNER.insertion`).
+The H-tree brings `core_clk` from the corner pin to one tap at each slice's
+clock pin. On the tenth pass's routed assembly (flat timing with every
+SPEF, OCV derated) the eight taps arrive between 298.6 and 303.1 ps at SS
+and between 219.6 and 223.9 ps at FF, within 4.5 and 4.3 ps of each other.
+TT was not timed on the assembly. Insertion from the pin to the latest
+flip-flop is 589.0 ps at SS and 433.8 ps at FF, and the skew across the
+hierarchy is 82.2 ps at SS.
+
+Port delays count from the mean clock arrival at the block's own
+registers, not from the clock pin, because the insertion delay is about half
+the period. Inputs may arrive up to 450 ps (weights) or 400 ps (activations)
+after that mean edge, and results are valid until 400 ps before the next
+one. A neighbouring block must therefore clock its registers on these ports
+with the same latency as ours at every corner, or the budgets do not hold.
+The hand-off SDC (`kericho_wdu.handoff.sdc`, written by
+`scripts/handoff_sdc.py`) states that latency for each corner, selected by
+`HANDOFF_CORNER`:
+
+.. list-table:: Clock latency a neighbour must match (ps, mean arrival at our registers from our clock pin)
+   :header-rows: 1
+
+   * - Corner
+     - `core_clk` mean
+     - early / late
+     - `ring_clk` mean
+     - early / late
+   * - SS
+     - 505.9
+     - 469.0 / 542.9
+     - 63.3
+     - 57.2 / 69.4
+   * - TT
+     - 410.4
+     - 381.1 / 439.7
+     - 47.0
+     - 42.9 / 51.2
+   * - FF
+     - 360.6
+     - 335.2 / 385.9
+     - 38.4
+     - 35.1 / 41.6
+
+These are the tenth pass's figures, measured by `scripts/handoff_sdc.sh` on
+the routed and extracted assembly.
+
+The hand-off SDC needs none of the sign-off tool's helpers. Its port delays
+include the latency explicitly (`-network_latency_included`), and flat timing
+of every external port with it agrees with the sign-off constraints within
+1 ps in both modes at SS and FF (0.36 ps and 0.17 ps at most on the
+tenth pass). Note that sign-off times an output against
+the reference register's late arrival for setup and its early one for hold,
+so the output budgets are easier than a neighbour with its own on-chip
+variation would see, by the difference between the late and early latency
+(about 73 ps at SS and 50 ps at FF on `core_clk`).
 
 Resets
 ------
@@ -51,7 +121,7 @@ Register ring
 The sixteen front ends sit on one daisy chain on `ring_clk`: `ring_out_*` of
 one front end goes to `ring_in_*` of the next, and the host addresses front end
 `n` of the chain with hop count `n`. Responses travel on to the end of the
-chain.
+chain. The ring ports have 5 ns budgets on the 10 ns ring clock.
 
 Scan
 ----
@@ -63,15 +133,16 @@ mission mode. `scan_en` is held at 0 in mission mode. In scan test it is
 high for the shift cycles and low for capture, and each change must settle
 at the pin within 0.3 ns after the mean clock edge of our registers, because
 its paths into the `ring_clk` flip-flops are crossings that the sign-off
-bounds at one core period. Chain `c` (0 to 3) enters slice 0 straight from `scan_in[c]`,
-holds 1,437 or 1,438 flip-flops in each slice and then about 1,746 of the
-top's flip-flops, about 13,250 in all, and leaves through an output buffer
-at `scan_out[c]`. Chain 4 holds the 95 ring flip-flops and ends in a lockup
-latch. Every slice segment ends in a lockup latch, so the next slice, or the
-top's first flip-flop of the chain, may be clocked later. A chain inverts at
-every flip-flop (ASAP7's scan flip-flop has only an inverted output), and the
-tester must take the chain's parity from the netlist, as
-`scripts/scan_shift.py` does. Shift runs at up to 100 MHz.
+bounds at one core period. A retiming flip-flop beside each front end is the
+usual way to meet that window. Chain `c` (0 to 3) enters slice 0 straight
+from `scan_in[c]`, holds 1,437 or 1,438 flip-flops in each slice and then
+about 1,746 of the top's flip-flops, about 13,250 in all, and leaves through
+an output buffer at `scan_out[c]`. Chain 4 holds the 95 ring flip-flops and
+ends in a lockup latch. Every slice segment ends in a lockup latch, so the
+next slice, or the top's first flip-flop of the chain, may be clocked later.
+A chain inverts at every flip-flop (ASAP7's scan flip-flop has only an
+inverted output), and the tester must take the chain's parity from the
+netlist, as `scripts/scan_shift.py` does. Shift runs at up to 100 MHz.
 
 The top's flip-flops come last, so the slices' scan inputs stay wired to the
 ports as in the RTL, and each core scan output is driven by a top flip-flop
@@ -79,12 +150,62 @@ near the south edge rather than by slice 7's lockup latch in the middle of
 the die. In mission mode the scan outputs then carry the top's register
 values with an ordinary clock-to-output delay.
 
+Estimates
+---------
+
+These figures rest on models rather than on the layout alone, and should be
+read as estimates:
+
+* every path that touches an SRAM, because the kit's SRAM views are
+  typical only (sign-off derates them by 10%),
+* the power and IR figures, for the reasons above,
+* the SRAMs' layout, which the kit does not ship: their cells are empty in
+  the GDS, and the merged GDS check accepts them empty by name.
+
 Hand-off views
 --------------
 
-`make` writes the views of both levels into `build/handoff/`: for each level
-its GDS, its abstract LEF, a Liberty view for SS, TT and FF (each written in
-a session with only that corner loaded, from constraints without driving
-cells), its netlist, its SPEF and its SDC. The slice's views are the ones the
-top is built and signed off with. What is not yet met in these views is
-listed in `signoff/pending`.
+`make` writes the views into `build/handoff/`:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Slice (`wdu_slice/`)
+     - Front end (`kericho_wdu/`)
+   * - Layout
+     - GDS
+     - GDS with the eight slice layouts merged in, checked by `scripts/check_merged_gds.py`
+   * - Abstract
+     - LEF
+     - LEF
+   * - Timing
+     - Liberty for SS, TT and FF, each written with one corner loaded and from constraints without driving cells
+     - the same
+   * - Netlist and parasitics
+     - Verilog, SPEF
+     - Verilog, SPEF
+   * - Constraints
+     - `wdu_slice.sdc` (func and shift modes, the per-slice budgets)
+     - `kericho_wdu.handoff.sdc`
+   * - Reports
+     -
+     - flat timing of the assembly (`flat_timing/`, with the worst path of each class in `flat_excerpts.rst` and the per-instance hop table in `instance_table.rst`), the pin table
+
+The slice's views are the ones the top is built and signed off with. One set
+of slice constraints serves all eight placements; the per-instance table of
+the flat timing shows each instance's worst hop in and out, setup at SS and
+hold at FF in both modes (`runs/tenth_pass.rst`).
+
+The H-tree is built by `flow/kericho_wdu/htree.tcl` at the start of the
+clock tree stage. It finds the slices, their clock pins and the channel
+between the two rows by query, places the trunk, middle, pair, column and tap
+buffers on the channel's centre line, connects them, legalises them with
+every other cell held, and gives the nets above the taps their wide rule.
+`flow/kericho_wdu/post_cts.tcl` then trims the taps, first by size and then by
+moving them along their nets, until the eight arrivals lie within 10 ps at SS
+(half the 20 ps limit, to leave room for routing). On a changed floorplan the
+script runs again with the clock tree stage (`make top-cts`), which also
+writes the eight arrivals at SS and FF (`scripts/tap_arrivals.tcl`, logs
+`tap_arrivals_slow.log` and `tap_arrivals_fast.log`). What is not yet met is listed in
+`signoff/pending`.

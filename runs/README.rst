@@ -416,3 +416,47 @@ area without the SRAMs or slices.
      - 0 router markers; deck not run
      - not recorded
      - `ninth_pass.rst`
+   * - tenth pass, slice with the hop output nets held in the setup repair at global routing
+     - slice
+     - b3d4d5e
+     - GDS, sign-off
+     - +1.2
+     - 0
+     - +1.1
+     - 102
+     - 0 (0 router markers)
+     - 4,907
+     - `tenth_pass.rst`
+   * - tenth pass, slice trial with hop pins every 2.25 M4 tracks (not adopted)
+     - slice
+     - b3d4d5e
+     - detailed route
+     - +20.3 (global route estimate)
+     - 0
+     - -10.7 (global route estimate)
+     - 51
+     - 2 router markers before the hop stage
+     - not recorded
+     - `tenth_pass.rst`
+   * - tenth pass, hold ECO stage on the ninth pass's routed top
+     - top
+     - e57ac86
+     - hold ECO
+     - +2.7 (mission mode)
+     - not recorded
+     - +4.0
+     - 0
+     - 0 router markers
+     - not recorded
+     - `tenth_pass.rst`
+   * - tenth pass, top on the tenth pass's slice (ring branch, column hops on M7, hold ECO)
+     - top
+     - db47194
+     - GDS, sign-off
+     - +5.2 (shift mode; mission mode +7.3)
+     - 0
+     - +3.8
+     - 0
+     - 0 (0 router markers)
+     - 5,095
+     - `tenth_pass.rst`

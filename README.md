@@ -11,7 +11,7 @@ cycle with two decode lanes per slice.
 
 ![Routed top level from its GDS: the top logic column on the west, eight slices with their SRAMs, the channels and the H-tree on M6 and M7](runs/top_final.png)
 
-The picture is drawn from the ninth pass's top GDS by `scripts/gds_picture.py`, as is `runs/slice_final.png`, the ninth pass's routed slice (SRAMs, pin channels, logic band and hop pin bands).
+The picture is drawn from the tenth pass's top GDS by `scripts/gds_picture.py`, as is `runs/slice_final.png`, the tenth pass's routed slice (SRAMs, pin channels, logic band and hop pin bands).
 
 The specification is in `doc/plan.rst` (architecture, floorplan, clocking,
 budgets, outline) and `doc/interface.rst` (ports, beat formats, registers,
@@ -28,90 +28,80 @@ found 772 registers without a partner after synthesis folded them). Commit
 1d1fa87 arms those assertions only after a reset of 24 cycles, because the
 top's gate-level simulation failed again on every test when power-up values
 in the hop chain looked like a short reset. Both changes touch only logic
-that the assertions read, which synthesis removes.
+that the assertions read, which synthesis removes. The tenth pass changed
+no RTL.
 
 ## Targets and results
 
-Figures from the named run. Before routing a figure is an estimate; SRAM
-figures rest on the kit's typical-only SRAM views and are estimates too. The
-slice rows come from the ninth pass's slice and its full sign-off. The top
-and assembly rows come from the ninth pass's top, built on the seventh
-pass's slice, from sign-off's slack, clocks and electrical checks and from
-flat timing; the top's full sign-off and the other own checks did not run
-on it, and rows that only they measure still name the eighth pass
-(`runs/ninth_pass.rst`, `runs/eighth_pass.rst`).
+Figures from the tenth pass (`runs/tenth_pass.rst`): the slice built at
+commit b3d4d5e and the top at commit db47194 on that slice, each with its
+full sign-off, and the project's own checks on the assembly
+(`scripts/own_checks.sh`). These are not yet the run of one `make signoff`
+from a clean checkout; that run has not been made. Before routing a figure
+is an estimate, and SRAM and power figures rest on the kit's typical-only
+SRAM views and are estimates too.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput (`LANES` = 2) | 64 MACs a cycle per lane | 128.0 MACs a cycle, 2 lanes | top bench `test=workload` |
-| Slice cells | 52,000 at most (1.5 times at synthesis) | 27,488 synthesized, 25,385 after routing with buffers and ties aside (and 6 SRAMs) | slice sign-off, `runs/seventh_pass.rst` |
-| Top cells (slices aside) | 28,000 at most | 22,072 synthesized | top sign-off, `runs/eighth_pass.rst` |
-| Die outline | about 2.2 to 1 | 693.58 x 317.52 um, 0.220 mm2 (2.18 to 1) | `scripts/check_outline.tcl`, `runs/eighth_pass.rst` |
-| Channels between slices, east margin | at most 12 um, 20 um | 10.03 and 10.01 um, 20.02 um | own checks, same |
-| Slice utilization | 52% at start | 54.0% after routing | own checks, same |
-| Slice setup at SS, routed | 0 | -21.4 ps on 4 of 566 outputs (east pin band); every register path and hop input met | slice sign-off, `runs/ninth_pass.rst` |
-| Slice hold at FF, routed | 0 | met (2.2 ps) | same |
-| Slice routing | no marker | no marker, LVS clean, the deck's DRC clean | same |
-| Slice slew | at most 0.32 ns | 0.4388 ns at SS on 27 data pins beside the east pin band; scan-enable tree met | same |
-| Slice outline goal | at most 23,520 um2 | 23,519 um2, met | same |
-| Slice power | | 53.1 mW under the workload, estimate | same |
-| Every neighbour hop, flat, routed | setup and hold met | met: setup at least 351.6 ps at SS, hold at least 17.5 ps at FF (u_slice7 to top) | flat timing, `runs/ninth_pass.rst` |
-| Flat setup and hold, routed | 0 | mission mode: setup 17.3 ps at SS, hold -2.0 ps at FF on 1 scan endpoint; shift mode: setup -241.4 ps at SS on the 95 ring-domain enable pins | same |
-| Eight tap arrivals | within 20 ps at SS | 4.8 ps (4.7 ps at FF), routed | same |
-| Insertion, corner pin to any flip-flop | at most 600 ps | 568.5 ps at SS | same |
-| Skew across the hierarchy | at most 100 ps | 73.2 ps at SS | same |
-| Hold buffers | under 8% of cell area | 7.95% of the eighth pass's assembly (scan paths 4.11 points, hop inputs 1.49); not measured on the ninth | `scripts/check_cells.tcl`, `scripts/hold_classes.tcl`, `runs/eighth_pass.rst`, `runs/ninth_pass.rst` |
-| SLVT share | at most 28% of cells | 10.78% of the eighth pass's assembly; not measured on the ninth | `runs/eighth_pass.rst` |
-| Top setup and hold, routed | 0 | mission mode setup met; shift mode setup -241.4 ps at SS on 95 ring-domain enable pins; hold -2.0 ps at FF on 1 scan endpoint (the result FIFO's misses are gone) | top sign-off, slack only, `runs/ninth_pass.rst` |
-| DRC by the sign-off deck | no class beyond a stock block's | slice: clean (ninth pass); top: clean (eighth pass, not run on the ninth) | slice sign-off (`runs/ninth_pass.rst`), top sign-off (`runs/eighth_pass.rst`) |
-| Top routing | no marker | no marker, LVS clean | top sign-off, `runs/eighth_pass.rst` |
-| Top static IR drop from the bumps | at most 2% | 1.86% (13.0 mV), 16 um bump pads, estimate | same, `runs/top_grid.rst` |
-| Top clocks and slew | port skew at most 50 ps, slew at most 0.32 ns | met: port skew 28.2 ps at SS, clocks and electrical pass | top sign-off, clocks and electrical only, `runs/ninth_pass.rst` |
-| Scan chains | every chain shifts | 4 of 4 in the routed slice, 5 of 5 in the routed top with the slices | `scripts/scan_shift.py`, `runs/eighth_pass.rst` |
+| Slice cells | 52,000 at most (1.5 times at synthesis) | 27,488 synthesized, 25,385 after routing with buffers and ties aside (and 6 SRAMs) | slice sign-off |
+| Top cells (slices aside) | 28,000 at most | 22,072 synthesized, 20,722 after routing with buffers and ties aside | top sign-off |
+| Die outline | about 2.2 to 1 | 693.58 x 317.52 um, 0.220 mm2 (2.18 to 1) | `scripts/check_outline.tcl` |
+| Channels between slices, east margin | at most 12 um, 20 um | 10.03 and 10.01 um, 20.02 um | same |
+| Slice utilization | 52% at start | 54.2% after routing | same |
+| Outline goals | at most 220,230 um2 (top), 23,520 um2 (slice) | 220,224 um2, 23,519 um2, met | both sign-offs |
+| Slice setup at SS, routed | 0 | met (1.2 ps, an east output) | slice sign-off |
+| Slice hold at FF, routed | 0 | met (1.1 ps) | same |
+| Slice routing, LVS, DRC | no marker, no class beyond a stock block's | no marker, LVS clean, the deck's DRC clean | same |
+| Slice slew | at most 0.32 ns | 0.3521 ns at SS on 4 pins of 2 long nets, open | same |
+| Slice IR drop | at most 1% | 0.30% (2.1 mV), estimate | same |
+| Slice power | | 53.0 mW under the workload, estimate | same |
+| Top setup and hold, routed | 0 | met: setup 7.3 ps (mission) and 5.2 ps (shift) at SS, hold 3.8 ps at FF | top sign-off |
+| Top routing, LVS, DRC | no marker, no class beyond a stock block's | no marker, LVS clean, the deck's DRC clean | same |
+| Top static IR drop from the bumps | at most 2% | 1.88% on VDD (13.2 mV) and 1.87% on VSS, 16 um bump pads, estimate | same |
+| Top clocks and slew | port skew at most 50 ps, slew at most 0.32 ns | met: port skew 29.1 ps at SS, clock slew 51.0 ps at TT, worst data slew 0.318 ns at FF | same |
+| Every neighbour hop, flat, routed | setup and hold met | met: setup at least 366.7 ps at SS (the 3-to-4 turn), hold at least 20.8 ps at FF (u_slice7 to top) | flat timing |
+| Flat setup and hold, routed | 0 | met in both modes: setup 7.3 ps (mission) and 5.2 ps (shift) at SS, hold 1.1 ps at FF | same |
+| Eight tap arrivals | within 20 ps at SS | 4.5 ps (4.3 ps at FF) | same |
+| Insertion, corner pin to any flip-flop | at most 600 ps | 589.0 ps at SS | same |
+| Skew across the hierarchy | at most 100 ps | 82.2 ps at SS | same |
+| Hold buffers | under 8% of cell area | 7.86% of the assembly (scan paths 3.84 points, hop inputs 1.18) | `scripts/check_cells.tcl`, `scripts/hold_classes.tcl` |
+| SLVT share | at most 28% of cells | 10.62% of the assembly | `scripts/check_cells.tcl` |
+| Scan chains | every chain shifts | 4 of 4 in the routed slice (1,437 and 1,438 flip-flops), 5 of 5 in the routed top with the slices (13,245 to 13,253 a core chain, 95 in the ring chain) | `scripts/scan_shift.py` |
 
 ## What is closed and what is open
 
-The ninth pass made the two levels' test constraints agree (mission mode
-holds `scan_en` and `test_mode` low, shift mode times `scan_en` on the shift
-clock), built the scan enable's buffer trees by location at both levels,
-set the upper header SRAM apart, put the result FIFO's clock gates on one
-branch and added a hold ECO stage to the top (`runs/ninth_pass.rst`). The
-slice was built again and signed off: SIGNOFF FAIL, 25 passed, failing only
-on a pending row with nothing left under it (routing is now clean) and on
-its open output setup; with the rows renewed, slack and electrical are OPEN
-and routing passes. The top was built on the seventh pass's slice, because
-the new slice came too late, and only its slack, clocks and electrical checks
-and flat timing ran. Every miss stands in `signoff/pending` with its figure.
+The tenth pass stopped the slice's setup repair from stringing buffers on
+the hop output registers' nets, made the top's hold ECO route only the nets
+it changes, moved three of the four H-tree column hops onto M7 and built the
+top on the new slice with the ring flip-flops' own scan-enable branch
+(`runs/tenth_pass.rst`).
 
 Closed: the RTL of both levels against the reference model, the RTL
-comparison and equivalence, crossings, the slice's hold, routing, LVS, DRC,
-IR drop, clocks and outline goal, and its scan-enable slew and setup (the 72
-misses are gone with mission mode holding the enable); the top's clocks
-(port skew 28.2 ps), electrical, the result FIFO's hold, and on the assembly
-flat setup in mission mode, every neighbour hop, insertion (568.5 ps), skew
-across the hierarchy (73.2 ps) and tap matching.
+comparison and equivalence, crossings, setup and hold of both levels and of
+the flat assembly in both modes at SS and FF (every hop, chain end and
+external port included), the top's routing, LVS, DRC, IR drop, clocks and
+electrical, the slice's routing, LVS, DRC, IR, clocks and outline goal,
+insertion (589.0 ps), skew across the hierarchy (82.2 ps), tap matching
+(4.5 ps), the hold-buffer area (7.86%) and the SLVT share. The top signs off: SIGNOFF PASS, 28 passed. The slice signs off OPEN, 27 passed, with slew its only open item.
 
 Open, in order of weight:
 
-- Shift mode at the top: the scan enable's paths into the 95 ring-domain
-  flip-flops are crossings bounded at one core period, and the balanced
-  tree took about 0.95 ns to them, so they miss by 241.4 ps at SS. A branch
-  of their own from the port buffer is committed (113 ps at SS on a
-  placement trial) and not yet built.
-- The slice's east pin band: global routing now overflows there (102, M2
-  and M4), and the detoured routes leave 4 outputs 21.4 ps short at SS and
-  27 data pins at 0.4388 ns of slew. The cause is not settled.
-- Top hold at FF: 1 scan endpoint at -2.0 ps. The hold ECO stage chose its
-  cell, but its detailed route runs over the whole die and was stopped after
-  57 minutes.
-- Not yet run: the top built on the new slice, its full sign-off, and the
-  own checks other than flat timing on this assembly (hold-buffer and SLVT
-  shares, outline, scan shift).
-- Hold-cell area: 7.95% of the eighth pass's assembly, of which scan paths
-  take 4.11 points; about 750 um2 could come back where cells leave more
-  than 10 ps of hold, not done yet.
-- The H-tree's hops from the column splits to the taps stay on M5 (17.6 um
-  in all, 1.78 to 2.35 um a run, `scripts/htree_layers.tcl`), review row D7.
+- Slice slew: two nets of about 105 um, from repair buffers in the west of
+  the slice to gates beside the east hop registers, reach 0.3521 ns at SS
+  against 0.32 ns (4 pins). The ninth pass had 27 pins at 0.4388 ns; this is
+  the second attempt, and the row stands in `signoff/pending`.
+- The slice's east pin band still overflows at global routing (102, M2 and
+  M4, one gcell column). Its cause is the crossing of every output's net over
+  the hop register column at the pin pitch; hop pins every 2.25 tracks halved
+  it (51) in a trial that was not adopted.
+- Hold-cell headroom: 7.86% against the limit under 8% leaves 0.14 points
+  (about 62 um2) for the ECOs after the release. About 680 um2 could come
+  back where cells leave more than 10 ps of hold at FF; that was not done.
+- Column 2's hops to its taps were routed on M2 and M3 instead of M7
+  (6.2 um), so review row D7 stays open for that column.
+- Insertion is 589.0 ps against 600 ps, 11 ps of margin.
+- Not yet run: one `make signoff` from a clean checkout, and the release.
 
 ## Tools
 
@@ -139,6 +129,9 @@ It calls `make ci` (`scripts/ci.sh`), which runs in about 20 minutes:
   (`tests/cases/hop/run.sh`),
 - the check that ends the top's hold ECO stage, on hand-written slack figures
   and router reports (`tests/cases/hold_eco/run.sh`),
+- the per-instance hop table of flat timing on hand-written session logs
+  (`tests/cases/instance_table/run.sh`), and the merged GDS check on
+  generated layouts (`tests/cases/merged_gds/run.sh`),
 - the slice flow through detailed placement with its scan chains, which stops
   on an unconstrained endpoint, a constraint that matches nothing, an illegal
   macro or an unconnected supply, then the floorplan and scan check
@@ -148,9 +141,14 @@ It calls `make ci` (`scripts/ci.sh`), which runs in about 20 minutes:
 - the top's synthesis around the slice abstract and `signoff run --early` on
   its netlist (`make top-early`).
 
-`make` builds both levels to GDS and writes the hand-off views (GDS, LEF,
-Liberty for SS, TT and FF, netlist, SPEF and SDC of each level) into
-`build/handoff/`. `make signoff` does the same, then runs `signoff` on both
+`make` builds both levels to GDS and writes the hand-off views into
+`build/handoff/`: for each level its GDS (the top's with the slices merged
+in, checked by `scripts/check_merged_gds.py`), LEF, Liberty for SS, TT and FF,
+netlist and SPEF, the slice's SDC, the front end's hand-off SDC with the
+clock latency a neighbour must match at each corner (`scripts/handoff_sdc.sh`,
+which checks every external port against the sign-off constraints), the pin
+table, and the flat timing reports of the assembly with the worst path of
+each class and the per-instance hop table. `make signoff` does the same, then runs `signoff` on both
 levels and `scripts/own_checks.sh`, the project's own checks of what `signoff`
 does not measure:
 
@@ -158,7 +156,7 @@ does not measure:
 |---|---|---|
 | hold-buffer area, SLVT share (each level and the assembly) | `scripts/check_cells.tcl` | under 8% of cell area, at most 28% of cells |
 | outline: channels, east margin, column, slice utilization | `scripts/check_outline.tcl` | channels at most 12 um, margin at least 20 um |
-| flat timing of both levels with each slice's SPEF, func and shift at SS and FF, every hop and chain end | `scripts/flat_timing.sh` | no negative slack |
+| flat timing of both levels with each slice's SPEF, func and shift at SS and FF, every hop and chain end, the worst hop into and out of each slice instance | `scripts/flat_timing.sh`, `scripts/instance_table.py` | no negative slack |
 | insertion from the corner pin to every flip-flop, skew across the hierarchy, tap arrivals (in the flat sessions) | `scripts/clock_hierarchy.tcl` | 600 ps, 100 ps, taps within 20 ps |
 | scan shift through every chain of the routed netlists | `scripts/scan_shift.py` | every chain passes |
 
