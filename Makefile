@@ -80,7 +80,7 @@ ci:
 	scripts/ci.sh
 
 # Slice clock tree, routing and layout, after placement
-.PHONY: slice-cts slice-grt slice-route slice-hop slice-final slice-signoff
+.PHONY: slice-slew slice-cts slice-grt slice-route slice-hop slice-final slice-signoff
 
 # The test-mode input gates the clock ahead of the registers that the port
 # budgets refer to, and the stock metric reports never end on such paths once
@@ -113,11 +113,22 @@ slice-hop: slice-route
 	  --run "$(SLICE_ORFS) $(SLICE_LATE) $(HOP_MARGINS) run RUN_SCRIPT=$(CURDIR)/$(SLICE_FLOW)/hop_inputs.tcl \
 	  RUN_LOG_NAME_STEM=5_4_hop_inputs"
 
+# Repeaters on the few long nets whose routes came out within 10% of the
+# slew limit. The stage reads the hop stage's last database and writes the
+# one the final stage reads.
+slice-slew: slice-hop
+	$(STAGE) --stamp $(SLICE_STAMPS)/slew --outputs $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/slew_eco/report.txt \
+	  --inputs $(SLICE_STAMPS)/hop $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/slew_eco.tcl \
+	  scripts/slew_eco.py scripts/vt_swap.py flow/common/vt_swap.tcl flow/common/extract_copy.tcl \
+	  flow/common/route_again.tcl constraints/wdu_slice.sdc \
+	  --run "$(SLICE_ORFS) $(SLICE_LATE) run RUN_SCRIPT=$(CURDIR)/$(SLICE_FLOW)/slew_eco.tcl \
+	  RUN_LOG_NAME_STEM=5_5_slew_eco"
+
 # The final stage's threshold-voltage repair is its own hook, so that adding
 # it left the earlier stages as they were.
-slice-final: slice-hop
+slice-final: slice-slew
 	$(STAGE) --stamp $(SLICE_STAMPS)/final --outputs $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds \
-	  --inputs $(SLICE_STAMPS)/hop $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/final.tcl \
+	  --inputs $(SLICE_STAMPS)/slew $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/final.tcl \
 	  flow/common/vt_eco.tcl flow/common/vt_swap.tcl flow/common/extract_copy.tcl scripts/vt_swap.py \
 	  --run "$(SLICE_ORFS) clean_finish && $(SLICE_ORFS) $(SLICE_LATE) PRE_FINAL_REPORT_TCL=$(CURDIR)/$(SLICE_FLOW)/final.tcl \
 	  do-finish && $(SLICE_ORFS) do-gds"

@@ -26,7 +26,7 @@ SIDES = {"max": "setup", "min": "hold"}
 # mode no rising edge passes the gate and its registers go untimed.
 # Sign-off times copies without it, and so do these sessions.
 GATE_FALL = re.compile(r'(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";')
-FIELDS = {"summary": 6, "endpoint": 6, "propose": 6, "unfixed": 5, "verdict": 5}
+FIELDS = {"summary": 6, "endpoint": 6, "propose": 6, "unfixed": 5, "verdict": 5, "slew": 3, "slews": 2}
 
 
 class Failure(Exception):
@@ -144,7 +144,7 @@ def parse_result(path, name):
         lines.pop()
     if not lines or lines[-1] != "end":
         raise Failure(f"session {name} stopped before the end of {path}")
-    result = {"summary": {}, "endpoint": [], "propose": [], "unfixed": [], "verdict": []}
+    result = {"summary": {}, "endpoint": [], "propose": [], "unfixed": [], "verdict": [], "slew": [], "slews": None}
     for number, line in enumerate(lines[:-1], 1):
         kind, *rest = line.split("\t")
         if len(rest) != FIELDS.get(kind, -1):
@@ -163,6 +163,12 @@ def parse_result(path, name):
             elif kind == "unfixed":
                 side, slack, endpoint, start, reason = rest
                 result["unfixed"].append((side, float(slack), endpoint, start, reason))
+            elif kind == "slew":
+                pin, net, slew = rest
+                result["slew"].append((pin, net, float(slew)))
+            elif kind == "slews":
+                count, worst = rest
+                result["slews"] = (int(count), float(worst))
             else:
                 inst, old, new, outcome, detail = rest
                 if outcome not in ("accept", "reject"):
@@ -198,6 +204,7 @@ class Sessions:
             ("rule", tcl_list(["max", rule[0], "min", rule[1]])),
             ("leave", tcl_list(args.leave)), ("skip", tcl_list(args.skip)),
             ("port_buffers", tcl_list(args.port_buffer_names)), ("port_rule", args.port_buffers),
+            ("threshold", getattr(args, "threshold", 0.0)),
         ]
 
     def run(self, job):

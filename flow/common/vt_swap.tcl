@@ -514,6 +514,31 @@ proc vt_swap::check {stream proposals} {
   }
 }
 
+# Every pin whose slew is over the threshold (ps), with its net,
+# for the slew ECO (scripts/slew_eco.py)
+proc vt_swap::slews {stream threshold} {
+  set count 0
+  set worst 0.0
+  foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} {
+      continue
+    }
+    incr count
+    if {$slew > $worst} {
+      set worst $slew
+    }
+    if {$slew <= $threshold} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    # The database's name, in which brackets are escaped
+    set name [expr {$net eq "" ? "-" : [[sta::sta_to_db_net $net] getName]}]
+    emit $stream slew [get_full_name $pin] $name [ps $slew]
+  }
+  emit $stream slews $count [ps $worst]
+}
+
 # One corner and one mode, loaded as sign-off loads them
 proc vt_swap_session {session} {
   set vt_swap::settings $session
@@ -576,6 +601,9 @@ proc vt_swap_session {session} {
     setup {
       vt_swap::propose $stream max $avoid
       vt_swap::summary $stream after
+    }
+    slew {
+      vt_swap::slews $stream [dict get $session threshold]
     }
     check {
       foreach inst [sta::network_leaf_instances] {
