@@ -37,6 +37,7 @@ run hop_choice tests/cases/hop/run.sh || failed=1
 run hold_eco_check tests/cases/hold_eco/run.sh || failed=1
 run instance_table tests/cases/instance_table/run.sh || failed=1
 run merged_gds tests/cases/merged_gds/run.sh || failed=1
+run slew_eco tests/cases/slew_eco/run.sh || failed=1
 run slice_flow make slice-ci NUM_CORES=8 || failed=1
 run slice_scan make slice-scan || failed=1
 run top_early make top-early || failed=1

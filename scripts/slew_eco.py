@@ -27,8 +27,10 @@ def arguments():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter,
                                      epilog=EPILOG)
     parser.add_argument("--level", default="wdu_slice", choices=sorted(vt_swap.LEVELS))
-    parser.add_argument("--odb", required=True, help="routed database")
-    parser.add_argument("--spef", required=True, help="its extracted parasitics")
+    parser.add_argument("--odb", help="routed database")
+    parser.add_argument("--spef", help="its extracted parasitics")
+    parser.add_argument("--from-results", metavar="DIR",
+                        help="judge the sessions' results already in DIR/sessions/slew_CORNER_MODE/result.tsv")
     parser.add_argument("--out", required=True, help="folder for the lists and the sessions")
     parser.add_argument("--limit", type=float, required=True, help="slew limit in ns")
     parser.add_argument("--margin", type=float, default=0.0, help="percent below the limit that lists a pin")
@@ -40,6 +42,8 @@ def arguments():
     args = parser.parse_args()
     if args.limit <= 0 or not 0 <= args.margin < 100:
         parser.error("give a positive --limit and a --margin from 0 to below 100")
+    if not args.from_results and not (args.odb and args.spef):
+        parser.error("give --odb and --spef, or --from-results")
     return args
 
 
@@ -48,22 +52,28 @@ def main():
     out = os.path.abspath(args.out)
     threshold = args.limit * 1000.0 * (1.0 - args.margin / 100.0)
     limit = args.limit * 1000.0
+    corners = ("SS", "TT", "FF")
     try:
-        for path in (args.odb, args.spef, vt_swap.TCL):
-            if not os.path.isfile(path):
-                raise vt_swap.Failure(f"no file {path}")
         os.makedirs(out, exist_ok=True)
-        level = vt_swap.LEVELS[args.level]
-        settings = SimpleNamespace(
-            level=args.level, odb=os.path.abspath(args.odb), spef=os.path.abspath(args.spef), out=out,
-            sdc=[os.path.join(vt_swap.ROOT, level["sdc"])], leave=level["leave"], skip=[],
-            port_buffer_names=[], port_buffers="alone", setup_margin=0.0, hold_margin=0.0,
-            liberty={}, slice_views=os.path.join(vt_swap.ROOT, "build", "slice_abstract"),
-            threads=args.threads, jobs=args.jobs, timeout=args.timeout, threshold=threshold)
-        sessions = vt_swap.Sessions(settings, vt_swap.liberty_lists(settings))
-        corners = ("SS", "TT", "FF")
-        jobs = [(f"slew_{corner}_{args.mode}", corner, args.mode, "slew", None, None, None) for corner in corners]
-        results = dict(zip(corners, sessions.all(jobs)))
+        if args.from_results:
+            results = {corner: vt_swap.parse_result(
+                os.path.join(args.from_results, "sessions", f"slew_{corner}_{args.mode}", "result.tsv"),
+                f"slew_{corner}_{args.mode}") for corner in corners}
+        else:
+            for path in (args.odb, args.spef, vt_swap.TCL):
+                if not os.path.isfile(path):
+                    raise vt_swap.Failure(f"no file {path}")
+            level = vt_swap.LEVELS[args.level]
+            settings = SimpleNamespace(
+                level=args.level, odb=os.path.abspath(args.odb), spef=os.path.abspath(args.spef), out=out,
+                sdc=[os.path.join(vt_swap.ROOT, level["sdc"])], leave=level["leave"], skip=[],
+                port_buffer_names=[], port_buffers="alone", setup_margin=0.0, hold_margin=0.0,
+                liberty={}, slice_views=os.path.join(vt_swap.ROOT, "build", "slice_abstract"),
+                threads=args.threads, jobs=args.jobs, timeout=args.timeout, threshold=threshold)
+            sessions = vt_swap.Sessions(settings, vt_swap.liberty_lists(settings))
+            jobs = [(f"slew_{corner}_{args.mode}", corner, args.mode, "slew", None, None, None)
+                    for corner in corners]
+            results = dict(zip(corners, sessions.all(jobs)))
     except vt_swap.Failure as failure:
         print(f"slew_eco: FAILED: {failure}", file=sys.stderr)
         return 2
@@ -83,15 +93,18 @@ def main():
         if count == 0:
             print(f"slew_eco: FAILED: the {corner} session found no pin with a slew", file=sys.stderr)
             return 2
-        over = [entry for entry in result["slew"] if entry[2] > limit]
+        # Sessions list the pins over their own threshold; judged again, the
+        # list keeps those over this one.
+        listed = [entry for entry in result["slew"] if entry[2] > threshold]
+        over = [entry for entry in listed if entry[2] > limit]
         over_limit += len(over)
-        for pin, net, slew in result["slew"]:
+        for pin, net, slew in listed:
             rows.append((corner, pin, net, slew))
             if net != "-":
                 nets[net] = max(nets.get(net, 0.0), slew)
         setup = result["summary"][("before", "max")]["worst"]
         hold = result["summary"][("before", "min")]["worst"]
-        lines.append(f"{corner:6} {count:7d} {len(result['slew']):14d} {len(over):10d} {worst:9.1f} "
+        lines.append(f"{corner:6} {count:7d} {len(listed):14d} {len(over):10d} {worst:9.1f} "
                      f"{setup:9.1f} {hold:9.1f}")
     lines.append(f"Nets with a pin over the threshold: {len(nets)}")
     for net, slew in sorted(nets.items(), key=lambda item: -item[1]):

@@ -130,8 +130,9 @@ It calls `make ci` (`scripts/ci.sh`), which runs in about 20 minutes:
 - the check that ends the top's hold ECO stage, on hand-written slack figures
   and router reports (`tests/cases/hold_eco/run.sh`),
 - the per-instance hop table of flat timing on hand-written session logs
-  (`tests/cases/instance_table/run.sh`), and the merged GDS check on
-  generated layouts (`tests/cases/merged_gds/run.sh`),
+  (`tests/cases/instance_table/run.sh`), the merged GDS check on
+  generated layouts (`tests/cases/merged_gds/run.sh`), and the slice slew
+  ECO's judgement on hand-written session results (`tests/cases/slew_eco/run.sh`),
 - the slice flow through detailed placement with its scan chains, which stops
   on an unconstrained endpoint, a constraint that matches nothing, an illegal
   macro or an unconnected supply, then the floorplan and scan check
@@ -170,7 +171,7 @@ is kept in `build/signoff_status/`, and the target fails if any part failed.
 
 `build/` holds every result and is rebuilt from the committed files. Each
 flow stage of both levels (synthesis, floorplan, placement, clock tree,
-routing, the slice's hop stage, the top's hold ECO stage, layout with the
+routing, the slice's hop and slew ECO stages, the top's hold ECO stage, layout with the
 threshold-voltage repair, and the slice views the top is built on) runs again only
 when the content of its inputs changes: `scripts/stage.py` keeps a digest of
 the stage's command, its scripts and the stamp of the stage before under
