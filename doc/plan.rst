@@ -386,6 +386,18 @@ scan inputs up to 5.5 ns after its mean edge and must drive its scan outputs
 by 5.32 ns. Slice 0 takes its scan inputs from the top's ports, so the
 minimum stays 0 and the scan inputs keep their hold cells.
 
+After the hop stage a slew ECO (`flow/wdu_slice/slew_eco.tcl`) extracts the
+routed slice and times each corner in a session of its own. A few long nets
+come out of detailed routing longer than their global routes, where they go
+round the congested east column on M2 and M3: on the tenth pass two nets of
+about 105 um reached 0.352 ns at SS against the 0.32 ns limit, though the
+repair at global routing aims a fifth below it. Every net with a pin within
+10% of the limit gets repeaters from the resizer, at most 50 um apart, with
+every other net held from buffering; only new and resized cells are
+legalised, and the slice is routed again in detail with every other wire in
+place as the router leaves it. The stage stops if a pin is still over the
+limit or the router leaves a marker.
+
 The scan enable of a slice reaches 5,758 pins. Its buffer tree is built by
 location right after global placement, before any repair. Recursive bisection
 splits the pins into groups of at most 24 within 24 um, each driven by a
