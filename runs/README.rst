@@ -460,3 +460,58 @@ area without the SRAMs or slices.
      - 0 (0 router markers)
      - 5,095
      - `tenth_pass.rst`
+   * - eleventh pass, make signoff from a clean checkout, slice
+     - slice
+     - 56540fb
+     - GDS, sign-off
+     - +1.2
+     - 0
+     - +1.1
+     - 102
+     - 0 (0 router markers)
+     - 4,907
+     - `eleventh_pass.rst`
+   * - eleventh pass, make signoff from a clean checkout, top
+     - top
+     - 56540fb
+     - GDS, sign-off
+     - +5.2 (shift mode; mission mode +7.3)
+     - 0
+     - +3.8
+     - 0
+     - 0 (0 router markers)
+     - 5,095
+     - `eleventh_pass.rst`
+   * - eleventh pass, slice routing of the slew ECO with other nets held (not adopted)
+     - slice
+     - 48ed488 (trial)
+     - slew ECO
+     - not recorded
+     - not recorded
+     - not recorded
+     - not judged
+     - 14 router markers after three attempts
+     - not recorded
+     - `eleventh_pass.rst`
+   * - eleventh pass, slice with the slew ECO stage
+     - slice
+     - 48ed488
+     - GDS, sign-off
+     - +1.0
+     - 0
+     - +1.1
+     - 102
+     - 0 (0 router markers)
+     - 4,909
+     - `eleventh_pass.rst`
+   * - eleventh pass, top on the slice with the slew ECO
+     - top
+     - 48ed488
+     - GDS, sign-off without DRC
+     - -2.5 (shift mode; mission mode +12.0)
+     - -14.1 (shift mode)
+     - +3.3
+     - 0
+     - 0 router markers; deck not run
+     - 5,107
+     - `eleventh_pass.rst`

@@ -11,7 +11,7 @@ cycle with two decode lanes per slice.
 
 ![Routed top level from its GDS: the top logic column on the west, eight slices with their SRAMs, the channels and the H-tree on M6 and M7](runs/top_final.png)
 
-The picture is drawn from the tenth pass's top GDS by `scripts/gds_picture.py`, as is `runs/slice_final.png`, the tenth pass's routed slice (SRAMs, pin channels, logic band and hop pin bands).
+The picture is drawn from the tenth pass's top GDS by `scripts/gds_picture.py`, as is `runs/slice_final.png`, the tenth pass's routed slice (SRAMs, pin channels, logic band and hop pin bands); the clean run of the eleventh pass made the same slice to the bit and the same sign-off figures.
 
 The specification is in `doc/plan.rst` (architecture, floorplan, clocking,
 budgets, outline) and `doc/interface.rst` (ports, beat formats, registers,
@@ -28,18 +28,21 @@ found 772 registers without a partner after synthesis folded them). Commit
 1d1fa87 arms those assertions only after a reset of 24 cycles, because the
 top's gate-level simulation failed again on every test when power-up values
 in the hop chain looked like a short reset. Both changes touch only logic
-that the assertions read, which synthesis removes. The tenth pass changed
-no RTL.
+that the assertions read, which synthesis removes. The tenth and eleventh
+passes changed no RTL.
 
 ## Targets and results
 
-Figures from the tenth pass (`runs/tenth_pass.rst`): the slice built at
-commit b3d4d5e and the top at commit db47194 on that slice, each with its
-full sign-off, and the project's own checks on the assembly
-(`scripts/own_checks.sh`). These are not yet the run of one `make signoff`
-from a clean checkout; that run has not been made. Before routing a figure
-is an estimate, and SRAM and power figures rest on the kit's typical-only
-SRAM views and are estimates too.
+Figures from the first `make signoff` from a clean checkout, at commit
+56540fb with `build/` empty (`runs/eleventh_pass.rst`): both levels built
+from synthesis, both full sign-offs and the project's own checks on the
+assembly (`scripts/own_checks.sh`). That run repeated the tenth pass's
+results exactly (the slice's netlist and DEF are the same to the bit), so
+these are also the tenth pass's figures (`runs/tenth_pass.rst`). Commit
+48ed488 then added the slice's slew ECO stage; where it changes a figure, the
+row gives both, from the runs named in the eleventh pass's record. Before
+routing a figure is an estimate, and SRAM and power figures rest on the
+kit's typical-only SRAM views and are estimates too.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -50,13 +53,13 @@ SRAM views and are estimates too.
 | Channels between slices, east margin | at most 12 um, 20 um | 10.03 and 10.01 um, 20.02 um | same |
 | Slice utilization | 52% at start | 54.2% after routing | same |
 | Outline goals | at most 220,230 um2 (top), 23,520 um2 (slice) | 220,224 um2, 23,519 um2, met | both sign-offs |
-| Slice setup at SS, routed | 0 | met (1.2 ps, an east output) | slice sign-off |
+| Slice setup at SS, routed | 0 | met (1.2 ps, an east output); 1.0 ps with the slew ECO | slice sign-off |
 | Slice hold at FF, routed | 0 | met (1.1 ps) | same |
 | Slice routing, LVS, DRC | no marker, no class beyond a stock block's | no marker, LVS clean, the deck's DRC clean | same |
-| Slice slew | at most 0.32 ns | 0.3521 ns at SS on 4 pins of 2 long nets, open | same |
+| Slice slew | at most 0.32 ns | 0.3521 ns at SS on 4 pins of 2 long nets (56540fb); met with the slew ECO (48ed488): 0.2879 ns at SS, 0.2872 ns at FF | same |
 | Slice IR drop | at most 1% | 0.30% (2.1 mV), estimate | same |
 | Slice power | | 53.0 mW under the workload, estimate | same |
-| Top setup and hold, routed | 0 | met: setup 7.3 ps (mission) and 5.2 ps (shift) at SS, hold 3.8 ps at FF | top sign-off |
+| Top setup and hold, routed | 0 | met: setup 7.3 ps (mission) and 5.2 ps (shift) at SS, hold 3.8 ps at FF; on the slice with the slew ECO, shift setup -2.5 ps at SS (10 ring enable pins, open), mission 12.0 ps, hold 3.3 ps | top sign-off |
 | Top routing, LVS, DRC | no marker, no class beyond a stock block's | no marker, LVS clean, the deck's DRC clean | same |
 | Top static IR drop from the bumps | at most 2% | 1.88% on VDD (13.2 mV) and 1.87% on VSS, 16 um bump pads, estimate | same |
 | Top clocks and slew | port skew at most 50 ps, slew at most 0.32 ns | met: port skew 29.1 ps at SS, clock slew 51.0 ps at TT, worst data slew 0.318 ns at FF | same |
@@ -71,26 +74,35 @@ SRAM views and are estimates too.
 
 ## What is closed and what is open
 
-The tenth pass stopped the slice's setup repair from stringing buffers on
-the hop output registers' nets, made the top's hold ECO route only the nets
-it changes, moved three of the four H-tree column hops onto M7 and built the
-top on the new slice with the ring flip-flops' own scan-enable branch
-(`runs/tenth_pass.rst`).
+The eleventh pass ran `make signoff` from a clean checkout for the first
+time (commit 56540fb: the slice SIGNOFF OPEN on slew alone, the top SIGNOFF
+PASS, the own checks passing) and added a slew ECO stage to the slice
+(`flow/wdu_slice/slew_eco.tcl`), the third attempt on the slice's slew, which
+closes it (`runs/eleventh_pass.rst`).
 
 Closed: the RTL of both levels against the reference model, the RTL
 comparison and equivalence, crossings, setup and hold of both levels and of
 the flat assembly in both modes at SS and FF (every hop, chain end and
-external port included), the top's routing, LVS, DRC, IR drop, clocks and
-electrical, the slice's routing, LVS, DRC, IR, clocks and outline goal,
-insertion (589.0 ps), skew across the hierarchy (82.2 ps), tap matching
-(4.5 ps), the hold-buffer area (7.86%) and the SLVT share. The top signs off: SIGNOFF PASS, 28 passed. The slice signs off OPEN, 27 passed, with slew its only open item.
+external port included) on the clean run's build, the top's routing, LVS,
+DRC, IR drop, clocks and electrical, the slice's routing, LVS, DRC, IR,
+clocks, slew (with the slew ECO) and outline goal, insertion (589.0 ps), skew
+across the hierarchy (82.2 ps), tap matching (4.5 ps), the hold-buffer area
+(7.86%) and the SLVT share. On commit 56540fb the top signs off SIGNOFF PASS
+(28 passed) and the slice SIGNOFF OPEN (27 passed, slew open). With the slew
+ECO the slice's full sign-off fails only on the pending slew row that nothing
+fails under any more; that row is removed.
 
 Open, in order of weight:
 
-- Slice slew: two nets of about 105 um, from repair buffers in the west of
-  the slice to gates beside the east hop registers, reach 0.3521 ns at SS
-  against 0.32 ns (4 pins). The ninth pass had 27 pins at 0.4388 ns; this is
-  the second attempt, and the row stands in `signoff/pending`.
+- Top shift setup on the slice with the slew ECO: the top built again on
+  that slice misses setup in shift mode by 2.5 ps at SS on 10 endpoints,
+  from `scan_en` to the ring flip-flops' scan enables, with the ring
+  branch's three buffers at the fastest flavour (the tenth pass's top met
+  the same paths by 5.2 ps). It stands in `signoff/pending`; the fix is in
+  how the branch is built, and needs a top run.
+- Commit 48ed488 and later have not been through `make signoff` from a clean
+  checkout. The slew ECO ran on 4 threads beside the clean run; the flow
+  runs it on 8, where the detailed route differs.
 - The slice's east pin band still overflows at global routing (102, M2 and
   M4, one gcell column). Its cause is the crossing of every output's net over
   the hop register column at the pin pitch; hop pins every 2.25 tracks halved
@@ -101,7 +113,7 @@ Open, in order of weight:
 - Column 2's hops to its taps were routed on M2 and M3 instead of M7
   (6.2 um), so review row D7 stays open for that column.
 - Insertion is 589.0 ps against 600 ps, 11 ps of margin.
-- Not yet run: one `make signoff` from a clean checkout, and the release.
+- Not yet run: the release.
 
 ## Tools
 
