@@ -7,7 +7,11 @@ two rows east of a 30 um column of top logic, and an H-tree from the
 southwest corner clocks them. These notes are for the team that places the
 sixteen front ends. The ports, beat formats and registers are in the
 interface specification, and the sizes and budgets in the plan. Each figure
-names the run that measured it.
+names the run that measured it. The tenth pass's figures were measured again,
+unchanged, by the first `make signoff` from a clean checkout (commit 56540fb,
+`runs/eleventh_pass.rst`). Later commits add a slew ECO stage to the slice,
+which changes the slice's layout by 19 buffers; the block has not yet been
+signed off with it, and these notes will carry the release run's figures.
 
 Outline and pins
 ----------------
