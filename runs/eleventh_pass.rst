@@ -173,8 +173,14 @@ SS and TT and the 2 at FF), and with a missing SPEF it exits 2. The cases in
 on a pin over it, a garbled line, results without their closing line and
 results without the pin count.
 
-Weakness: this stage ran on 4 threads. The release runs it on 8, where the
-detailed route differs; the stage stops there if a pin is over the limit.
+This stage first ran on 4 threads, beside the clean run. It was run again on
+8 threads, as the flow runs it, on the same input: the hop stage's last
+database, whose MD5 equals the clean run's, so a clean build of commit
+48ed488 reads the same database. That run took 18.8 min (its detailed route
+16.3 min), added the same 19 buffers, left 0 markers, and measured the same
+figures to 0.1 ps (worst slew 287.9, 275.8 and 287.2 ps at SS, TT and FF;
+setup -22.2 ps and hold 1.1 ps before the final stage). The final stage, the
+sign-off and the top above were run on the 4-thread result.
 
 Top on the slice with the slew ECO
 ----------------------------------
@@ -239,12 +245,12 @@ crossings, and `--only slack` with the new pending row; the slew judgement's
 failing inputs; the CI dry run on commit 54fa951.
 
 Not run: `make signoff` from a clean checkout of commit 48ed488 or later;
-the slew ECO stage on 8 threads; the own checks and the hand-off views on
+the final stage, sign-off and top on the 8-thread slew ECO result; the own checks and the hand-off views on
 the top built on the new slice; that top's DRC, bench, gate simulation and
 equivalence; the release. The slice's and the top's layout pictures were
 not drawn again.
 
 Run times outside the clean run: slew ECO stage 37 min on 4 threads (its
-detailed route 33.7 min), slice final stage 13 min, slice sign-off 16 min
+detailed route 33.7 min) and 18.8 min on 8, slice final stage 13 min, slice sign-off 16 min
 (-j 5), top from synthesis to GDS 1 h 40 min on 8 threads beside the clean
 run, top sign-off without DRC 10 min.

@@ -101,8 +101,8 @@ Open, in order of weight:
   the same paths by 5.2 ps). It stands in `signoff/pending`; the fix is in
   how the branch is built, and needs a top run.
 - Commit 48ed488 and later have not been through `make signoff` from a clean
-  checkout. The slew ECO ran on 4 threads beside the clean run; the flow
-  runs it on 8, where the detailed route differs.
+  checkout. The slew ECO stage, run again on 8 threads as the flow runs it,
+  gave the same figures as the 4-thread run that the sign-offs used.
 - The slice's east pin band still overflows at global routing (102, M2 and
   M4, one gcell column). Its cause is the crossing of every output's net over
   the hop register column at the pin pitch; hop pins every 2.25 tracks halved
