@@ -237,8 +237,8 @@ Ran: `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
 56540fb with `build/` absent (both levels from synthesis, both full
 sign-offs, the own checks, the hand-off views); the slew ECO stage on the
 tenth pass's routed slice three times (twice with the changed nets routed
-alone, stopped at 23 GB and failed with 14 markers, then as adopted), the
-slice's final stage, its full sign-off and `--only electrical` without the
+alone, stopped at 23 GB and failed with 14 markers, then as adopted on 4
+threads), once more on 8 threads, the slice's final stage, its full sign-off and `--only electrical` without the
 pending row; the top from synthesis on the new slice, its sign-off without
 DRC, bench, gate simulation, mutants, coverage, RTL, equivalence and
 crossings, and `--only slack` with the new pending row; the slew judgement's
