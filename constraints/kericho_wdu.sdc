@@ -98,9 +98,10 @@ set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set scan_out_max [expr {$mode eq "shift" ? 2000 : 250}]
 if {$mode eq "shift"} {
-  # The scan enable settles within 0.3 ns of the mean edge. Its tree takes
-  # about 0.5 ns to the ring domain's scan flops, which keeps those paths
-  # within the crossings' bound of one core period.
+  # The scan enable settles within 0.3 ns of the mean edge. The ring
+  # domain's scan flops get it by a branch of their own from the port
+  # buffer, about 0.1 ns, which keeps those paths within the crossings'
+  # bound of one core period from the clock's source edge.
   set_input_delay {*}$core -max 300 [get_ports scan_en]
   set_input_delay {*}$core -min 0 [get_ports scan_en]
   set_input_delay {*}$core -max 2000 $core_scan_in

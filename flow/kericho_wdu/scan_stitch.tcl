@@ -118,10 +118,16 @@ build_scan_enable_tree scan_en {
 
 # Ring branch
 # The enable's paths into the ring domain are crossings, bounded at one core
-# period with its 0.3 ns budget, and the balanced tree took about 0.97 ns at
-# SS to them when routed. So the ring flops' enable pins leave the tree for a
-# branch of their own, one buffer from the port buffer, with a buffer for
-# each group of pins like the tree's leaves.
+# period from the clock's source edge. The enable arrives 0.3 ns after the
+# mean register edge (0.55 ns at SS), which leaves about 0.1 ns from the port
+# to the ring flops' SE pins, their setup included. The balanced tree took
+# about 0.97 ns at SS to them when routed. So the ring flops' enable pins
+# leave the tree for a branch of their own: a buffer for each group of at
+# most 12 pins within 12 um, driven straight from the port buffer, since the
+# ring flops lie beside the port. A root buffer between them cost 22 ps of
+# that 0.1 ns, and leaves of 24 pins drove 31 fF with a 70 ps slew at the
+# pins, which lengthens the flops' SE setup (the eleventh pass missed by
+# 2.5 ps so).
 set port_net [[[$block findInst scan_enable_tree_[expr {[llength [lsearch -all -inline -regexp \
   [lmap inst [$block getInsts] {$inst getName}] {^scan_enable_tree_\d+_0$}]] - 1}]_0] findITerm A] getNet]
 # A tree buffer left without loads goes, and so on up the tree
@@ -151,15 +157,8 @@ foreach inst [dict get $domains ring_clk] {
   drop_unloaded $old_net
   lappend points [iterm_point $iterm]
 }
-set ring_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] scan_enable_ring]
-set ring_net [odb::dbNet_create $block scan_enable_ring_net]
-$ring_net setSigType SIGNAL
-[$ring_root findITerm A] connect $port_net
-[$ring_root findITerm Y] connect $ring_net
-set xs {}
-set ys {}
 set index 0
-foreach group [bisect_points $points 24 [expr {round(24 * $dbu)}]] {
+foreach group [bisect_points $points 12 [expr {round(12 * $dbu)}]] {
   set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] scan_enable_ring_$index]
   set net [odb::dbNet_create $block scan_enable_ring_${index}_net]
   $net setSigType SIGNAL
@@ -167,18 +166,13 @@ foreach group [bisect_points $points 24 [expr {round(24 * $dbu)}]] {
   set gy [expr {round([tcl::mathfunc::max {*}[lmap point $group {lindex $point 1}]] / 2.0 + [tcl::mathfunc::min {*}[lmap point $group {lindex $point 1}]] / 2.0)}]
   $leaf setLocation $gx $gy
   $leaf setPlacementStatus PLACED
-  [$leaf findITerm A] connect $ring_net
+  [$leaf findITerm A] connect $port_net
   [$leaf findITerm Y] connect $net
   foreach point $group {
     [lindex $point 2] connect $net
   }
-  lappend xs $gx
-  lappend ys $gy
   incr index
 }
-$ring_root setLocation [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
-  [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
-$ring_root setPlacementStatus PLACED
 utl::info FLW 937 "scan-enable ring branch: [llength $points] ring flops, $index leaf buffers"
 
 global_connect
