@@ -5,8 +5,8 @@ set skew_limit 100.0
 set tap_limit 20.0
 set core_clock [sta::find_clock core_clk]
 
-# The insertion and skew limits hold at SS and are reported only at FF. The
-# tap spread is judged at both corners.
+# The insertion and skew limits hold at SS and are reported only at TT and
+# FF. The tap spread is judged at every corner.
 set judged [expr {$corner eq "slow"}]
 proc judge {ok} {
   global judged

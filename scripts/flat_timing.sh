@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Flat timing of kericho_wdu at SS and FF in func and shift mode
+# Flat timing of kericho_wdu at SS and FF in func and shift mode, and at TT in
+# func mode for the clock figures of the integration notes
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 
@@ -95,27 +96,26 @@ if [ -z "$slice_netlist" ]; then
 fi
 
 # Sessions
-# One sta session for each mode and corner, four side by side on one thread each
+# One sta session for each mode and corner, five side by side on one thread each
 summary=$out/summary.txt
 : > "$summary"
 sessions=()
-for mode in func shift; do
-  for corner in slow fast; do
-    name=${mode}_$corner
-    reports=$out/$name
-    rm -rf "$reports"
-    mkdir -p "$reports"
-    (
-      start=$SECONDS
-      FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_SDC=$sdc FLAT_SPEF=$spef \
-        FLAT_TOP_NETLIST=$top_netlist FLAT_SLICE_NETLIST=$slice_netlist \
-        FLAT_TOP_SPEF=$top_spef FLAT_SLICE_SPEF=$slice_spef \
-        FLAT_REPORTS=$reports FLAT_SUMMARY=$reports/summary.txt \
-        timeout "$session_limit" sta -no_init -no_splash -exit "$root/scripts/flat_timing.tcl" > "$reports/session.log" 2>&1
-      echo "$? $((SECONDS - start))" > "$reports/status"
-    ) &
-    sessions+=("$name")
-  done
+for name in func_slow func_fast shift_slow shift_fast func_typical; do
+  mode=${name%_*}
+  corner=${name#*_}
+  reports=$out/$name
+  rm -rf "$reports"
+  mkdir -p "$reports"
+  (
+    start=$SECONDS
+    FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_SDC=$sdc FLAT_SPEF=$spef \
+      FLAT_TOP_NETLIST=$top_netlist FLAT_SLICE_NETLIST=$slice_netlist \
+      FLAT_TOP_SPEF=$top_spef FLAT_SLICE_SPEF=$slice_spef \
+      FLAT_REPORTS=$reports FLAT_SUMMARY=$reports/summary.txt \
+      timeout "$session_limit" sta -no_init -no_splash -exit "$root/scripts/flat_timing.tcl" > "$reports/session.log" 2>&1
+    echo "$? $((SECONDS - start))" > "$reports/status"
+  ) &
+  sessions+=("$name")
 done
 wait
 

@@ -13,13 +13,13 @@ foreach name {FLAT_CORNER FLAT_MODE FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_REP
 }
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
-if {$corner ni {slow fast}} {
-  stop "FLAT_CORNER must be slow or fast, not $corner"
+if {$corner ni {slow typical fast}} {
+  stop "FLAT_CORNER must be slow, typical or fast, not $corner"
 }
 if {$mode ni {func shift}} {
   stop "FLAT_MODE must be func or shift, not $mode"
 }
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
 set label "$mode $tag"
 set root [file dirname [file dirname [file normalize [info script]]]]
 set sdc $root/constraints/kericho_wdu.sdc
@@ -85,7 +85,7 @@ foreach vt {L R SL} {
     read_liberty [lindex $files 0]
   }
 }
-# The SRAM macros have one typical view, used at both corners.
+# The SRAM macros have one typical view, used at every corner.
 read_liberty $kit/lib/NLDM/fakeram_256x128.lib
 read_liberty $kit/lib/NLDM/fakeram_256x64.lib
 if {[sta::time_sta_ui 1e-12] < 0.999 || [sta::time_sta_ui 1e-12] > 1.001} {

@@ -16,6 +16,7 @@ python3 "$root/tests/cases/flat/make_bad_cases.py" --top-netlist "$top_netlist" 
 cases=(
   "late_tap|clock/insertion clock/skew clock/taps hop/u_slice2->u_slice3/hold|FLAT_TOP_NETLIST=$out/kericho_wdu_late_tap.v"
   "late_tap_fast|clock/taps|FLAT_TOP_NETLIST=$out/kericho_wdu_late_tap.v FLAT_CORNER=fast"
+  "late_tap_typical|clock/taps|FLAT_TOP_NETLIST=$out/kericho_wdu_late_tap.v FLAT_CORNER=typical"
   "stopped_clock|clocked clock/flops|FLAT_TOP_NETLIST=$out/kericho_wdu_stopped_clock.v"
   "unknown_cell|link check_setup derates|FLAT_SLICE_NETLIST=$out/wdu_slice_unknown_cell.v FLAT_SDC=$out/kericho_wdu_bad.sdc"
   "held_gate|clock_gates clocked|FLAT_MODE=shift FLAT_SDC=$out/kericho_wdu_held_gate.sdc"
@@ -48,7 +49,7 @@ for entry in "${cases[@]}"; do
   status=$(cat "$out/$name/status")
   missing=()
   for check in $expected; do
-    grep -qE "^FAIL ((func|shift) (SS|FF) )?$check:" "$out/$name/session.log" || missing+=("$check")
+    grep -qE "^FAIL ((func|shift) (SS|TT|FF) )?$check:" "$out/$name/session.log" || missing+=("$check")
   done
   if [ "$status" != 0 ] && [ ${#missing[@]} = 0 ]; then
     echo "PASS $name: exit $status, failed as expected on $expected"
@@ -56,6 +57,6 @@ for entry in "${cases[@]}"; do
     echo "FAIL $name: exit $status, expected failures not seen: ${missing[*]:-none}"
     failed=1
   fi
-  grep -E "^FAIL ((func|shift) (SS|FF) )?($(echo "$expected" | tr ' ' '|')):" "$out/$name/session.log" | sed 's/^/  /'
+  grep -E "^FAIL ((func|shift) (SS|TT|FF) )?($(echo "$expected" | tr ' ' '|')):" "$out/$name/session.log" | sed 's/^/  /'
 done
 exit $failed

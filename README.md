@@ -169,7 +169,7 @@ does not measure:
 |---|---|---|
 | hold-buffer area, SLVT share (each level and the assembly) | `scripts/check_cells.tcl` | under 8% of cell area, at most 28% of cells |
 | outline: channels, east margin, column, slice utilization | `scripts/check_outline.tcl` | channels at most 12 um, margin at least 20 um |
-| flat timing of both levels with each slice's SPEF, func and shift at SS and FF, every hop and chain end, the worst hop into and out of each slice instance | `scripts/flat_timing.sh`, `scripts/instance_table.py` | no negative slack |
+| flat timing of both levels with each slice's SPEF, func and shift at SS and FF (and func at TT for the clock figures), every hop and chain end, the worst hop into and out of each slice instance | `scripts/flat_timing.sh`, `scripts/instance_table.py` | no negative slack |
 | insertion from the corner pin to every flip-flop, skew across the hierarchy, tap arrivals (in the flat sessions) | `scripts/clock_hierarchy.tcl` | 600 ps, 100 ps, taps within 20 ps |
 | scan shift through every chain of the routed netlists | `scripts/scan_shift.py` | every chain passes |
 
