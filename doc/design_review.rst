@@ -39,8 +39,11 @@ top. Rows I1 to I15 come from a review of the tenth pass's changes in the
 same way: the column splits' hops to their taps moved to M7, the hold ECO's
 changed nets routed alone with every other net held as special wiring, and
 the hop output registers' nets held from buffering in the slice's setup
-repair at global routing. The last column names the test or run that covers
-the row, or says that it is still open.
+repair at global routing. Rows J1 to J3 come from a review of the twelfth
+pass's change in the same way: the ring flip-flops' scan-enable branch
+without its root buffer, one buffer for each group of at most 12 pins driven
+straight from the port buffer. The last column names the test or run that
+covers the row, or says that it is still open.
 
 Bench runs are runs of the top-level testbench (`tb/kericho_wdu_tb.sv`), named
 by their plusargs. Own scripts are under `scripts/` and `tests/`.
@@ -929,3 +932,28 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
      - low
      - The plan's routing paragraph names it.
      - this row
+   * - J1
+     - The one-period bound is met, yet it does not say which `ring_clk` edge
+       first sees the enable change. With the clocks asynchronous, a
+       `ring_clk` edge 0.9 ns after the core edge at which the enable falls
+       can find some ring flip-flops still shifting and others capturing.
+     - high
+     - This is the case of row H1, which stays open. The integration notes
+       ask the tester to keep `ring_clk` quiet while the enable changes.
+     - open, with H1
+   * - J2
+     - The plan gave the top's enable only its latest change (0.3 ns). A
+       single input delay would make that the earliest change too, and hold
+       in shift mode would assume it.
+     - medium
+     - Sound as built. The shift-mode constraints give the enable a minimum
+       of 0 apart from its maximum, and the plan now says so.
+     - top sign-off hold in shift mode at FF; flat timing in shift mode at FF
+   * - J3
+     - The port buffer now drives eight leaves and the tree's root, which
+       takes back part of the removed stage's delay, and repair may split the
+       net and put a stage back.
+     - low
+     - The routed database is read for the port buffer driving every leaf,
+       and the ring pins' setup in shift mode is reported at SS.
+     - top sign-off setup in shift mode at SS (`runs/release_1_0.rst`)

@@ -170,10 +170,17 @@ Two modes are signed off. `func` is mission mode, with `scan_en` and
 `test_mode` held at 0. `shift` is scan shift at 100 MHz on both clocks, with
 `test_mode` held at 1 and `scan_en` timed as an input on the shift clock, so
 that its own change between shift and capture is timed. The top takes
-`scan_en` up to 0.3 ns after its mean edge. It also reaches the ring domain's
+`scan_en` from 0 to 0.3 ns after its mean edge. It also reaches the ring domain's
 scan flip-flops, and those paths are crossings bounded by one core period.
-The balanced tree took about 0.97 ns to them at SS when routed, so the ring
-flip-flops get a branch of their own, one buffer from the port buffer. Each slice takes
+That bound counts from the clock's source edge, while the enable's budget
+counts from the mean register edge (about 0.55 ns at SS), so the enable has
+about 0.1 ns from the port to the ring flip-flops' scan-enable pins, their
+setup included. The balanced tree took about 0.97 ns to them at SS when
+routed, so the ring flip-flops get a branch of their own: one buffer for each
+group of at most 12 pins within 12 um, each driven straight from the port
+buffer, since the ring flip-flops lie beside the port. A first branch with a
+root buffer and groups of 24 pins met by 5.2 ps and then missed by 2.5 ps
+when the routes changed. Each slice takes
 `scan_en` from 0.1 to 2 ns after its own mean edge. The maximum covers the
 top's budget and its tree across the die (about 0.9 ns to the farthest slice
 at SS on placement estimates), and the minimum leaves out the top's port
