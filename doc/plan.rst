@@ -348,7 +348,14 @@ the extraction of each corner and routes only the changed nets again. It
 routes them in a scratch session in which every other net is held as
 special wiring, because a plain detailed route after the edit reworks the
 whole die (more than 57 minutes for two nets on the ninth pass), and a check
-then compares the wiring of every other net with the routed database.
+then compares the wiring of every other net with the routed database. The
+port budgets count from the register nearest the mean clock arrival, and a
+new extraction can pick another one, which moved hold on an activation input
+by 5.6 ps and setup on the `res_out_ready` paths by 0.7 ps in the twelfth
+pass. So the stage runs a second round for the hold misses that its check
+finds after the first, and it leaves setup misses at endpoints without a
+new cell to the final stage's threshold-voltage repair, since no new cell
+lies on their paths.
 
 Each slice builds its own tree below its tap. The SRAM clock pins take the
 clock ahead of the registers, because the macros need 50 ps of hold at every

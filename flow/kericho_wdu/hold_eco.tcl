@@ -8,8 +8,9 @@
 # the margin. Only the new cells are legalised and only their nets are
 # routed again, in a scratch session where every other net is held as
 # special wiring, since a detailed route of the whole top takes most of an
-# hour however small the change; then the layout is extracted and timed once more, and the
-# stage stops on any miss or router marker.
+# hour however small the change; then the layout is extracted and timed once more. A
+# second round treats the misses that the first round's check finds, and the
+# stage stops on any miss left or router marker.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(KERICHO_ROOT)/flow/common/route_changed_nets.tcl
@@ -42,167 +43,202 @@ proc hold_eco_time {name start} {
   utl::info FLW 1041 [format "hold ECO: %s took %.1f min" $name [dict get $times $name]]
 }
 
-# Extraction and the choice of cells
+# Extraction before the first round
 # Extraction drops the router's patches from the database it runs on, so it
 # works on a copy.
 set start [clock milliseconds]
 hold_eco_extract $dir routed
 hold_eco_time "extraction before" $start
 
-set start [clock milliseconds]
-if {[catch {exec {*}$helper choose --odb $dir/routed.odb --spef $dir/routed.spef --out $dir \
-             > $dir/choose.log 2>@1} message]} {
-  utl::error FLW 1042 "hold ECO: the choice failed ($message), see $dir/choose.log"
-}
-hold_eco_time "sessions before and choice" $start
-set choices {}
-if {[file exists $dir/choices.txt]} {
-  set file [open $dir/choices.txt]
-  foreach line [split [string trim [read $file]] \n] {
-    if {$line ne ""} {
-      lappend choices [split $line \t]
-    }
-  }
-  close $file
-}
-utl::info FLW 1043 "hold ECO: [llength $choices] delay cells chosen, see $dir/choice.txt"
-
+# Rounds
+# The port budgets count from the register nearest the mean clock arrival,
+# and the new extraction may pick another one, which can move hold on a port
+# path by several ps. A second round puts cells at the misses that the first
+# round's check finds, on its own routes. Every round's check is made against
+# the layout before the first.
 set block [ord::get_db_block]
 set drc_report $::env(REPORTS_DIR)/5_4_hold_eco_drc.rpt
 file delete -force $drc_report
-if {[llength $choices]} {
-  # Insertion
-  set start [clock milliseconds]
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  remove_fillers
-  source $::env(FASTROUTE_TCL)
-  # The routing stage's capacity (global_route.tcl)
-  set_global_routing_layer_adjustment M3 0.15
-  set_global_routing_layer_adjustment M5 0.15
-  set_global_routing_layer_adjustment M7 0.15
-  global_route -start_incremental
+set nets {}
+set all_choices {}
+set stem routed
+set report_parts {}
+for {set round 1} {$round <= 2} {incr round} {
+  set out [expr {$round == 1 ? $dir : "$dir/round$round"}]
+  file mkdir $out
 
-  set nets {}
-  set added {}
-  foreach choice $choices {
-    lassign $choice pin_name master name
-    if {[$block findInst $name] ne "NULL"} {
-      utl::error FLW 1044 "hold ECO: an instance $name is there already"
-    }
-    set pin [get_pins $pin_name]
-    set driven [[sta::sta_to_db_pin $pin] getNet]
-    set inst [$block findInst [hold_eco_insert $pin $master $name]]
-    set output [[$inst findITerm Y] getNet]
-    # The resizer appends a number to the names it is given
-    $inst rename $name
-    if {[$block findNet ${name}_net] eq "NULL"} {
-      $output rename ${name}_net
-    }
-    lappend added $inst
-    foreach net [list $driven $output] {
-      dict set nets [$net getName] $net
-    }
+  # Choice of cells
+  set start [clock milliseconds]
+  if {[catch {exec {*}$helper choose --odb $dir/$stem.odb --spef $dir/$stem.spef --out $out \
+               --prefix [expr {$round == 1 ? "holdeco_" : "holdeco${round}_"}] > $out/choose.log 2>@1} message]} {
+    utl::error FLW 1042 "hold ECO: the choice failed ($message), see $out/choose.log"
   }
-  global_connect
-  foreach inst $added {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-        utl::error FLW 1045 "hold ECO: [$inst getName] [[$iterm getMTerm] getName] has no supply net"
+  hold_eco_time "round $round sessions and choice" $start
+  set choices {}
+  if {[file exists $out/choices.txt]} {
+    set file [open $out/choices.txt]
+    foreach line [split [string trim [read $file]] \n] {
+      if {$line ne ""} {
+        lappend choices [split $line \t]
       }
     }
+    close $file
   }
-
-  # Only the new cells move: everything else is locked around the legaliser
-  # and gets its own status back after it.
-  set held {}
-  foreach inst [$block getInsts] {
-    if {$inst in $added || [$inst getPlacementStatus] ni {PLACED FIRM}} {
-      continue
-    }
-    lappend held [list $inst [$inst getPlacementStatus]]
-    $inst setPlacementStatus LOCKED
+  lappend report_parts $out/choice.txt
+  utl::info FLW 1043 "hold ECO: round $round, [llength $choices] delay cells chosen, see $out/choice.txt"
+  set all_choices [concat $all_choices $choices]
+  set file [open $dir/all_choices.txt w]
+  foreach choice $all_choices {
+    puts $file [join $choice \t]
   }
-  detailed_placement
-  foreach entry $held {
-    lassign $entry inst status
-    $inst setPlacementStatus $status
-  }
-  check_placement -verbose
-  set moved 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      incr moved
-    }
-  }
-  if {$moved} {
-    utl::error FLW 1046 "hold ECO: legalisation moved or changed $moved cells of the routed layout"
-  }
-  foreach inst $added {
-    lassign [$inst getLocation] x y
-    utl::info FLW 1047 [format "hold ECO: %s %s at %.3f %.3f um" [$inst getName] [[$inst getMaster] getName] \
-      [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
-  }
-  hold_eco_time "insertion and legalisation" $start
-
-  # Incremental route of the changed nets
-  set start [clock milliseconds]
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  utl::info FLW 1048 "hold ECO: [dict size $nets] nets routed again"
-  global_route -end_incremental -allow_congestion
-  hold_eco_time "global route" $start
-
-  set start [clock milliseconds]
-  # The scratch folder stays out of the reports folder, whose files the
-  # flow's clean targets remove with rm -f.
-  route_changed_nets [dict values $nets] $drc_report $route_iterations $dir/route_scratch
-  hold_eco_time "detailed route" $start
-
-  filler_placement $::env(FILL_CELLS)
-  check_placement
-
-  # Wiring of every other net as it was
-  write_db $dir/held_after.odb
-  if {[catch {exec $::env(OPENROAD_EXE) -python -exit $root/scripts/check_held_wires.py \
-         $::env(RESULTS_DIR)/5_3_fillcell.odb $dir/held_after.odb {*}[dict keys $nets] \
-         > $dir/held_wires.log 2>@1} message]} {
-    utl::error FLW 1053 "hold ECO: wiring outside the changed nets moved, or a changed net is open ($message), see $dir/held_wires.log"
-  }
-} else {
-  set file [open $drc_report w]
   close $file
+
+  if {[llength $choices]} {
+    # Insertion
+    set start [clock milliseconds]
+    set before {}
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    remove_fillers
+    source $::env(FASTROUTE_TCL)
+    # The routing stage's capacity (global_route.tcl)
+    set_global_routing_layer_adjustment M3 0.15
+    set_global_routing_layer_adjustment M5 0.15
+    set_global_routing_layer_adjustment M7 0.15
+    global_route -start_incremental
+
+    set round_nets {}
+    set added {}
+    foreach choice $choices {
+      lassign $choice pin_name master name
+      if {[$block findInst $name] ne "NULL"} {
+        utl::error FLW 1044 "hold ECO: an instance $name is there already"
+      }
+      set pin [get_pins $pin_name]
+      set driven [[sta::sta_to_db_pin $pin] getNet]
+      set inst [$block findInst [hold_eco_insert $pin $master $name]]
+      set output [[$inst findITerm Y] getNet]
+      # The resizer appends a number to the names it is given
+      $inst rename $name
+      if {[$block findNet ${name}_net] eq "NULL"} {
+        $output rename ${name}_net
+      }
+      lappend added $inst
+      foreach net [list $driven $output] {
+        dict set round_nets [$net getName] $net
+        dict set nets [$net getName] $net
+      }
+    }
+    global_connect
+    foreach inst $added {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+          utl::error FLW 1045 "hold ECO: [$inst getName] [[$iterm getMTerm] getName] has no supply net"
+        }
+      }
+    }
+
+    # Only the new cells move: everything else is locked around the legaliser
+    # and gets its own status back after it.
+    set held {}
+    foreach inst [$block getInsts] {
+      if {$inst in $added || [$inst getPlacementStatus] ni {PLACED FIRM}} {
+        continue
+      }
+      lappend held [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach entry $held {
+      lassign $entry inst status
+      $inst setPlacementStatus $status
+    }
+    check_placement -verbose
+    set moved 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] &&
+          [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        incr moved
+      }
+    }
+    if {$moved} {
+      utl::error FLW 1046 "hold ECO: legalisation moved or changed $moved cells of the routed layout"
+    }
+    foreach inst $added {
+      lassign [$inst getLocation] x y
+      utl::info FLW 1047 [format "hold ECO: %s %s at %.3f %.3f um" [$inst getName] [[$inst getMaster] getName] \
+        [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+    }
+    hold_eco_time "round $round insertion and legalisation" $start
+
+    # Incremental route of the changed nets
+    set start [clock milliseconds]
+    dict for {name net} $round_nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::info FLW 1048 "hold ECO: round $round, [dict size $round_nets] nets routed again"
+    global_route -end_incremental -allow_congestion
+    hold_eco_time "round $round global route" $start
+
+    set start [clock milliseconds]
+    # The scratch folder stays out of the reports folder, whose files the
+    # flow's clean targets remove with rm -f.
+    route_changed_nets [dict values $round_nets] $drc_report $route_iterations $out/route_scratch
+    hold_eco_time "round $round detailed route" $start
+
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+
+    # Wiring of every other net as it was
+    write_db $dir/held_after.odb
+    if {[catch {exec $::env(OPENROAD_EXE) -python -exit $root/scripts/check_held_wires.py \
+           $::env(RESULTS_DIR)/5_3_fillcell.odb $dir/held_after.odb {*}[dict keys $nets] \
+           > $out/held_wires.log 2>@1} message]} {
+      utl::error FLW 1053 "hold ECO: wiring outside the changed nets moved, or a changed net is open ($message), see $out/held_wires.log"
+    }
+  } elseif {$round == 1} {
+    set file [open $drc_report w]
+    close $file
+  }
+
+  # The check on the new routes
+  set start [clock milliseconds]
+  hold_eco_extract $dir rerouted
+  hold_eco_time "round $round extraction after" $start
+  set start [clock milliseconds]
+  set status [catch {exec {*}$helper verdict --odb $dir/rerouted.odb --spef $dir/rerouted.spef --out $out \
+                       --before $dir/before/measure.json --drc $drc_report --report $out/check.txt \
+                       {*}[expr {[llength $all_choices] ? [list --choices $dir/all_choices.txt] : {}}] \
+                       > $out/check.log 2>@1} message]
+  hold_eco_time "round $round sessions after" $start
+  lappend report_parts $out/check.txt
+  set markers 0
+  if {[file exists $drc_report]} {
+    set stream [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+  }
+  if {!$status || ![llength $choices] || $markers} {
+    break
+  }
+  set stem rerouted
 }
 
-# The check on the new routes
-set start [clock milliseconds]
-hold_eco_extract $dir rerouted
-hold_eco_time "extraction after" $start
-set start [clock milliseconds]
-set status [catch {exec {*}$helper verdict --odb $dir/rerouted.odb --spef $dir/rerouted.spef --out $dir \
-                     --before $dir/before/measure.json --drc $drc_report --report $dir/check.txt \
-                     {*}[expr {[llength $choices] ? [list --choices $dir/choices.txt] : {}}] \
-                     > $dir/check.log 2>@1} message]
-hold_eco_time "sessions after" $start
-
 set file [open $dir/report.txt w]
-foreach name {choice.txt check.txt} {
-  if {[file exists $dir/$name]} {
-    set stream [open $dir/$name]
+foreach name $report_parts {
+  if {[file exists $name]} {
+    set stream [open $name]
     puts $file [read $stream]
     close $stream
   }
 }
 puts $file "Stage run time:"
 dict for {name minutes} $times {
-  puts $file [format "  %-28s %6.1f min" $name $minutes]
+  puts $file [format "  %-36s %6.1f min" $name $minutes]
 }
 close $file
 if {$status} {

@@ -24,7 +24,9 @@ while read -r name after drc choices wanted; do
     echo "FAIL hold ECO check: $name gave exit status $got, not $wanted"; status=1
   fi
 done <<CASES
-new_setup_miss new_setup_miss_after.json clean_drc.rpt choices.txt 1
+new_setup_miss new_setup_miss_after.json clean_drc.rpt choices.txt 0
+setup_with_cell setup_with_cell_after.json clean_drc.rpt choices.txt 1
+new_hold_miss new_hold_miss_after.json clean_drc.rpt choices.txt 1
 hold_left hold_left_after.json clean_drc.rpt choices.txt 1
 marker good_after.json marker_drc.rpt choices.txt 1
 no_shift_ff no_shift_ff_after.json clean_drc.rpt choices.txt 2
