@@ -42,8 +42,10 @@ the hop output registers' nets held from buffering in the slice's setup
 repair at global routing. Rows J1 to J3 come from a review of the twelfth
 pass's change in the same way: the ring flip-flops' scan-enable branch
 without its root buffer, one buffer for each group of at most 12 pins driven
-straight from the port buffer. The last column names the test or run that
-covers the row, or says that it is still open.
+straight from the port buffer. Rows K1 to K5 come from a review of the
+second round in the top's hold ECO stage, with only the requirements and the
+changed plan. The last column names the test or run that covers the row, or
+says that it is still open.
 
 Bench runs are runs of the top-level testbench (`tb/kericho_wdu_tb.sv`), named
 by their plusargs. Own scripts are under `scripts/` and `tests/`.
@@ -957,3 +959,48 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
      - The routed database is read for the port buffer driving every leaf,
        and the ring pins' setup in shift mode is reported at SS.
      - top sign-off setup in shift mode at SS (`runs/release_1_0.rst`)
+   * - K1
+     - The port budgets count from the register nearest the mean clock
+       arrival, which each session picks afresh. A pick 1 ps earlier after
+       the second round makes every port input with less than 1 ps of spare
+       hold miss without a cell, and sign-off picks afresh again, so a pass
+       in the stage need not carry over.
+     - high
+     - Open. The reference is the sign-off's own rule, so the stage cannot
+       fix it. The final stage's threshold-voltage repair times the final
+       database with the same rule and a 3 ps hold margin at FF, and sign-off
+       judges the result.
+     - top sign-off hold at FF; flat timing at FF (`runs/release_1_0.rst`)
+   * - K2
+     - A setup miss is left to the final stage when its endpoint got no cell,
+       even where a new cell's load or a rerouted driver net lies on its path
+       (a neighbour on the same driver net going from +1.5 to -0.5 ps at SS).
+       Where no swap recovers it, sign-off is the first to fail.
+     - high
+     - The choice already limits a neighbour's setup at SS and TT to the
+       3 ps margin before routing, and every setup miss left is listed in the
+       stage report. Open: the check does not trace which left miss has a
+       changed net on its path.
+     - hold ECO stage report; top sign-off setup at SS
+   * - K3
+     - The plan does not say what the second round does at a pin that
+       already has a first-round cell.
+     - medium
+     - A second cell goes in front of the pin, chosen on the same tables,
+       which weigh setup at SS with the cell in.
+     - open (no case has needed it yet)
+   * - K4
+     - If the final stage does not stop on a miss that it leaves, a
+       deferred miss that no swap recovers is first seen in sign-off.
+     - medium
+     - Open. The final stage reports what it leaves, and sign-off fails on
+       it.
+     - top sign-off slack
+   * - K5
+     - The second round's wiring check must exclude both rounds' nets, and
+       the stage must stop before a second round when the first left a router
+       marker.
+     - low
+     - Both are built so: the wiring check takes every changed net of both
+       rounds against the routed database, and a marker ends the rounds.
+     - hold ECO stage report of the twelfth pass
