@@ -761,15 +761,18 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
      - The 0.3 ns budget counts from the mean edge, and the crossings' bound
        would count from the clock pin.
      - medium
-     - The crossings' maximum delay ignores clock latency, so the bound
-       counts from the mean edge as the budget does. The tree's share was
-       misjudged, though: on the routed ninth-pass top the balanced tree
-       took about 0.97 ns at SS to the ring domain's flip-flops, and the
-       bound missed by 323 ps on 95 of them in shift mode. The ring
-       flip-flops now get a branch of their own, one buffer from the port
-       buffer (113 ps at SS on a placement trial). Open until a top is built
-       with it.
-     - hold ECO stage report of the ninth pass (`runs/ninth_pass.rst`); open
+     - Partly sound. The crossings' maximum delay ignores clock latency, but
+       the input's budget counts from the reference register's arrival,
+       which enters the data arrival, so the bound counts from the clock's
+       source edge and leaves about 0.1 ns from the port to the ring
+       flip-flops' SE pins at SS. On the routed ninth-pass top the balanced
+       tree took about 0.97 ns there and missed by 323 ps on 95 pins. A
+       branch of their own with a root buffer and leaves of 24 pins met by
+       5.2 ps on the tenth pass and missed by 2.5 ps on the eleventh. The
+       branch now has leaves of at most 12 pins driven straight from the
+       port buffer, and the twelfth pass's top meets shift setup by 9.0 ps
+       at SS with a ring SE pin as its worst path.
+     - top sign-off setup in shift mode at SS (`runs/release_1_0.rst`)
    * - H6
      - The FIFO gates' trim adds one 16 ps step to any gate more than 7 ps
        behind, so it can overshoot, and it trims estimates at SS while the

@@ -7,11 +7,11 @@ two rows east of a 30 um column of top logic, and an H-tree from the
 southwest corner clocks them. These notes are for the team that places the
 sixteen front ends. The ports, beat formats and registers are in the
 interface specification, and the sizes and budgets in the plan. Each figure
-names the run that measured it. The tenth pass's figures were measured again,
-unchanged, by the first `make signoff` from a clean checkout (commit 56540fb,
-`runs/eleventh_pass.rst`). Later commits add a slew ECO stage to the slice,
-which changes the slice's layout by 19 buffers; the block has not yet been
-signed off with it, and these notes will carry the release run's figures.
+comes from the release run of release 1.0 (`runs/release_1_0.rst`), one
+`make signoff` from a clean checkout, unless it names another run. In that
+run the slice signs off with the release bars. The top is open on two router
+markers that its hold ECO stage leaves in the west port region, which are
+listed in `signoff/pending`.
 
 Outline and pins
 ----------------
@@ -40,10 +40,10 @@ least that pitch.
 
 The 3% static IR budget of each rail is split between the two levels, 1%
 inside a slice from its M5 pins and 2% in the top from the bumps to the
-slice pins. The slice's full sign-off of the tenth pass measured 0.29% on
-VDD and 0.30% on VSS (2.1 mV) inside the slice. The top's share is
-1.88% on VDD (13.2 mV) and 1.87% on VSS in the top's full sign-off of the tenth pass,
-so the block takes about 2.2% of the 3% on each rail. The block draws 431.5 mW
+slice pins. The slice's sign-off measured 0.29% on VDD and 0.30% on VSS
+(2.1 mV) inside the slice. The top's share is 1.88% on VDD (13.2 mV) and
+1.87% on VSS in the top's sign-off, so the block takes about 2.2% of the 3%
+on each rail. The block draws 431.6 mW
 at TT under the sustained workload (about 0.62 A on each rail at 0.7 V), of which each slice takes 53.0 mW
 with its six SRAMs active. These power and IR figures are estimates: the
 activity comes from a simulation without cell delays, and the SRAMs' power is
@@ -57,12 +57,36 @@ Clocks and port timing
 from unrelated sources.
 
 The H-tree brings `core_clk` from the corner pin to one tap at each slice's
-clock pin. On the tenth pass's routed assembly (flat timing with every
-SPEF, OCV derated) the eight taps arrive between 298.6 and 303.1 ps at SS
-and between 219.6 and 223.9 ps at FF, within 4.5 and 4.3 ps of each other.
-TT was not timed on the assembly. Insertion from the pin to the latest
-flip-flop is 589.0 ps at SS and 433.8 ps at FF, and the skew across the
-hierarchy is 82.2 ps at SS.
+clock pin. On the routed assembly (flat timing with every SPEF, OCV
+derated) the eight taps arrive within a few ps of each other at every
+corner:
+
+.. list-table:: Tap arrivals and insertion from the `core_clk` pin (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Taps, earliest to latest
+     - Spread
+     - Insertion to the latest flip-flop
+     - Skew across the hierarchy
+   * - SS
+     - 298.8 to 300.0
+     - 1.2
+     - 593.4
+     - 86.4
+   * - TT
+     - 246.5 to 247.9
+     - 1.4
+     - 488.4
+     - 80.7
+   * - FF
+     - 219.4 to 220.9
+     - 1.4
+     - 434.0
+     - 77.8
+
+The limits (20 ps of tap spread, 600 ps of insertion and 100 ps of skew)
+hold at SS.
 
 Port delays count from the mean clock arrival at the block's own
 registers, not from the clock pin, because the insertion delay is about half
@@ -83,33 +107,32 @@ The hand-off SDC (`kericho_wdu.handoff.sdc`, written by
      - `ring_clk` mean
      - early / late
    * - SS
-     - 505.9
-     - 469.0 / 542.9
-     - 63.3
-     - 57.2 / 69.4
+     - 507.4
+     - 470.3 / 544.6
+     - 63.9
+     - 57.8 / 70.0
    * - TT
-     - 410.4
-     - 381.1 / 439.7
-     - 47.0
-     - 42.9 / 51.2
+     - 411.4
+     - 382.1 / 440.8
+     - 47.3
+     - 43.1 / 51.4
    * - FF
-     - 360.6
-     - 335.2 / 385.9
-     - 38.4
-     - 35.1 / 41.6
+     - 361.3
+     - 335.9 / 386.7
+     - 38.5
+     - 35.2 / 41.8
 
-These are the tenth pass's figures, measured by `scripts/handoff_sdc.sh` on
-the routed and extracted assembly.
+These figures were measured by `scripts/handoff_sdc.sh` on the routed and
+extracted assembly.
 
 The hand-off SDC needs none of the sign-off tool's helpers. Its port delays
 include the latency explicitly (`-network_latency_included`), and flat timing
 of every external port with it agrees with the sign-off constraints within
-1 ps in both modes at SS and FF (0.36 ps and 0.17 ps at most on the
-tenth pass). Note that sign-off times an output against
+1 ps in both modes at SS and FF (0.44 ps and 0.09 ps at most). Note that sign-off times an output against
 the reference register's late arrival for setup and its early one for hold,
 so the output budgets are easier than a neighbour with its own on-chip
 variation would see, by the difference between the late and early latency
-(about 73 ps at SS and 50 ps at FF on `core_clk`).
+(about 74 ps at SS and 51 ps at FF on `core_clk`).
 
 Resets
 ------
@@ -199,7 +222,8 @@ Hand-off views
 The slice's views are the ones the top is built and signed off with. One set
 of slice constraints serves all eight placements; the per-instance table of
 the flat timing shows each instance's worst hop in and out, setup at SS and
-hold at FF in both modes (`runs/tenth_pass.rst`).
+hold at FF in both modes (`build/handoff/flat_timing/instance_table.rst`, and
+in `runs/release_1_0.rst`).
 
 The H-tree is built by `flow/kericho_wdu/htree.tcl` at the start of the
 clock tree stage. It finds the slices, their clock pins and the channel
@@ -211,5 +235,6 @@ moving them along their nets, until the eight arrivals lie within 10 ps at SS
 (half the 20 ps limit, to leave room for routing). On a changed floorplan the
 script runs again with the clock tree stage (`make top-cts`), which also
 writes the eight arrivals at SS and FF (`scripts/tap_arrivals.tcl`, logs
-`tap_arrivals_slow.log` and `tap_arrivals_fast.log`). What is not yet met is listed in
-`signoff/pending`.
+`tap_arrivals_slow.log` and `tap_arrivals_fast.log`). The flat timing of the
+routed assembly gives them at SS, TT and FF. What is not yet met is listed
+in `signoff/pending`.

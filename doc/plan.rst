@@ -355,7 +355,8 @@ by 5.6 ps and setup on the `res_out_ready` paths by 0.7 ps in the twelfth
 pass. So the stage runs a second round for the hold misses that its check
 finds after the first, and it leaves setup misses at endpoints without a
 new cell to the final stage's threshold-voltage repair, since no new cell
-lies on their paths.
+lies on their paths. The scratch router keeps no corner spacing to the held
+wiring, which left two corner-spacing markers in the release run.
 
 Each slice builds its own tree below its tap. The SRAM clock pins take the
 clock ahead of the registers, because the macros need 50 ps of hold at every

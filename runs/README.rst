@@ -515,3 +515,69 @@ area without the SRAMs or slices.
      - 0 router markers; deck not run
      - 5,107
      - `eleventh_pass.rst`
+   * - twelfth pass, top with the ring enable leaves from the port buffer
+     - top
+     - d5515cd
+     - hold ECO (stopped by its check)
+     - -12.3 (mission mode, before the final stage; shift mode +9.0)
+     - not recorded
+     - -2.6
+     - 0
+     - 0 router markers
+     - not recorded
+     - `release_1_0.rst`
+   * - twelfth pass, top with the hold ECO's second round
+     - top
+     - 135f595
+     - GDS, sign-off without DRC, bench, gate simulation, mutants, coverage, RTL, equivalence and crossings
+     - +8.6 (mission mode; shift mode +9.0)
+     - 0
+     - +3.9
+     - 0
+     - 2 Corner Spacing markers from the hold ECO; deck not run
+     - 5,104
+     - `release_1_0.rst`
+   * - twelfth pass, hold ECO marker repair by routing both nets again (not adopted)
+     - top
+     - 135f595 (trial)
+     - hold ECO
+     - not recorded
+     - not recorded
+     - not recorded
+     - not judged
+     - 5 new markers after one attempt
+     - not recorded
+     - `release_1_0.rst`
+   * - twelfth pass, hold ECO marker repair round keep-outs (not adopted)
+     - top
+     - 135f595 (trial)
+     - hold ECO
+     - not recorded
+     - not recorded
+     - not recorded
+     - not judged
+     - 3 new markers after three attempts
+     - not recorded
+     - `release_1_0.rst`
+   * - release run, make signoff from a clean checkout, slice
+     - slice
+     - a8fdcd3
+     - GDS, sign-off with the release bars
+     - +1.0
+     - 0
+     - +1.1
+     - 102
+     - 0 (0 router markers)
+     - 4,909
+     - `release_1_0.rst`
+   * - release run, make signoff from a clean checkout, top
+     - top
+     - a8fdcd3
+     - GDS, sign-off with the release bars
+     - +8.6 (mission mode; shift mode +9.0)
+     - 0
+     - +3.9
+     - 0
+     - 2 Corner Spacing markers from the hold ECO (open)
+     - 5,104
+     - `release_1_0.rst`

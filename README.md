@@ -11,7 +11,15 @@ cycle with two decode lanes per slice.
 
 ![Routed top level from its GDS: the top logic column on the west, eight slices with their SRAMs, the channels and the H-tree on M6 and M7](runs/top_final.png)
 
-The picture is drawn from the tenth pass's top GDS by `scripts/gds_picture.py`, as is `runs/slice_final.png`, the tenth pass's routed slice (SRAMs, pin channels, logic band and hop pin bands); the clean run of the eleventh pass made the same slice to the bit and the same sign-off figures.
+Release 1.0 is this commit. Its release run built commit a8fdcd3, whose
+design and flow files this commit keeps unchanged, with one `make signoff`
+from a clean checkout and `build/` empty, whose two sign-offs were run by
+hand in the same checkout (`runs/release_1_0.rst`): the slice
+signs off SIGNOFF PASS with the release bars, and the top is open on two
+router markers that its hold ECO stage leaves (listed in `signoff/pending`),
+so its release sign-off fails on them and it is not signed off.
+
+The picture is drawn from the tenth pass's top GDS by `scripts/gds_picture.py`, as is `runs/slice_final.png`, the tenth pass's routed slice (SRAMs, pin channels, logic band and hop pin bands). The release's layouts differ from them by a few repair and delay cells.
 
 The specification is in `doc/plan.rst` (architecture, floorplan, clocking,
 budgets, outline) and `doc/interface.rst` (ports, beat formats, registers,
@@ -28,21 +36,18 @@ found 772 registers without a partner after synthesis folded them). Commit
 1d1fa87 arms those assertions only after a reset of 24 cycles, because the
 top's gate-level simulation failed again on every test when power-up values
 in the hop chain looked like a short reset. Both changes touch only logic
-that the assertions read, which synthesis removes. The tenth and eleventh
-passes changed no RTL.
+that the assertions read, which synthesis removes. The tenth, eleventh and
+twelfth passes changed no RTL.
 
 ## Targets and results
 
-Figures from the first `make signoff` from a clean checkout, at commit
-56540fb with `build/` empty (`runs/eleventh_pass.rst`): both levels built
-from synthesis, both full sign-offs and the project's own checks on the
-assembly (`scripts/own_checks.sh`). That run repeated the tenth pass's
-results exactly (the slice's netlist and DEF are the same to the bit), so
-these are also the tenth pass's figures (`runs/tenth_pass.rst`). Commit
-48ed488 then added the slice's slew ECO stage; where it changes a figure, the
-row gives both, from the runs named in the eleventh pass's record. Before
-routing a figure is an estimate, and SRAM and power figures rest on the
-kit's typical-only SRAM views and are estimates too.
+Figures from the release run (`runs/release_1_0.rst`): `make signoff` from a
+clean checkout of commit a8fdcd3 with `build/` empty, both levels built from
+synthesis, both sign-offs with the release bars (run by hand in that
+checkout, since `signoff` refused the flags given), and the project's own checks
+on the assembly (`scripts/own_checks.sh`). Before routing a figure is an
+estimate, and SRAM and power figures rest on the kit's typical-only SRAM
+views and are estimates too.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -53,67 +58,61 @@ kit's typical-only SRAM views and are estimates too.
 | Channels between slices, east margin | at most 12 um, 20 um | 10.03 and 10.01 um, 20.02 um | same |
 | Slice utilization | 52% at start | 54.2% after routing | same |
 | Outline goals | at most 220,230 um2 (top), 23,520 um2 (slice) | 220,224 um2, 23,519 um2, met | both sign-offs |
-| Slice setup at SS, routed | 0 | met (1.2 ps, an east output); 1.0 ps with the slew ECO | slice sign-off |
+| Slice setup at SS, routed | 0 | met (1.0 ps, an east output) | slice sign-off |
 | Slice hold at FF, routed | 0 | met (1.1 ps) | same |
 | Slice routing, LVS, DRC | no marker, no class beyond a stock block's | no marker, LVS clean, the deck's DRC clean | same |
-| Slice slew | at most 0.32 ns | 0.3521 ns at SS on 4 pins of 2 long nets (56540fb); met with the slew ECO (48ed488): 0.2879 ns at SS, 0.2872 ns at FF | same |
+| Slice slew | at most 0.32 ns | met: 0.2879 ns at SS, 0.2872 ns at FF | same |
 | Slice IR drop | at most 1% | 0.30% (2.1 mV), estimate | same |
 | Slice power | | 53.0 mW under the workload, estimate | same |
-| Top setup and hold, routed | 0 | met: setup 7.3 ps (mission) and 5.2 ps (shift) at SS, hold 3.8 ps at FF; on the slice with the slew ECO, shift setup -2.5 ps at SS (10 ring enable pins, open), mission 12.0 ps, hold 3.3 ps | top sign-off |
-| Top routing, LVS, DRC | no marker, no class beyond a stock block's | no marker, LVS clean, the deck's DRC clean | same |
+| Top setup and hold, routed | 0 | met: setup 8.6 ps (mission) and 9.0 ps (shift) at SS, hold 3.9 ps at FF | top sign-off |
+| Top routing, LVS, DRC | no marker, no class beyond a stock block's | 2 Corner Spacing markers from the hold ECO stage (open), LVS clean; the deck finds the same two (M2.S.6 and M3.S.6, corner-to-corner spacing) and nothing else | same |
 | Top static IR drop from the bumps | at most 2% | 1.88% on VDD (13.2 mV) and 1.87% on VSS, 16 um bump pads, estimate | same |
-| Top clocks and slew | port skew at most 50 ps, slew at most 0.32 ns | met: port skew 29.1 ps at SS, clock slew 51.0 ps at TT, worst data slew 0.318 ns at FF | same |
-| Every neighbour hop, flat, routed | setup and hold met | met: setup at least 366.7 ps at SS (the 3-to-4 turn), hold at least 20.8 ps at FF (u_slice7 to top) | flat timing |
-| Flat setup and hold, routed | 0 | met in both modes: setup 7.3 ps (mission) and 5.2 ps (shift) at SS, hold 1.1 ps at FF | same |
-| Eight tap arrivals | within 20 ps at SS | 4.5 ps (4.3 ps at FF) | same |
-| Insertion, corner pin to any flip-flop | at most 600 ps | 589.0 ps at SS | same |
-| Skew across the hierarchy | at most 100 ps | 82.2 ps at SS | same |
-| Hold buffers | under 8% of cell area | 7.86% of the assembly (scan paths 3.84 points, hop inputs 1.18) | `scripts/check_cells.tcl`, `scripts/hold_classes.tcl` |
-| SLVT share | at most 28% of cells | 10.62% of the assembly | `scripts/check_cells.tcl` |
+| Top clocks and slew | port skew at most 50 ps, slew at most 0.32 ns | met: port skew 47.2 ps at SS, clock slew 53.0 ps at TT, worst data slew 0.309 ns at FF | same |
+| Every neighbour hop, flat, routed | setup and hold met | met: setup at least 356.6 ps at SS (the 3-to-4 turn), hold at least 18.8 ps at FF (u_slice7 to top) | flat timing |
+| Flat setup and hold, routed | 0 | met in both modes: setup 8.6 ps (mission) and 9.0 ps (shift) at SS, hold 1.1 ps at FF | same |
+| Eight tap arrivals | within 20 ps at SS | 1.2 ps at SS (1.4 ps at TT and at FF) | same |
+| Insertion, corner pin to any flip-flop | at most 600 ps | 593.4 ps at SS (488.4 ps at TT, 434.0 ps at FF) | same |
+| Skew across the hierarchy | at most 100 ps | 86.4 ps at SS | same |
+| Hold buffers | under 8% of cell area | 7.87% of the assembly | `scripts/check_cells.tcl`, `scripts/hold_classes.tcl` |
+| SLVT share | at most 28% of cells | 10.61% of the assembly | `scripts/check_cells.tcl` |
 | Scan chains | every chain shifts | 4 of 4 in the routed slice (1,437 and 1,438 flip-flops), 5 of 5 in the routed top with the slices (13,245 to 13,253 a core chain, 95 in the ring chain) | `scripts/scan_shift.py` |
 
 ## What is closed and what is open
 
-The eleventh pass ran `make signoff` from a clean checkout for the first
-time (commit 56540fb: the slice SIGNOFF OPEN on slew alone, the top SIGNOFF
-PASS, the own checks passing) and added a slew ECO stage to the slice
-(`flow/wdu_slice/slew_eco.tcl`), the third attempt on the slice's slew, which
-closes it (`runs/eleventh_pass.rst`).
+The twelfth pass fixed the top's shift-mode miss on the ring flip-flops'
+scan enables (the branch now drives leaves of 12 pins straight from the port
+buffer), gave the top's hold ECO stage a second round, added a TT session to
+the flat timing, and made the release run (`runs/release_1_0.rst`).
 
 Closed: the RTL of both levels against the reference model, the RTL
-comparison and equivalence, crossings, setup and hold of both levels and of
-the flat assembly in both modes at SS and FF (every hop, chain end and
-external port included) on the clean run's build, the top's routing, LVS,
-DRC, IR drop, clocks and electrical, the slice's routing, LVS, DRC, IR,
-clocks, slew (with the slew ECO) and outline goal, insertion (589.0 ps), skew
-across the hierarchy (82.2 ps), tap matching (4.5 ps), the hold-buffer area
-(7.86%) and the SLVT share. On commit 56540fb the top signs off SIGNOFF PASS
-(28 passed) and the slice SIGNOFF OPEN (27 passed, slew open). With the slew
-ECO the slice's full sign-off fails only on the pending slew row that nothing
-fails under any more; that row is removed.
+comparison and equivalence, crossings, the whole slice (SIGNOFF PASS with the
+release bars, 29 passed), setup and hold of the top and of the flat assembly
+in both modes at SS and FF (every hop, chain end and external port included),
+the top's LVS, IR drop, clocks and electrical, insertion, skew across
+the hierarchy, tap matching, the hold-buffer area and the SLVT share.
 
 Open, in order of weight:
 
-- Top shift setup on the slice with the slew ECO: the top built again on
-  that slice misses setup in shift mode by 2.5 ps at SS on 10 endpoints,
-  from `scan_en` to the ring flip-flops' scan enables, with the ring
-  branch's three buffers at the fastest flavour (the tenth pass's top met
-  the same paths by 5.2 ps). It stands in `signoff/pending`; the fix is in
-  how the branch is built, and needs a top run.
-- Commit 48ed488 and later have not been through `make signoff` from a clean
-  checkout. The slew ECO stage, run again on 8 threads as the flow runs it,
-  gave the same figures as the 4-thread run that the sign-offs used.
+- Top routing: two Corner Spacing markers (M2 and M3) in the west port
+  region, left by the hold ECO stage, whose scratch routing of its changed
+  nets keeps no corner spacing to the nets held as special wiring. They stand
+  in `signoff/pending` for the routing check and for the deck (M2.S.6 and
+  M3.S.6), so the top's release sign-off fails on them (SIGNOFF FAIL, 27
+  passed, routing and drc failed) and without the release bars it would be
+  SIGNOFF OPEN. Two repairs inside the stage were tried and failed.
+- Review rows H1 and J1: the scan enable's change reaches the ring
+  flip-flops on no timed `ring_clk` edge; the integration notes ask the tester
+  to keep `ring_clk` quiet while it changes. Rows K1, K2 and K4: the port
+  budgets' reference register is picked afresh by each extraction, which
+  moves port paths by a few ps.
 - The slice's east pin band still overflows at global routing (102, M2 and
-  M4, one gcell column). Its cause is the crossing of every output's net over
-  the hop register column at the pin pitch; hop pins every 2.25 tracks halved
-  it (51) in a trial that was not adopted.
-- Hold-cell headroom: 7.86% against the limit under 8% leaves 0.14 points
-  (about 62 um2) for the ECOs after the release. About 680 um2 could come
-  back where cells leave more than 10 ps of hold at FF; that was not done.
+  M4, one gcell column). Hop pins every 2.25 tracks halved it (51) in a trial
+  that was not adopted.
+- Hold-cell headroom: 7.87% against the limit under 8% leaves 0.13 points (about 56 um2) for the ECOs after the release. About 680 um2 could come back where
+  cells leave more than 10 ps of hold at FF; that was not done.
 - Column 2's hops to its taps were routed on M2 and M3 instead of M7
   (6.2 um), so review row D7 stays open for that column.
-- Insertion is 589.0 ps against 600 ps, 11 ps of margin.
-- Not yet run: the release.
+- Slice setup is met by 1.0 ps and insertion by 6.6 ps (593.4 ps against 600 ps), and port skew by 2.8 ps (47.2 ps against 50 ps).
 
 ## Tools
 
@@ -180,6 +179,9 @@ is listed in `signoff/pending` with its figure.
 `make signoff` signs off the slice while the top is built, and runs the own
 checks beside the top's sign-off. Every part runs to its end, each exit code
 is kept in `build/signoff_status/`, and the target fails if any part failed.
+`SIGNOFF_FLAGS=--release` applies the release bars, and `SIGNOFF_FLAGS=--record`
+renews `runs/signoff.csv`. `signoff` refuses the two together, so the record
+is renewed in a run of its own.
 
 `build/` holds every result and is rebuilt from the committed files. Each
 flow stage of both levels (synthesis, floorplan, placement, clock tree,
