@@ -44,8 +44,10 @@ pass's change in the same way: the ring flip-flops' scan-enable branch
 without its root buffer, one buffer for each group of at most 12 pins driven
 straight from the port buffer. Rows K1 to K5 come from a review of the
 second round in the top's hold ECO stage, with only the requirements and the
-changed plan. The last column names the test or run that covers the row, or
-says that it is still open.
+changed plan. Rows L1 to L7 come from a review of the marker check and
+repair added to that stage after the first release run, in the same way. The
+last column names the test or run that covers the row, or says that it is
+still open.
 
 Bench runs are runs of the top-level testbench (`tb/kericho_wdu_tb.sv`), named
 by their plusargs. Own scripts are under `scripts/` and `tests/`.
@@ -1004,6 +1006,67 @@ by their plusargs. Own scripts are under `scripts/` and `tests/`.
        the stage must stop before a second round when the first left a router
        marker.
      - low
-     - Both are built so: the wiring check takes every changed net of both
-       rounds against the routed database, and a marker ends the rounds.
-     - hold ECO stage report of the twelfth pass
+     - Both are built so. The wiring check now takes each round's changed
+       nets against the database at the round's start (the routed database
+       for the first round), and a marker ends the rounds.
+     - hold ECO stage report of the twelfth pass and of release 1.0
+   * - L1
+     - After the in-place route of the whole top, the router may have reworked
+       unchanged nets far from any new cell. A setup miss that this causes at
+       an endpoint without a new cell is left to the final stage, as if the
+       cause were the new extraction's reference.
+     - high
+     - Open. The wiring check is not run after an in-place route, whose own
+       report covers every net; the stage report says when one ran, and
+       sign-off judges setup at every endpoint. Release 1.0 needed none.
+     - hold ECO stage report; top sign-off setup at SS
+   * - L2
+     - A false marker of the checker that falls on a changed net's new wire
+       is new by the comparison, so it costs an attempt and can end in the
+       in-place route.
+     - high
+     - Open as a cost, not as an escape: a false marker only makes the stage
+       do more. A second check in a box centred on each marker did not
+       help, since the checker reported the same false markers there (124 of
+       124 on the first release run's top).
+     - hold ECO stage report
+   * - L3
+     - The box follows the round's guides, which change when a cell moves,
+       and a held wire at a guide's edge could fall outside it.
+     - medium
+     - Built so: each attempt checks the database before the round and the
+       one after it on the same box, drawn afresh round the current guides
+       with a margin of 2 um.
+     - window_markers cases; hold ECO stage report of release 1.0
+   * - L4
+     - A marker between a new cell's own shapes and a held net names the
+       instance, not its nets, and would get a keep-out, which cannot move
+       a cell.
+     - medium
+     - A new cell that a marker names moves.
+     - open (no case has needed it yet)
+   * - L5
+     - A keep-out round a marker next to a pin of a changed net can cover the
+       pin's access, and the scratch router leaves the net open, which stops
+       the stage.
+     - medium
+     - A keep-out that would cover a pin of the round's nets is not made,
+       and every new cell on the marker's nets moves instead.
+     - open (no case has needed it yet)
+   * - L6
+     - A moved cell is timed only after the round, so a move that costs hold
+       stops the stage rather than trying the next place. The longer wire
+       also loads a driver shared with endpoints that got no cell.
+     - medium
+     - Open. The steps are at most 1.08 um from the first place, about
+       1 ps at SS, and the stage's check after the round still stops on any
+       hold miss or on a setup miss at an endpoint with a new cell.
+     - hold ECO stage report; top sign-off
+   * - L7
+     - The plan did not say where a second step starts, whether keep-outs
+       stay, or what the fourth attempt moves with three steps listed.
+     - low
+     - The plan now says so: steps count from where the cell stands (0.54,
+       -0.54 and 1.08 um from its first place), keep-outs stay for the round,
+       and the fourth attempt is the third step's route.
+     - plan text

@@ -355,8 +355,27 @@ by 5.6 ps and setup on the `res_out_ready` paths by 0.7 ps in the twelfth
 pass. So the stage runs a second round for the hold misses that its check
 finds after the first, and it leaves setup misses at endpoints without a
 new cell to the final stage's threshold-voltage repair, since no new cell
-lies on their paths. The scratch router keeps no corner spacing to the held
-wiring, which left two corner-spacing markers in the release run.
+lies on their paths. The scratch router keeps no corner spacing to the
+corners of the held special wiring, which left two corner-spacing markers in
+the first release run; its own report showed none. The detailed router's
+checker sees them when the database is read afresh with every net regular,
+but it also reports false markers where its own tiles cut unchanged wires
+(130 in the box round the first release run's changed nets). So after each
+routing the stage checks the same box round the changed nets' guides on the
+database before the round and on the one after it, each in a session of its
+own, and counts only the markers that the check before did not report: on
+the first release run's top it found exactly the two markers that sign-off
+reported. Each new marker is then treated at its cause. A new cell that the
+marker names, or that lies within 1 um of it on one of its nets, moves by a
+step from where it stands (0.54, -1.08 and then 1.62 um, so 0.54, -0.54 and
+1.08 um from its first place), legalised with every other cell locked. A
+marker away from the new cells gets a keep-out 60 nm round it on its layer,
+a routing obstruction that exists only while the scratch router runs and
+stays for the rest of the round. Where that keep-out would cover a pin of
+the round's nets, every new cell on the marker's nets moves instead. The
+round's nets are then routed again, up to four attempts. If markers are left
+after that, the stage routes the whole top again in place, from every wire
+as it is and with every net regular, which takes most of an hour.
 
 Each slice builds its own tree below its tap. The SRAM clock pins take the
 clock ahead of the registers, because the macros need 50 ps of hold at every

@@ -110,7 +110,8 @@ top-hold-eco: top-route
 	  --inputs $(TOP_STAMPS)/route $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_FLOW)/config.mk \
 	  $(KERICHO_ROOT)/constraints/kericho_wdu.sdc $(TOP_FLOW)/hold_eco.tcl $(TOP_FLOW)/hold_eco_table.tcl \
 	  $(addprefix $(KERICHO_ROOT)/,scripts/hold_eco.py scripts/vt_swap.py flow/common/vt_swap.tcl \
-	  flow/common/route_changed_nets.tcl scripts/check_held_wires.py flow/common/extract_copy.tcl) \
+	  flow/common/route_changed_nets.tcl flow/common/window_markers.tcl flow/common/route_again.tcl \
+	  scripts/check_held_wires.py flow/common/extract_copy.tcl) \
 	  --run "$(TOP_ORFS) SKIP_REPORT_METRICS=1 HOLD_ECO_SLICE_VIEWS=$(SLICE_ABSTRACT) \
 	  run RUN_SCRIPT=$(TOP_FLOW)/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_hold_eco"
 
