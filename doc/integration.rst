@@ -9,9 +9,7 @@ sixteen front ends. The ports, beat formats and registers are in the
 interface specification, and the sizes and budgets in the plan. Each figure
 comes from the release run of release 1.0 (`runs/release_1_0.rst`), one
 `make signoff` from a clean checkout, unless it names another run. In that
-run the slice signs off with the release bars. The top is open on two router
-markers that its hold ECO stage leaves in the west port region, which are
-listed in `signoff/pending`.
+run both the slice and the top sign off with the release bars.
 
 Outline and pins
 ----------------
@@ -236,5 +234,4 @@ moving them along their nets, until the eight arrivals lie within 10 ps at SS
 script runs again with the clock tree stage (`make top-cts`), which also
 writes the eight arrivals at SS and FF (`scripts/tap_arrivals.tcl`, logs
 `tap_arrivals_slow.log` and `tap_arrivals_fast.log`). The flat timing of the
-routed assembly gives them at SS, TT and FF. What is not yet met is listed
-in `signoff/pending`.
+routed assembly gives them at SS, TT and FF.

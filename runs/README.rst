@@ -525,7 +525,7 @@ area without the SRAMs or slices.
      - 0
      - 0 router markers
      - not recorded
-     - `release_1_0.rst`
+     - `release_1_0_first_run.rst`
    * - twelfth pass, top with the hold ECO's second round
      - top
      - 135f595
@@ -536,7 +536,7 @@ area without the SRAMs or slices.
      - 0
      - 2 Corner Spacing markers from the hold ECO; deck not run
      - 5,104
-     - `release_1_0.rst`
+     - `release_1_0_first_run.rst`
    * - twelfth pass, hold ECO marker repair by routing both nets again (not adopted)
      - top
      - 135f595 (trial)
@@ -547,7 +547,7 @@ area without the SRAMs or slices.
      - not judged
      - 5 new markers after one attempt
      - not recorded
-     - `release_1_0.rst`
+     - `release_1_0_first_run.rst`
    * - twelfth pass, hold ECO marker repair round keep-outs (not adopted)
      - top
      - 135f595 (trial)
@@ -558,7 +558,7 @@ area without the SRAMs or slices.
      - not judged
      - 3 new markers after three attempts
      - not recorded
-     - `release_1_0.rst`
+     - `release_1_0_first_run.rst`
    * - release run, make signoff from a clean checkout, slice
      - slice
      - a8fdcd3
@@ -569,7 +569,7 @@ area without the SRAMs or slices.
      - 102
      - 0 (0 router markers)
      - 4,909
-     - `release_1_0.rst`
+     - `release_1_0_first_run.rst`
    * - release run, make signoff from a clean checkout, top
      - top
      - a8fdcd3
@@ -579,5 +579,71 @@ area without the SRAMs or slices.
      - +3.9
      - 0
      - 2 Corner Spacing markers from the hold ECO (open)
+     - 5,104
+     - `release_1_0_first_run.rst`
+   * - release 1.0, the first top routed again in place from every wire (stopped)
+     - top
+     - a8fdcd3 (trial)
+     - detailed routing, second iteration
+     - not recorded
+     - not recorded
+     - not recorded
+     - not judged
+     - 121 violations after the first iteration (14.1 min)
+     - not recorded
+     - `release_1_0.rst`
+   * - release 1.0, hold ECO with 9,355 nearby nets regular in the scratch session (not adopted)
+     - top
+     - cc55b17 (trial)
+     - hold ECO
+     - not recorded
+     - not recorded
+     - not recorded
+     - not judged
+     - 596 violations after the first iteration (8.6 min)
+     - not recorded
+     - `release_1_0.rst`
+   * - release 1.0, hold ECO with 4,788 nearby nets fixed in the scratch session (not adopted)
+     - top
+     - cc55b17 (trial)
+     - hold ECO
+     - not recorded
+     - not recorded
+     - not recorded
+     - not judged
+     - 422 violations at half the first iteration
+     - not recorded
+     - `release_1_0.rst`
+   * - release 1.0, hold ECO marker comparison and attempts, development build
+     - top
+     - f4914ad
+     - GDS, sign-off
+     - +8.6 (mission mode; shift mode +9.0)
+     - 0
+     - +3.9
+     - 0
+     - 0 (0 router markers; 2 new markers after the first attempt, none after the second)
+     - 5,104
+     - `release_1_0.rst`
+   * - release run, make signoff from a clean checkout, slice
+     - slice
+     - a571264
+     - GDS, sign-off with the release bars
+     - +1.0
+     - 0
+     - +1.1
+     - 102
+     - 0 (0 router markers)
+     - 4,909
+     - `release_1_0.rst`
+   * - release run, make signoff from a clean checkout, top
+     - top
+     - a571264
+     - GDS, sign-off with the release bars
+     - +8.6 (mission mode; shift mode +9.0)
+     - 0
+     - +3.9
+     - 0
+     - 0 (0 router markers)
      - 5,104
      - `release_1_0.rst`

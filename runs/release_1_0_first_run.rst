@@ -1,11 +1,15 @@
-Release 1.0: the twelfth pass and its make signoff from a clean checkout
-========================================================================
+Release 1.0, first release run: the twelfth pass and its make signoff from a clean checkout
+===========================================================================================
+
+This is the record of the first release run, on commit a8fdcd3. Its top
+failed on two router markers, and the release run that followed is recorded
+in `release_1_0.rst`.
 
 The twelfth pass fixes the top's shift-mode miss on the ring flip-flops'
 scan enables, makes the top's hold ECO stage robust to the port budgets'
 reference register, adds a TT session to the flat timing, and then runs
 `make signoff` from a clean checkout of commit a8fdcd3 with `build/` empty.
-That run is the release run; the release commit adds only documents and the
+That run was the first release run; its commit added only documents and the
 pending list to a8fdcd3. The slice signs off with the release bars
 (SIGNOFF PASS, 29 passed). The top fails them on two corner-spacing markers
 that its hold ECO stage leaves, both listed in `signoff/pending`, and passes

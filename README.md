@@ -11,13 +11,11 @@ cycle with two decode lanes per slice.
 
 ![Routed top level from its GDS: the top logic column on the west, eight slices with their SRAMs, the channels and the H-tree on M6 and M7](runs/top_final.png)
 
-Release 1.0 is this commit. Its release run built commit a8fdcd3, whose
-design and flow files this commit keeps unchanged, with one `make signoff`
-from a clean checkout and `build/` empty, whose two sign-offs were run by
-hand in the same checkout (`runs/release_1_0.rst`): the slice
-signs off SIGNOFF PASS with the release bars, and the top is open on two
-router markers that its hold ECO stage leaves (listed in `signoff/pending`),
-so its release sign-off fails on them and it is not signed off.
+Release 1.0 is this commit. Its release run is one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit a571264 with
+`build/` empty (`runs/release_1_0.rst`), and this commit adds only documents
+to a571264. Both levels sign off SIGNOFF PASS with the release bars, and the
+project's own checks pass.
 
 The picture is drawn from the tenth pass's top GDS by `scripts/gds_picture.py`, as is `runs/slice_final.png`, the tenth pass's routed slice (SRAMs, pin channels, logic band and hop pin bands). The release's layouts differ from them by a few repair and delay cells.
 
@@ -41,13 +39,13 @@ twelfth passes changed no RTL.
 
 ## Targets and results
 
-Figures from the release run (`runs/release_1_0.rst`): `make signoff` from a
-clean checkout of commit a8fdcd3 with `build/` empty, both levels built from
-synthesis, both sign-offs with the release bars (run by hand in that
-checkout, since `signoff` refused the flags given), and the project's own checks
-on the assembly (`scripts/own_checks.sh`). Before routing a figure is an
-estimate, and SRAM and power figures rest on the kit's typical-only SRAM
-views and are estimates too.
+Figures from the release run (`runs/release_1_0.rst`): `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit a571264 with
+`build/` empty, both levels built from synthesis, both sign-offs with the
+release bars, and the project's own checks on the assembly
+(`scripts/own_checks.sh`). Before routing a figure is an estimate, and SRAM
+and power figures rest on the kit's typical-only SRAM views and are
+estimates too.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -65,7 +63,7 @@ views and are estimates too.
 | Slice IR drop | at most 1% | 0.30% (2.1 mV), estimate | same |
 | Slice power | | 53.0 mW under the workload, estimate | same |
 | Top setup and hold, routed | 0 | met: setup 8.6 ps (mission) and 9.0 ps (shift) at SS, hold 3.9 ps at FF | top sign-off |
-| Top routing, LVS, DRC | no marker, no class beyond a stock block's | 2 Corner Spacing markers from the hold ECO stage (open), LVS clean; the deck finds the same two (M2.S.6 and M3.S.6, corner-to-corner spacing) and nothing else | same |
+| Top routing, LVS, DRC | no marker, no class beyond a stock block's | no marker, LVS clean, the deck's DRC clean | same |
 | Top static IR drop from the bumps | at most 2% | 1.88% on VDD (13.2 mV) and 1.87% on VSS, 16 um bump pads, estimate | same |
 | Top clocks and slew | port skew at most 50 ps, slew at most 0.32 ns | met: port skew 47.2 ps at SS, clock slew 53.0 ps at TT, worst data slew 0.309 ns at FF | same |
 | Every neighbour hop, flat, routed | setup and hold met | met: setup at least 356.6 ps at SS (the 3-to-4 turn), hold at least 18.8 ps at FF (u_slice7 to top) | flat timing |
@@ -79,32 +77,36 @@ views and are estimates too.
 
 ## What is closed and what is open
 
-The twelfth pass fixed the top's shift-mode miss on the ring flip-flops'
-scan enables (the branch now drives leaves of 12 pins straight from the port
-buffer), gave the top's hold ECO stage a second round, added a TT session to
-the flat timing, and made the release run (`runs/release_1_0.rst`).
+Release 1.0 fixed the two corner-spacing markers that the top's hold ECO
+stage left in the first release run (`runs/release_1_0_first_run.rst`).
+The stage's scratch router keeps no corner spacing to the corners of the
+wiring that it holds, so after each routing the stage now compares the
+router's checker on a box round the changed nets before and after, moves a
+new cell beside a new marker or keeps the router out of the marker's place,
+and routes again. The twelfth pass before it fixed the top's shift-mode
+miss on the ring flip-flops' scan enables, gave the hold ECO stage a second
+round and added a TT session to the flat timing.
 
 Closed: the RTL of both levels against the reference model, the RTL
-comparison and equivalence, crossings, the whole slice (SIGNOFF PASS with the
-release bars, 29 passed), setup and hold of the top and of the flat assembly
-in both modes at SS and FF (every hop, chain end and external port included),
-the top's LVS, IR drop, clocks and electrical, insertion, skew across
-the hierarchy, tap matching, the hold-buffer area and the SLVT share.
+comparison and equivalence, crossings, both levels' sign-off with the
+release bars (SIGNOFF PASS, the slice with 29 checks passed and the top with
+29), setup and hold of the top and of the flat assembly in both
+modes at SS and FF (every hop, chain end and external port included), the
+top's routing, DRC, LVS, IR drop, clocks and electrical, insertion, skew
+across the hierarchy, tap matching, the hold-buffer area and the SLVT share.
 
 Open, in order of weight:
 
-- Top routing: two Corner Spacing markers (M2 and M3) in the west port
-  region, left by the hold ECO stage, whose scratch routing of its changed
-  nets keeps no corner spacing to the nets held as special wiring. They stand
-  in `signoff/pending` for the routing check and for the deck (M2.S.6 and
-  M3.S.6), so the top's release sign-off fails on them (SIGNOFF FAIL, 27
-  passed, routing and drc failed) and without the release bars it would be
-  SIGNOFF OPEN. Two repairs inside the stage were tried and failed.
 - Review rows H1 and J1: the scan enable's change reaches the ring
   flip-flops on no timed `ring_clk` edge; the integration notes ask the tester
   to keep `ring_clk` quiet while it changes. Rows K1, K2 and K4: the port
   budgets' reference register is picked afresh by each extraction, which
   moves port paths by a few ps.
+- Review rows L1, L2 and L6 of the hold ECO's marker repair: a setup miss
+  after the stage's in-place route of the whole top is left to the final
+  stage, a false marker of the checker on a changed wire costs an attempt,
+  and a moved cell is timed only after the round. Release 1.0 needed one
+  move and one keep-out, and no in-place route.
 - The slice's east pin band still overflows at global routing (102, M2 and
   M4, one gcell column). Hop pins every 2.25 tracks halved it (51) in a trial
   that was not adopted.
@@ -119,7 +121,7 @@ Open, in order of weight:
 The project needs these installed tools: the `signoff` command (the sign-off
 of every level, configured in `signoff/`), OpenROAD-flow-scripts with the
 ASAP7 platform (`$FLOW_HOME`), OpenROAD and OpenSTA (`sta`), Yosys with
-`read_slang`, Verilator, Icarus Verilog 13 and Python 3. `.ci/run` checks that
+`read_slang`, Verilator, Icarus Verilog 13, Python 3 and Tcl (`tclsh`). `.ci/run` checks that
 they are present and installs Debian's packages where they can come from
 there.
 
@@ -139,7 +141,9 @@ It calls `make ci` (`scripts/ci.sh`), which runs in about 20 minutes:
 - the hop stage's choice of delay cells on hand-written tables, good and bad
   (`tests/cases/hop/run.sh`),
 - the check that ends the top's hold ECO stage, on hand-written slack figures
-  and router reports (`tests/cases/hold_eco/run.sh`),
+  and router reports (`tests/cases/hold_eco/run.sh`), and that stage's
+  comparison of router markers before and after its routing, on hand-written
+  router reports (`tests/cases/window_markers/run.sh`),
 - the per-instance hop table of flat timing on hand-written session logs
   (`tests/cases/instance_table/run.sh`), the merged GDS check on
   generated layouts (`tests/cases/merged_gds/run.sh`), and the slice slew
