@@ -47,8 +47,7 @@ of the whole top or more:
 - The 4,788 held nets with a guide within 1 um of a changed net's guides as
   FIXED regular nets, the rest special: pin access took 3.3 minutes, and the
   first iteration reported 422 violations at 50% on wiring that sign-off
-  passes, which the router could not repair on fixed wires. We did not find
-  their cause.
+  passes. We did not find their cause, and the trial was stopped there.
 
 A detailed route of the whole first-run top in place, from every wire as it
 was, took 14.1 minutes for its first iteration on 6 threads (121
