@@ -192,13 +192,25 @@ handoff-views: top-views
 	  > $(HANDOFF)/handoff_sdc.log 2>&1 || { tail -n 20 $(HANDOFF)/handoff_sdc.log; exit 1; }
 	@echo "hand-off views in $(HANDOFF)"
 
-# The top's own abstract, one corner a session, with the slices by their views
+# The top's own abstract, one corner a session, with the slices by their views.
+# The views are written with the test inputs free, as the slice's are, so that
+# they carry the checks of the scan and test inputs. Both levels' views are
+# then checked for them.
+VIEW_CORNERS = slow typical fast
+TOP_TEST_PINS = scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+SLICE_TEST_PINS = scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]
 top-views:
-	for corner in slow typical fast; do \
-	  ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb ABSTRACT_SDC=constraints/kericho_wdu.sdc ABSTRACT_CELL=kericho_wdu \
+	for corner in $(VIEW_CORNERS); do \
+	  KERICHO_VIEWS=1 ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb ABSTRACT_SDC=constraints/kericho_wdu.sdc ABSTRACT_CELL=kericho_wdu \
 	  ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(TOP_VIEWS) ABSTRACT_LIBS=build/slice_abstract/wdu_slice_$$corner.lib \
 	  openroad -exit -no_init -threads 4 flow/common/abstract.tcl || exit 1; \
 	done
+	python3 scripts/check_view_arcs.py --cell kericho_wdu $(foreach pin,$(TOP_TEST_PINS),--pin '$(pin)') \
+	  $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/kericho_wdu_$(corner).lib) > $(TOP_VIEWS)/view_arcs.txt || \
+	  { cat $(TOP_VIEWS)/view_arcs.txt; exit 1; }
+	python3 scripts/check_view_arcs.py --cell wdu_slice $(foreach pin,$(SLICE_TEST_PINS),--pin '$(pin)') \
+	  $(foreach corner,$(VIEW_CORNERS),build/slice_abstract/wdu_slice_$(corner).lib) >> $(TOP_VIEWS)/view_arcs.txt || \
+	  { cat $(TOP_VIEWS)/view_arcs.txt; exit 1; }
 
 # Sign-off of both levels and the project's own checks. The slice is signed
 # off while the top is built, and the own checks run beside the top's

@@ -31,7 +31,7 @@ if {$mode eq "shift"} {
   # Shift holds the test mode high for the whole load and unload, which
   # bypasses the reset synchronizers. The scan enable is timed below.
   set_case_analysis 1 [get_ports test_mode]
-} elseif {![info exists ::env(KERICHO_FLOW)]} {
+} elseif {![info exists ::env(KERICHO_FLOW)] && ![info exists ::env(KERICHO_VIEWS)]} {
   # Mission mode holds the scan enable, the test mode and the scan inputs low.
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
@@ -46,15 +46,19 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
-# The layout flow leaves the test controls free, so that repair also fixes
-# hold on the scan paths. They switch only between shift and capture, so
-# each gets the whole cycle from the mean edge.
-if {$mode eq "func" && [info exists ::env(KERICHO_FLOW)]} {
+# The layout flow and the hand-off timing views leave the test controls
+# free, so that repair also fixes hold on the scan paths and the views carry
+# their checks. They switch only between shift and capture, so each gets the
+# whole cycle from the mean edge.
+set test_free [expr {[info exists ::env(KERICHO_FLOW)] || [info exists ::env(KERICHO_VIEWS)]}]
+if {$mode eq "func" && $test_free} {
   set core_test [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
   set_input_delay {*}$core -max 0 $core_test
   set_input_delay {*}$core -min 0 $core_test
   set_input_delay {*}$ring -max 0 [get_ports {scan_in[4]}]
   set_input_delay {*}$ring -min 0 [get_ports {scan_in[4]}]
+}
+if {$mode eq "func" && [info exists ::env(KERICHO_FLOW)]} {
   # The flow runs at the mission period, while the scan enable's setup is
   # timed in shift mode on the shift clock. Its hold stays in the flow.
   set_false_path -setup -from [get_ports scan_en]

@@ -36,6 +36,7 @@ run reset_stages python3 tests/reset_stages/check.py rtl || failed=1
 run hop_choice tests/cases/hop/run.sh || failed=1
 run hold_eco_check tests/cases/hold_eco/run.sh || failed=1
 run window_markers tests/cases/window_markers/run.sh || failed=1
+run view_arcs tests/cases/view_arcs/run.sh || failed=1
 run instance_table tests/cases/instance_table/run.sh || failed=1
 run merged_gds tests/cases/merged_gds/run.sh || failed=1
 run slew_eco tests/cases/slew_eco/run.sh || failed=1

@@ -94,6 +94,7 @@ module kericho_wdu
   logic         row_error;
   logic [31:0]  row_sum;
 
+  logic         result_valid;
   logic         beat_sent;
   logic [3:0]   beat_error_rows;
   logic         format_error;
@@ -465,13 +466,20 @@ module kericho_wdu
     .scale_half(scale_half),
     .scale_data(hop_data[0]),
     .scale_busy(scale_busy),
-    .res_out_valid(res_out_valid),
+    .res_out_valid(result_valid),
     .res_out_ready(res_out_ready),
     .res_out_data(res_out_data),
     .beat_sent(beat_sent),
     .beat_error_rows(beat_error_rows),
     .format_error(format_error)
   );
+
+  // The result port closes in the edge that core_hold rises, with the
+  // ingress readies; the FIFO's own valid falls one edge later. res_out_ready
+  // is left ungated, since it is the top's tightest input: a beat_sent in that
+  // edge changes nothing, as core_hold clears the FIFO, the credits and the
+  // counters in the same edge.
+  assign res_out_valid = result_valid & port_enable;
 
   // Register ring
   wdu_register_ring u_register_ring (

@@ -59,7 +59,8 @@ module wdu_reset_control (
   // Only the second plain stage may feed logic: the first one samples the
   // synchronizer's asynchronous assertion and can go metastable. port_enable
   // closes the ports in the same edge that core_hold rises, one cycle before
-  // the ready flops of the ingress buffers are cleared.
+  // the ready flops of the ingress buffers and the result FIFO's valid are
+  // cleared.
   assign hold_next = core_rst | chain_rst | return_rst;
 
   always_ff @(posedge core_clk) begin

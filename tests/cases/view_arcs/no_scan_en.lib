@@ -1,0 +1,52 @@
+/* Hand-written view: scan_en has no timing group, as under case analysis */
+library (block_slow) {
+  delay_model : table_lookup;
+  time_unit : "1ns";
+  cell ("block") {
+    area : 10.0;
+    pin("core_clk") {
+      direction : input;
+      clock : true;
+      capacitance : 0.5;
+    }
+    pin("scan_en") {
+      direction : input;
+      capacitance : 0.6;
+    }
+    pin("test_mode") {
+      direction : input;
+      timing() {
+        related_pin : "core_clk";
+        timing_type : setup_rising;
+      }
+      timing() {
+        related_pin : "core_clk";
+        timing_type : hold_rising;
+      }
+    }
+    bus("scan_in") {
+      bus_type : scan_in_2;
+      direction : input;
+      pin("scan_in[1]") {
+        timing() {
+          related_pin : "core_clk";
+          timing_type : setup_rising;
+        }
+        timing() {
+          related_pin : "core_clk";
+          timing_type : hold_rising;
+        }
+      }
+      pin("scan_in[0]") {
+        timing() {
+          related_pin : "core_clk";
+          timing_type : setup_rising;
+        }
+        timing() {
+          related_pin : "core_clk";
+          timing_type : hold_rising;
+        }
+      }
+    }
+  }
+}
