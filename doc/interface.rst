@@ -168,6 +168,8 @@ Top ports
      - chain outputs, 0 until scan insertion
 
 In mission mode `scan_en`, `test_mode` and `scan_in` are held at 0.
+`core_clk` may run at any rate up to 1.0 GHz, and `ring_clk` may pause between
+ring messages.
 
 Compressed tile format
 ----------------------
@@ -231,7 +233,10 @@ A tile is written as 128 payload beats per slice (fewer where the stream is
 shorter), 256 header beats and 2 scale beats, in any order, followed by one
 commit beat. Only the commit beat marks the bank full and gives its batch count
 `B` (1 to 16). A pass over an uncommitted bank never starts, and beats written
-after the commit belong to the next tile of that bank.
+after the commit belong to the next tile of that bank. Between core resets a
+bank keeps what was last written to each line pair, header word and scale half,
+so a later beat to the same place replaces an earlier one, and a commit with
+nothing rewritten runs the same tile again.
 
 A bank is in one of four states, which `BANK_STATE` shows:
 
@@ -263,7 +268,9 @@ The weight port has a two-beat ingress buffer, and `wgt_in_ready` is 1 while the
 buffer has room. The beat at the head of the buffer leaves for the chain when
 its rule below allows, and beats leave in the order they were taken.
 
-- A payload, header or commit beat waits until its bank is free.
+- A payload, header or commit beat waits until its bank is free. A commit
+  beat leaves the buffer, and makes its bank full, in the first cycle that it
+  is at the head with its bank free.
 - A scale beat waits until its bank is free and the bank's scale set has been
   released.
 - A payload beat waits one cycle if the previous beat that the top put on the
@@ -286,8 +293,9 @@ Activation port
 A vector is 1024 INT8 activations in 32 beats. Beat `k` of a vector carries
 activations `32*k` to `32*k + 31`, activation `32*k + j` in bits `8*j + 7` to
 `8*j`. `act_in_last` is 1 on beat 31 and 0 on the others. The port counts beats
-itself. A beat whose `act_in_last` does not match its position sets the framing
-error bit of `STATUS`, and the vector still ends after 32 beats.
+itself, and after a core reset the next beat taken is beat 0 of a vector. A beat
+whose `act_in_last` does not match its position sets the framing error bit of
+`STATUS`, and the vector still ends after 32 beats.
 
 The top packs two beats into one distribution beat, so each slice receives its
 128 activations as two beats. The port has a two-beat ingress buffer with
@@ -320,7 +328,8 @@ Results
 
 Each pass gives 8 result beats in row order. Beat `b` holds rows `8*b` to
 `8*b + 7`, row `8*b + j` in `res_out_data[16*j+15:16*j]`. Beats of all passes
-leave in pass order.
+leave in pass order. With `res_out_ready` at 1 the beats of a pass leave 64
+cycles apart.
 
 The row sum is the exact INT32 dot product of the row's 1024 weights with the
 pass's activations. The result is the BF16 value nearest to row sum times row
@@ -468,19 +477,29 @@ the stop can take a message.
      - 0
      - bits 1:0 bank 0, bits 3:2 bank 1, codes as in Weight port
 
-The counters wrap at 2^32 and count only while `CONTROL` bit 0 is 1. A read of
-`STATUS` returns its bits and clears those it returned as 1; a bit set in the
-cycle of the read stays set. A write to a read-only register, or any access to
-an address not listed, changes nothing and is answered with error set and data
-0. Core registers are reached through a request and acknowledge handshake into
-the core domain, so their accesses take a few ring cycles longer.
+Bits that the table does not list read 0. The counters wrap at 2^32 and count
+only while `CONTROL` bit 0 is 1. A read of `STATUS` returns its bits and clears
+those it returned as 1; a bit set in the cycle of the read stays set. The
+framing bit is set two cycles after the mismatching beat is taken, and the
+format bit when a flagged row is scaled, before its result beat leaves
+`res_out`. Bit 0 of `RING_STATUS` follows the closing and opening of the core
+ports within 3 ring cycles, and a core access is answered with error if this
+bit is 1 while it waits.
+
+A write to a register that is not RW, or any access to an address not listed,
+changes nothing and is answered with error set and data 0. Core registers are
+reached through a request and acknowledge handshake into the core domain. A
+ring register's response is offered in the ring cycle after its request is
+taken, and a core register's within 6 ring cycles plus 8 core cycles.
 
 Resets
 ------
 
 Each domain has its own reset. `rst_n` and `ring_rst_n` may be asserted at any
 time, without a clock, and must stay low for at least 4 cycles of their own
-clock with the clock running. Release is synchronized inside.
+clock with the clock running. A domain's ports close at the third rising edge
+of its clock after its reset falls, or the fourth where the fall meets an edge.
+Release is synchronized inside.
 
 A core reset clears every core register, the bank states, both banks' commit,
 the result FIFO, the credits, the activation store and every beat in flight on
@@ -493,14 +512,19 @@ and a transfer offered in the first cycle that ready is 1 is taken. The ring
 domain keeps running. A ring access to a core register that is waiting when the
 core reset arrives, or that starts while the core domain is in reset, is
 answered with error set and data 0. A write answered without error before the
-reset may have been cleared by it.
+reset may have been cleared by it. `RING_STATUS` and the core registers are
+defined once `rst_n` has been low for 4 cycles with `core_clk` running after
+power-up. While `core_clk` is stopped a core register access waits, and the
+ring behind it waits too.
 
 A ring reset clears `SCRATCH` and the ring stop, including a message that was
 being held or forwarded, which is lost. While the ring domain is in reset
-`ring_in_ready` and `ring_out_valid` are 0. The core domain keeps running and
-keeps its registers. A core access that the ring reset cut off leaves the core
+`ring_in_ready` and `ring_out_valid` are 0, and the ring ports open within 8
+ring cycles after `ring_rst_n` rises. The core domain keeps running and keeps
+its registers. A core access that the ring reset cut off leaves the core
 handshake idle again, and a write it carried has either been done once or not
-at all.
+at all. A read it carried has likewise been done once or not at all, so a
+cut-off read of `STATUS` may have cleared the bits it read.
 
 In both domains the synchronized reset goes through two more plain flip-flops
 before any logic or port uses it, so that its assertion as well as its release
@@ -622,6 +646,24 @@ then decodes both passes with no idle cycle between them. The top keeps these
 rules for slice 0, and the two-cycle step of the chain carries them to every
 other slice.
 
+With `LANES` = 2 these constants have the following values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Cycles
+   * - `ROW_CYCLES`
+     - 8
+   * - `PASS_CYCLES`
+     - 512
+   * - `ACT_COPY_CYCLE`
+     - 9
+   * - `ROW_DELAY`
+     - 24
+   * - `BANK_FREE_CYCLE`
+     - 519
+
 A slice leaves reset two cycles after the one before it, so slice 7 leaves
 reset 15 cycles after slice 0. The top stretches a core reset to at least 32
 cycles on the chain and opens its ports only when the reset bit that comes back
@@ -632,6 +674,6 @@ Timing of the ports
 
 Input and output delays of the core ports are given against the mean clock
 arrival at the port registers inside the block, and the block keeps those
-registers within 30 ps of that mean. Weight inputs arrive 450 ps, activation
+registers within 50 ps of that mean. Weight inputs arrive 450 ps, activation
 inputs 400 ps after the clock edge, and results must be valid 400 ps before the
 next edge. Ring ports have 5 ns each way against `ring_clk`.
