@@ -71,6 +71,7 @@
       "+test=workload",
       "+test=slice_order",
       "+test=core_reset",
+      "+test=core_reset_results",
       "+test=ring_reset",
       "+test=bad_width",
       "+test=backpressure",

@@ -2,7 +2,9 @@ Testbenches and mutants
 =======================
 
 Both benches were run by `signoff run signoff/NAME.toml --only
-lock,design,bench,mutants` at commit 69158a8 (CI runs the same command).
+lock,design,bench,coverage,mutants` (CI runs the same command), the slice's at
+commit 69158a8 and the top's on the commit that added the
+`core_reset_results` run (the RTL of b980f14).
 
 .. list-table::
    :header-rows: 1
@@ -12,8 +14,8 @@ lock,design,bench,mutants` at commit 69158a8 (CI runs the same command).
      - Simulated time of all runs
      - Mutants caught (all / control)
    * - `kericho_wdu`
-     - 9 (workload, slice_order, core_reset, ring_reset, bad_width,
-       backpressure, earliest, registers, reset_ring_access)
+     - 10 (workload, slice_order, core_reset, core_reset_results, ring_reset,
+       bad_width, backpressure, earliest, registers, reset_ring_access)
      - about 4 s
      - 29 of 30 / 20 of 20
    * - `wdu_slice`
@@ -67,9 +69,6 @@ Listed weaknesses
   stays in reset for about 55 core cycles after `rst_n` rises. A copy of the
   design with that rule removed passes every run. A copy that also keeps the
   request raised through the reset fails the `reset_ring_access` run.
-- `res_out_valid` falls one cycle after the core reset reaches the result
-  unit, because it is a plain register with a synchronous reset. The bench
-  checks the port from the second reset cycle on.
 - With a random start state (`+verilator+rand+reset+2`) the slice's assertion
   that no SRAM is written while its bank can be read fires before the reset
   has travelled down the chain, because the slices run on random state until
@@ -80,8 +79,9 @@ Listed weaknesses
 Coverage
 --------
 
-`signoff run signoff/NAME.toml --only coverage` at commit aabf7b0, over all
-runs of each bench:
+`signoff run signoff/NAME.toml --only coverage` over all runs of each bench,
+the slice's at commit aabf7b0 and the top's with the `core_reset_results`
+run:
 
 .. list-table::
    :header-rows: 1
@@ -90,8 +90,8 @@ runs of each bench:
      - Lines
      - Branches
    * - `kericho_wdu`
-     - 100% (780 of 780)
-     - 99.7% (315 of 316)
+     - 100% (802 of 802)
+     - 99.7% (326 of 327)
    * - `wdu_slice`
      - 100% (306 of 306)
      - 100% (97 of 97)

@@ -274,6 +274,7 @@ module kericho_wdu_tb;
   // Result consumer and checker
   int     ready_percent = 100;
   logic   ready_hold_low = 1'b0;
+  logic   ready_hold_high = 1'b0;
   logic   check_results = 1'b1;
   int     result_entry = 0;
   int     result_pass = 0;
@@ -286,7 +287,9 @@ module kericho_wdu_tb;
   logic [127:0] result_waiting_data;
 
   always @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (ready_hold_high) begin
+      res_out_ready <= 1'b1;
+    end else if (!rst_n) begin
       res_out_ready <= 1'b0;
     end else begin
       res_out_ready <= !ready_hold_low && ($urandom_range(99) < ready_percent);
@@ -347,6 +350,31 @@ module kericho_wdu_tb;
           end
         end
       end
+    end
+  end
+
+  // Core ports at each rising edge after rst_n falls
+  logic reset_watch = 1'b0;
+  int   reset_edge = 0;
+  int   reset_closed_edge = 0;
+
+  always @(posedge core_clk) begin
+    automatic int number = reset_edge + 1;
+    automatic int closed = reset_closed_edge;
+    if (reset_watch) begin
+      if (closed == 0 && !wgt_in_ready && !act_in_ready)
+        closed = number;
+      if (closed != 0) begin
+        if (wgt_in_ready || act_in_ready)
+          fail($sformatf("core reset edge %0d: ready open again (wgt_in_ready %b act_in_ready %b)",
+                         number, wgt_in_ready, act_in_ready));
+        if (res_out_valid)
+          fail($sformatf("core reset edge %0d: res_out_valid 1 with both readies 0 since edge %0d", number, closed));
+        if (res_out_valid && res_out_ready)
+          fail($sformatf("core reset edge %0d: result beat %h taken", number, res_out_data));
+      end
+      reset_edge <= number;
+      reset_closed_edge <= closed;
     end
   end
 
@@ -681,6 +709,64 @@ module kericho_wdu_tb;
     wait_results(8 * planned_passes(), 20000, "core_reset, after the short reset");
     expect_quiet(200, "core_reset, short");
     check_counters(planned_passes(), "core_reset, after the short reset");
+  endtask
+
+  task automatic test_core_reset_results();
+    localparam int WATCHED_EDGES = 10;
+    bit offered = 1'b0;
+    plan(0, 0);
+    plan(3, 1);
+
+    // Two vectors only, so the activation port is idle and open when rst_n
+    // falls. Slow weights keep the second tile arriving through the reset.
+    act_vectors_allowed = 2;
+    weight_idle_percent = 50;
+
+    // Results held back until the FIFO holds most of a pass
+    ready_hold_low = 1'b1;
+    weight_run = 1'b1;
+    act_run = 1'b1;
+    wait (res_out_valid);
+    core_cycles(600);
+    ready_hold_high = 1'b1;
+    ready_hold_low = 1'b0;
+    core_cycles(2);
+
+    // rst_n falls a quarter cycle after an edge, with a beat offered and taken
+    for (int waited = 0; waited < 100 && !offered; waited++) begin
+      @(posedge core_clk);
+      #(core_period / 4.0);
+      offered = wgt_in_ready && act_in_ready && res_out_valid && res_out_ready;
+    end
+    if (!offered) begin
+      fail($sformatf("core_reset_results: never all open (wgt_in_ready %b act_in_ready %b res_out_valid %b res_out_ready %b)",
+                     wgt_in_ready, act_in_ready, res_out_valid, res_out_ready));
+      return;
+    end
+    rst_n = 1'b0;
+    reset_edge = 0;
+    reset_closed_edge = 0;
+    reset_watch = 1'b1;
+    wait (reset_edge == WATCHED_EDGES);
+    if (reset_closed_edge == 0 || reset_closed_edge > 4)
+      fail($sformatf("core_reset_results: readies not both 0 by the 4th edge after rst_n fell (both 0 from edge %0d)",
+                     reset_closed_edge));
+    else
+      $display("note: readies both 0 from edge %0d after rst_n fell", reset_closed_edge);
+
+    // Fresh traffic offered across the release
+    schedule_length = 0;
+    plan(6, 0);
+    act_vectors_allowed = 1 << 30;
+    weight_idle_percent = 0;
+    restart_traffic();
+    reset_watch = 1'b0;
+    ready_hold_high = 1'b0;
+    rst_n = 1'b1;
+    wait_ports_reopen("core_reset_results");
+    wait_results(8 * planned_passes(), 5000, "core_reset_results, fresh tile");
+    expect_quiet(200, "core_reset_results");
+    check_counters(planned_passes(), "core_reset_results, after");
   endtask
 
   task automatic test_ring_reset();
@@ -1244,6 +1330,7 @@ module kericho_wdu_tb;
       "workload":    test_workload();
       "slice_order": test_slice_order();
       "core_reset":  test_core_reset();
+      "core_reset_results": test_core_reset_results();
       "ring_reset":  test_ring_reset();
       "bad_width":   test_bad_width();
       "backpressure": test_backpressure();
