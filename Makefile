@@ -213,8 +213,9 @@ top-views:
 	  { cat $(TOP_VIEWS)/view_arcs.txt; exit 1; }
 
 # Sign-off of both levels and the project's own checks. The slice is signed
-# off while the top is built, and the own checks run beside the top's
-# sign-off. Every part runs to its end, and the target fails if any failed.
+# off while the top is built, and the hand-off views and the own checks are
+# made beside the top's sign-off. Every part runs to its end, and the target
+# fails if any failed.
 SIGNOFF_STATUS = $(CURDIR)/build/signoff_status
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the full runs.
 SIGNOFF_FLAGS ?=
@@ -223,8 +224,8 @@ SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory slice-final
-	$(MAKE) --no-print-directory -j 2 signoff-slice handoff
-	$(MAKE) --no-print-directory -j 2 signoff-top signoff-own
+	$(MAKE) --no-print-directory -j 2 signoff-slice top-final
+	$(MAKE) --no-print-directory -j 3 signoff-top signoff-own handoff-views
 	@grep . $(SIGNOFF_STATUS)/*
 	@! grep -qv '^0$$' $(SIGNOFF_STATUS)/*
 

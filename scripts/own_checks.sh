@@ -32,8 +32,6 @@ check cells env TOP_DB=$top/6_final.odb SLICE_DB=$slice/6_final.odb \
 check outline env TOP_DB=$top/6_final.odb SLICE_DB=$slice/6_final.odb \
   TOP_CONFIG=flow/kericho_wdu/config.mk SLICE_CONFIG=flow/wdu_slice/config.mk \
   openroad -exit -no_init -no_splash scripts/check_outline.tcl
-check flat_timing scripts/flat_timing.sh --slice-db $slice/6_final.odb --out "$out/flat"
-
 # Scan shift through every chain of the routed netlists
 for level in slice top; do
   database=$slice/6_final.odb
@@ -46,6 +44,9 @@ check scan_slice python3 scripts/scan_shift.py --netlist $out/slice_final.v --to
 check scan_top python3 scripts/scan_shift.py --netlist $out/top_final.v --netlist $out/slice_final.v \
   --top kericho_wdu --clock core_clk --clock ring_clk --hold rst_n=1 --hold ring_rst_n=1 \
   --build $out/scan_top
+
+# Flat timing last, after the hand-off's own flat timing beside it has ended
+check flat_timing scripts/flat_timing.sh --slice-db $slice/6_final.odb --out "$out/flat"
 
 if ((failed)); then
   echo "own checks: FAILED"

@@ -18,11 +18,14 @@ TOP_SOURCES := $(KERICHO_ROOT)/rtl/wdu_pkg.sv $(sort $(wildcard $(KERICHO_ROOT)/
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
 # DFFHQx4 has no scan twin, and scan flops are swapped in after synthesis.
 TOP_DONT_USE := $(ASAP7_DONT_USE)
-NUM_CORES ?= 4
+# The top runs on 14 threads, most of the machine, because it follows the
+# slice and nothing else runs beside its routing. The results depend on the
+# thread count, so it is pinned.
+TOP_CORES ?= 14
 TOP_ORFS := mkdir -p $(TOP_WORK) && cd $(TOP_WORK) && \
   $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) \
-  SLICE_ABSTRACT=$(SLICE_ABSTRACT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
+  SLICE_ABSTRACT=$(SLICE_ABSTRACT) NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 TOP_IMAGE_LEFS := $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(SLICE_ABSTRACT)/wdu_slice.lef
