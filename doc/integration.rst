@@ -7,7 +7,7 @@ two rows east of a 30 um column of top logic, and an H-tree from the
 southwest corner clocks them. These notes are for the team that places the
 sixteen front ends. The ports, beat formats and registers are in the
 interface specification, and the sizes and budgets in the plan. Each figure
-comes from the release run of release 1.0 (`runs/release_1_0.rst`), one
+comes from the release run of release 1.1 (`runs/release_1_1.rst`), one
 `make signoff` from a clean checkout, unless it names another run. In that
 run both the slice and the top sign off with the release bars.
 
@@ -41,7 +41,7 @@ inside a slice from its M5 pins and 2% in the top from the bumps to the
 slice pins. The slice's sign-off measured 0.29% on VDD and 0.30% on VSS
 (2.1 mV) inside the slice. The top's share is 1.88% on VDD (13.2 mV) and
 1.87% on VSS in the top's sign-off, so the block takes about 2.2% of the 3%
-on each rail. The block draws 431.6 mW
+on each rail. The block draws 431.4 mW
 at TT under the sustained workload (about 0.62 A on each rail at 0.7 V), of which each slice takes 53.0 mW
 with its six SRAMs active. These power and IR figures are estimates: the
 activity comes from a simulation without cell delays, and the SRAMs' power is
@@ -68,20 +68,20 @@ corner:
      - Insertion to the latest flip-flop
      - Skew across the hierarchy
    * - SS
-     - 298.8 to 300.0
-     - 1.2
-     - 593.4
-     - 86.4
+     - 298.2 to 302.7
+     - 4.5
+     - 589.1
+     - 82.6
    * - TT
-     - 246.5 to 247.9
-     - 1.4
-     - 488.4
-     - 80.7
+     - 246.2 to 250.6
+     - 4.4
+     - 485.5
+     - 78.2
    * - FF
-     - 219.4 to 220.9
-     - 1.4
-     - 434.0
-     - 77.8
+     - 219.1 to 223.5
+     - 4.3
+     - 433.7
+     - 77.9
 
 The limits (20 ps of tap spread, 600 ps of insertion and 100 ps of skew)
 hold at SS.
@@ -105,20 +105,20 @@ The hand-off SDC (`kericho_wdu.handoff.sdc`, written by
      - `ring_clk` mean
      - early / late
    * - SS
-     - 507.4
-     - 470.3 / 544.6
-     - 63.9
-     - 57.8 / 70.0
+     - 502.7
+     - 465.8 / 539.5
+     - 64.1
+     - 57.9 / 70.2
    * - TT
-     - 411.4
-     - 382.1 / 440.8
-     - 47.3
-     - 43.1 / 51.4
+     - 407.5
+     - 378.4 / 436.7
+     - 47.5
+     - 43.3 / 51.7
    * - FF
-     - 361.3
-     - 335.9 / 386.7
-     - 38.5
-     - 35.2 / 41.8
+     - 357.9
+     - 332.7 / 383.2
+     - 38.8
+     - 35.5 / 42.0
 
 These figures were measured by `scripts/handoff_sdc.sh` on the routed and
 extracted assembly.
@@ -126,7 +126,7 @@ extracted assembly.
 The hand-off SDC needs none of the sign-off tool's helpers. Its port delays
 include the latency explicitly (`-network_latency_included`), and flat timing
 of every external port with it agrees with the sign-off constraints within
-1 ps in both modes at SS and FF (0.44 ps and 0.09 ps at most). Note that sign-off times an output against
+1 ps in both modes at SS and FF (0.11 ps and 0.06 ps at most). Note that sign-off times an output against
 the reference register's late arrival for setup and its early one for hold,
 so the output budgets are easier than a neighbour with its own on-chip
 variation would see, by the difference between the late and early latency
@@ -205,8 +205,8 @@ Hand-off views
      - LEF
      - LEF
    * - Timing
-     - Liberty for SS, TT and FF, each written with one corner loaded and from constraints without driving cells
-     - the same
+     - Liberty for SS, TT and FF, each written with one corner loaded, from the mission-mode constraints without driving cells and with `scan_en` and `test_mode` free
+     - the same, with `scan_en`, `test_mode` and `scan_in` free
    * - Netlist and parasitics
      - Verilog, SPEF
      - Verilog, SPEF
@@ -217,11 +217,16 @@ Hand-off views
      -
      - flat timing of the assembly (`flat_timing/`, with the worst path of each class in `flat_excerpts.rst` and the per-instance hop table in `instance_table.rst`), the pin table
 
-The slice's views are the ones the top is built and signed off with. One set
+Because the test inputs are left free, the views carry setup and hold checks
+on `scan_en` and `scan_in` of both levels and on the front end's `test_mode`,
+and the view target fails if a view lacks them
+(`build/handoff/kericho_wdu/view_arcs.txt`). Their values are path delays,
+so they hold for the shift clock as well as the mission clock. The slice's
+`test_mode` drives no logic and has no checks. The slice's views are the ones the top is built and signed off with. One set
 of slice constraints serves all eight placements; the per-instance table of
 the flat timing shows each instance's worst hop in and out, setup at SS and
 hold at FF in both modes (`build/handoff/flat_timing/instance_table.rst`, and
-in `runs/release_1_0.rst`).
+in `runs/release_1_1.rst`).
 
 The H-tree is built by `flow/kericho_wdu/htree.tcl` at the start of the
 clock tree stage. It finds the slices, their clock pins and the channel

@@ -647,3 +647,25 @@ area without the SRAMs or slices.
      - 0 (0 router markers)
      - 5,104
      - `release_1_0.rst`
+   * - release 1.1 run, make signoff from a clean checkout, slice
+     - slice
+     - 96f9d99
+     - GDS, sign-off with the release bars
+     - +1.0
+     - 0
+     - +1.1
+     - 102
+     - 0 (0 router markers)
+     - 4,909
+     - `release_1_1.rst`
+   * - release 1.1 run, make signoff from a clean checkout, top with the result port closing at the third reset edge
+     - top
+     - 96f9d99
+     - GDS, sign-off with the release bars
+     - +7.7 (mission mode; shift mode +17.5)
+     - 0
+     - +5.1
+     - 0
+     - 0 (0 router markers)
+     - 5,102
+     - `release_1_1.rst`
