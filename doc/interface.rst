@@ -482,9 +482,10 @@ only while `CONTROL` bit 0 is 1. A read of `STATUS` returns its bits and clears
 those it returned as 1; a bit set in the cycle of the read stays set. The
 framing bit is set two cycles after the mismatching beat is taken, and the
 format bit when a flagged row is scaled, before its result beat leaves
-`res_out`. Bit 0 of `RING_STATUS` follows the closing and opening of the core
-ports within 3 ring cycles, and a core access is answered with error if this
-bit is 1 while it waits.
+`res_out`. Bit 0 of `RING_STATUS` is set within 3 ring cycles after the core
+ports close, and cleared within 3 ring cycles after they open. Where `core_clk`
+is slower than `ring_clk`, it may clear up to one core cycle before they open.
+A core access is answered with error if this bit is 1 while it waits.
 
 A write to a register that is not RW, or any access to an address not listed,
 changes nothing and is answered with error set and data 0. Core registers are
